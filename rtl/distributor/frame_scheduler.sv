@@ -1,0 +1,116 @@
+// Frame scheduler
+// One 16-cycle counter starts the slices' frames 4 cycles apart and tells the crossbar which beat of
+// which frame sits in the slice input registers. Each frame start carries frame_go, which is high when
+// every plane FIFO can take one more cell beyond its level and the cells already promised to it. A frame
+// started with frame_go promises one cell to every plane, and we release each promise in the cycle where
+// that plane's cell would finish its write, whether the slice granted the frame or left it idle.
+module frame_scheduler
+  import itm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [PLANES-1:0][5:0]  fifo_level,
+  output logic [SLICES-1:0]       frame_start,
+  output logic [SLICES-1:0]       frame_go,
+  output logic [3:0]              arrival_phase,
+  output logic [SLICES-1:0]       arrival_go
+);
+
+  // A frame start is driven from the output register in the cycle after phase 4s. Beat b of that frame
+  // reaches the slice output register FRAME_LATENCY cycles later and our input register one cycle after
+  // that, so the arrival phase of beat b of slice s is 4s + b.
+  localparam int ARRIVAL_OFFSET = (FRAME_LATENCY + 2) % FRAME_CYCLES;
+
+  // frame starts since the one whose beats arrive next, newest first
+  localparam int HISTORY = (FRAME_LATENCY + 1) / FRAME_CYCLES + 1;
+
+  localparam int FIFO_CELLS = 32;
+
+  logic [3:0]                       phase;
+  logic [SLICES-1:0][HISTORY-1:0]   go_history;
+  logic [PLANES-1:0][5:0]           promised;
+  logic [PLANES-1:0]                room;
+  logic                             all_room;
+  logic [SLICES-1:0]                start_now;
+  logic                             promise;
+  logic [PLANES-1:0][3:0]           release_offset;
+  logic [PLANES-1:0]                release_cell;
+
+  // frame counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 4'd1;
+    end
+  end
+
+  assign arrival_phase = phase - 4'(ARRIVAL_OFFSET);
+
+  // room check
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      room[p] = (7'(fifo_level[p]) + 7'(promised[p])) < 7'(FIFO_CELLS);
+    end
+  end
+
+  assign all_room = &room;
+
+  // frame starts
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      start_now[s] = (phase == 4'(4 * s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= '0;
+      frame_go <= '0;
+      go_history <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        frame_start[s] <= start_now[s];
+        frame_go[s] <= start_now[s] && all_room;
+        if (start_now[s]) begin
+          go_history[s] <= {go_history[s][HISTORY-2:0], all_room};
+        end
+      end
+    end
+  end
+
+  // go of the frame in the input registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_go <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (arrival_phase == 4'(4 * s - 1)) begin
+          arrival_go[s] <= go_history[s][HISTORY-1];
+        end
+      end
+    end
+  end
+
+  // promise release at the second beat of each plane's cell
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      release_offset[p] = arrival_phase - 4'(2 * p + 1);
+      release_cell[p] = (release_offset[p][1:0] == 2'd0) && arrival_go[release_offset[p][3:2]];
+    end
+  end
+
+  assign promise = |start_now && all_room;
+
+  // promised cells
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promised <= '0;
+    end else begin
+      for (int p = 0; p < PLANES; p++) begin
+        promised[p] <= promised[p] + 6'(promise) - 6'(release_cell[p]);
+      end
+    end
+  end
+
+endmodule
