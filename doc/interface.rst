@@ -591,7 +591,7 @@ Where two requests can meet on one resource in one cycle, the outcome is:
    * - grants of one queue in two successive frames
      - the second frame starts with the cell after the last cell of the first frame, even when the first frame's head update has not yet been written
    * - register write to a counter and an event of that counter
-     - the write clears first and the event is then counted, so the counter reads 1
+     - the write wins, so the counter reads 0 and the event of that cycle is not counted
    * - write of 1 to a CREDIT_ERRORS bit and a saturation of that plane
      - the bit stays set
    * - register read and an event of that register
