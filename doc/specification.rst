@@ -1,0 +1,599 @@
+Vervain-ITM specification
+=========================
+
+Vervain-ITM is the fabric ingress traffic manager of a router line card. It sits between
+the segmentation block, which cuts packets into 64-byte cells, and a three-stage Clos
+fabric with eight middle-stage planes and 128 destination ports. Four port slices each
+take one cell every two cycles, keep the cells in 128 virtual output queues (VOQs), and
+once every 16-cycle frame send one queue's cells as a padded frame of eight cells, one for
+each plane. A distributor rotates the four slices across the eight planes, buffers each
+plane against link credit, and returns the planes' backlog bitmaps to the slices. At
+800 MHz a slice carries 400 Mcell/s of 512 bits, so one subsystem carries 4 x 512 bits x
+400 Mcell/s = 819 Gb/s. The chip holds four subsystems.
+
+The ports, formats, registers and every rule that a testbench needs are in
+doc/interface.rst. This document explains how the design works and how it is built. The
+figures of size, area and power below are first estimates of the plan. The floorplan
+script derives the real sizes from the synthesized area, and figures that rest on the
+SRAM models, which have a single timing view, are estimates.
+
+The design is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C), hold at FF, and
+power is analysed at TT.
+
+
+Levels and names
+----------------
+
+====================  ===================  ============================  ===========================
+Level                 Module               Instances                     Estimate
+====================  ===================  ============================  ===========================
+top                   ``vervain_itm``      1                             12,000 cells of its own
+port slice            ``itm_slice``        ``u_slice0`` to ``u_slice3``  22,000 cells, 10 macros
+distributor           ``itm_distributor``  ``u_distributor``             19,000 cells, 8 macros
+====================  ===================  ============================  ===========================
+
+The slices and the distributor are hardened partitions, and the top is assembled around
+them. The four slices are one hardened block with no parameter override or strap.
+Whatever must differ between them (the frame phase and the source slice number) is set
+by the distributor, which knows which port a cell came in on.
+
+The shared parameters live in the package ``itm_pkg``:
+
+=================  =======  ====================================================
+Parameter          Value    Meaning
+=================  =======  ====================================================
+``CELL_DEPTH``     512      cells in a slice's buffer
+``CELL_W``         9        cell pointer width, $clog2(CELL_DEPTH)
+``LEN_W``          10       queue length width, $clog2(CELL_DEPTH + 1)
+``QUEUES``         128      VOQs per slice, one per destination port
+``DESC_W``         24       cell descriptor carried from input to output header
+``FRAME_CELLS``    8        cells per frame, one per plane
+``FRAME_CYCLES``   16       cycles per frame
+``FRAME_LATENCY``  20       cycles from ``frame_start`` to the frame's first beat
+``SLICES``         4        port slices
+``PLANES``         8        fabric planes
+``SCAN_CHAINS``    40       8 per slice, 6 in the distributor, 2 in the top
+=================  =======  ====================================================
+
+
+Clocks and modes
+----------------
+
+=============  ===========  =======  =========================================================
+Clock          Port         Period   Reaches
+=============  ===========  =======  =========================================================
+``clk``        ``clk``      1.25 ns  every level
+``axi_clk``    ``axi_clk``  2.50 ns  the top only (AXI slave, top registers, AXI side of the
+                                     register hub)
+=============  ===========  =======  =========================================================
+
+``axi_clk`` is ``clk`` divided by two in the chip's clock generator. It enters on its own
+pin, and its rising edges fall on every other rising edge of ``clk``. The two clocks are
+timed together as synchronous clocks, with no clock groups and no false paths between
+them, and there are no asynchronous domains. The partitions see ``clk`` alone.
+
+Because the divider is outside the block, the two clocks reach our pins through separate
+chip-level trees. The chip must deliver them within 20 ps of each other at the pins, and
+our constraints add that 20 ps to the uncertainty of every path between the two clocks.
+Such paths then see 55 ps of setup uncertainty (35 + 20) and 28 ps of hold uncertainty
+(8 + 20), while paths within one clock see 35 ps and 8 ps. Without the added margin a
+skew between the pins would eat into the hold margin of the hub's 2:1 crossing, which has
+no synchronizers.
+
+=========  ============  ============  ===========  =============
+Mode       ``clk``       ``axi_clk``   ``scan_en``  ``test_mode``
+=========  ============  ============  ===========  =============
+func       1.25 ns       2.50 ns       0            0
+shift      10 ns         10 ns         1            1
+=========  ============  ============  ===========  =============
+
+The I/O delays and the partition port budgets apply in func only. In shift mode every
+clock runs at 100 MHz, and only the scan paths matter.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are asynchronous
+active-low pins. Each is synchronized in the top by a two-flop synchronizer behind the
+``reset_sync`` wrapper, and everything else uses a synchronous reset, because the ASAP7
+scan flops have no asynchronous reset. Large data registers that need no reset (cell data
+and SRAM write data) have none.
+
+The synchronized core reset reaches each of the five partitions through its own chain of
+reset stations, all of the same depth (three registers in the current RTL), so that every
+partition leaves reset on the same edge. A partition's ``rst_n`` port is synchronous. The
+AXI side of the hub sees the core reset released only when it leaves the end of the
+station chain, so the first register access after a core reset finds the partitions
+running.
+
+What a reset of each domain alone does, and that no port takes a transfer while the logic
+behind it is in reset, is stated in the interface document (section Resets). Two points
+shape the design. A core reset loses the credits that are in flight on the status
+channels, so each link reloads its credit from an absolute answer of its plane (see the
+distributor below). A reset of one domain must neither hang the register path nor hand
+an old answer to a new transfer, so the hub completes every open transfer with SLVERR on a
+core reset and tags its requests so that an answer from before an AXI reset is
+recognized and dropped.
+
+
+Data path
+---------
+
+Port slice
+~~~~~~~~~~
+
+A slice is built from six units. We follow one cell through them.
+
+``slice_ingress`` takes the two beats of a cell from the line. The header beat names the
+destination port, which is also the VOQ number. The unit takes a free cell address from
+the buffer manager, holds beat 0, and writes the whole 512-bit cell into the cell buffer
+in one write cycle when beat 1 arrives. ``in_ready`` is a register, so the unit decides
+one cell ahead whether another cell can be taken. Orphan beats (a data beat with no header
+before it, or a header followed by another header) are dropped and counted, so the
+stream realigns at the next header.
+
+``cell_buffer`` holds eight ``fakeram_256x128`` macros behind the ``sram_256x128``
+wrapper, in two groups of four. Cell c lives in group c[8] at row c[7:0], and quarter i
+of the cell (128 bits) lives in SRAM i of that group. The slice's frame counter divides
+time into write cycles (even) and read cycles (odd). One cell write and one cell read
+every two cycles then never meet on a single-port macro.
+
+``buffer_manager`` owns the link memory, two ``fakeram7_256x34`` macros behind
+``sram_256x34``. Each cell has one 34-bit word (bank c[0], row c[8:1]) holding the
+pointer to its successor (9 bits) and the successor's descriptor (24 bits). Keeping the
+successor's descriptor in the predecessor's word means that the frame builder has the
+head cell's header in hand without another read. The macros have no write mask, so a
+word is always written whole, and linking a new cell behind a queue's tail is one write.
+Each bank reads on even cycles and writes on odd cycles. The pointer chase takes the read
+slots and the enqueue links take the write slots, so the traffic that must happen is one
+read and one write per two cycles. The free list is chained through the same pointer
+field. A recycle FIFO of 8 cells takes the cells that a frame has read out. The allocator
+takes recycled cells first, pops the free list only when the recycle FIFO is empty, and
+pushes to the free list only when the FIFO is full. At full load the cells go round
+through the recycle FIFO, and free-list pops and pushes fall into slots that the chase
+and the links leave spare.
+
+``queue_table`` holds 128 entries of head, tail, length (10 bits), full flag (length of 8
+or more) and the head cell's descriptor. It takes one enqueue and one grant in the same
+cycle, on the same queue too, and the length and full flag take both in that cycle
+(length + 1 − n).
+
+``queue_select`` picks the queue for the next frame. Among full queues it goes
+round-robin in bit-reversed queue order. Otherwise it takes the longest nonempty queue
+whose backlog bit is clear, with ties to the lowest number. Otherwise the frame is idle.
+It reads a snapshot of the lengths, full flags and backlog bits taken after the previous
+grant has been applied, and it may use up to 12 cycles of pipeline. The 128-way
+comparison is the hardest timing in the slice, so select was built first. The
+bit-reversed order spreads successive grants across the queue numbers, in the way that
+the binary reversal of the cell interleaving paper ("An Efficient Self-routed Scheme for
+Multi-stage Switching Network", section 3.1) spreads consecutive cells across time slots.
+
+``frame_builder`` grants at ``frame_start`` when ``frame_go`` is high. It takes n =
+min(8, length) cells. It chases the pointers at one hop per two cycles, reads each cell
+on a read cycle, and sends cell k (beats 2k and 2k + 1) for plane k. Slots k >= n carry
+pad cells. The first beat leaves FRAME_LATENCY = 20 cycles after ``frame_start``, which
+covers the chase of eight cells, the cell reads and the output register.
+
+Three same-cycle cases in the frame builder needed a written rule:
+
+* The hop after a frame's last cell gives the queue's new head only when the grant left
+  cells behind (length at the grant greater than n). A grant that empties its queue drops
+  that hop. Without this rule the hop reads the last cell's old free-list successor, and
+  a frame that follows would send a free cell or another queue's cell.
+* An enqueue in the same cycle as a grant that empties the queue is an enqueue to an
+  empty queue. It writes head, tail and head descriptor in the table and makes no link
+  write.
+* If the next grant of the same queue comes before the last hop's result has been
+  written to the table, the hop's pointer and descriptor are forwarded to that grant and
+  the older frame's head write is cancelled. An enqueue link that writes the word which
+  the chase reads in the same slot is forwarded to the chase.
+
+``slice_regs`` is the register slave. It holds the ingress enable, the counters, and the
+indirect reads of the queue table.
+
+For example, queue 37 of slice 1 is empty when a cell for port 37 arrives. The ingress
+takes cell address 200 from the recycle FIFO and writes the cell into group 0, row 200 on
+the next write cycle. Because the queue was empty, the table makes cell 200 both head and
+tail and stores its descriptor as the head descriptor, with no link write. Two more cells
+arrive (addresses 17 and 301), and each is linked behind the tail by one write of the
+tail's link word. No queue is full at the next select, and queue 37 is the longest with
+its backlog bit clear, so it is chosen. At ``frame_start`` the frame builder grants it with
+n = 3, sends cells 200, 17 and 301 in slots 0 to 2 and pads in slots 3 to 7, and drops the
+hop after cell 301 because the queue is now empty. The three cells go to the recycle FIFO
+once they have been read.
+
+Distributor
+~~~~~~~~~~~
+
+``frame_scheduler`` runs one 16-cycle frame counter. It pulses
+``slice<s>_frame_start`` so that slice s's frame starts 4s cycles after slice 0's. With
+each pulse it sends ``frame_go``, which is high when every plane FIFO can take one more
+cell beyond its level and the cells already promised to it. A frame started with
+``frame_go`` high promises one cell to every plane. Each promise is released in the cycle
+where that plane's cell finishes its write, whether the slice granted the frame or left
+it idle, because the distributor learns of an idle frame only when its beats fail to
+come.
+
+``plane_crossbar`` rotates the slices across the planes. Slice s's cell k reaches the
+distributor 20 + 4s + 2k cycles after slice 0's frame start, so in 2-cycle slot j slice s
+feeds plane (j − 2s) mod 8. Each plane then takes one 2-beat cell every 4 cycles, from the
+slices in turn, and each slice visits the planes 0 to 7 in order. The crossbar writes the
+source slice number into header bits [41:40].
+
+``plane_fifo`` (one per plane) holds one ``fakeram7_64x256`` behind ``sram_64x256``, so
+32 cells of two 256-bit entries. A plane's FIFO writes in the two cycles of its arrival
+slot and reads in the other two, so the single port never has a read and a write in one
+cycle.
+
+``link_sender`` (one per plane) splits each 256-bit entry into two 128-bit link beats and
+keeps the plane's credit counter. The credit rule (interface document, section Credit
+rule) answers the problem of a core reset. Credits in flight across the reset are lost,
+so after the reset a link sends a credit request and nothing else until its plane's
+absolute answer has loaded the counter. The request follows every earlier cell on the
+link, so the answer counts all of them, and nothing is sent between the answer and the
+load. The counter saturates at 127 and flags an error on a return that would pass it. A
+reset in the middle of a cell cuts the cell short, and the plane discards it.
+
+``status_receiver`` (one per plane) decodes the 32-bit status word. ``backlog_merge``
+writes each valid word's 16 backlog bits into that plane's 128-bit bitmap, ORs the eight
+bitmaps, and registers the result once for each slice. The status ports are the one
+written exception to the rule that every partition port is a register. Their decode
+(valid and segment onto 16 of the 128 register enables) sits between the pin and the
+bitmap register. A port register in front would make the backlog path 4 edges long,
+exactly at its bound, and we keep a cycle in hand instead.
+
+``distributor_regs`` is the register slave: plane enables, credit error flags, the credit
+and FIFO level of each plane, cell counts and bitmap read-back.
+
+Top
+~~~
+
+The top holds the AXI4-Lite slave on ``axi_clk``, the top registers, and the register
+hub. The hub bridges to a register bus on ``clk``. This is a synchronous 2:1 crossing
+with no synchronizers, which relies on the two clocks' fixed phase and the 20 ps pin
+constraint. The hub decodes the address (top at 0x0000, slice s at 0x1000 x (s + 1), the
+distributor at 0x5000) and reaches each partition through one bus station in each
+direction. Only one transfer is open at a time, so the five acknowledgements are merged
+by an AND-OR. The top also holds the reset synchronizers and reset stations, the buffering
+of ``scan_en`` and ``test_mode``, and the buffers of the line and plane ports. The slices
+and the distributor are joined directly, since they sit 12 um apart.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+=====================================================================  =====  =====
+Path                                                                   Edges  Bound
+=====================================================================  =====  =====
+cell, slice output register to link output register                    5      8
+backlog, status pin to the slice's backlog register                    3      4
+=====================================================================  =====  =====
+
+The cell path runs from the slice output register through the distributor input register,
+the FIFO writes of beat 0 and beat 1, and the FIFO read to the link output register, with
+the FIFO empty and credit in hand. The backlog path runs from the status pin through the
+plane bitmap register and the ``slice<s>_backlog`` register to the slice's port register,
+which select reads. The testbench may not look inside the design, so a top-level
+simulation of our own probes these registers and measures both.
+
+
+Memories
+--------
+
+===========  =====================  =====  ===============  ================================
+Level        Macro                  Count  Size (um)        Use
+===========  =====================  =====  ===============  ================================
+slice        ``fakeram_256x128``    8      16.72 x 84.0     cell buffer
+slice        ``fakeram7_256x34``    2      8.93 x 42.0      link memory and free list
+distributor  ``fakeram7_64x256``    8      33.25 x 46.8     plane FIFOs
+===========  =====================  =====  ===============  ================================
+
+That is 4 x 10 + 8 = 48 macros. Every macro has its pins on the left edge on M4 and blocks
+M1 to M4 only. Each ships a single timing view, so sign-off derates them by 10%, and the
+figures that depend on them are estimates. ``fakeram7_64x256`` ships no model, so the
+project has its own in rtl/models. Every macro is single-port and read-first, and its
+read data is valid only in the cycle after the read. In test mode every chip enable is
+held low, so the memories keep their contents and drive no unknown value during scan.
+
+Cell buffer depth
+~~~~~~~~~~~~~~~~~
+
+``CELL_DEPTH`` is 512. The depth scales the cell SRAMs as depth / 64 and the link SRAMs as
+depth / 256, and the RTL derives every pointer and length width from it. 512 is the only
+depth that fits the plan:
+
+* At 256 there is a single link bank. Its one read and one write slot per two cycles are
+  taken by the chase and the enqueue links, which leaves no slot for the free list.
+* At 1,024 a pointer takes 10 bits and a successor word 10 + 24 = 34 bits, which leaves no
+  room in a 34-bit word. A length would need 11 bits, and a 10-bit length would wrap at
+  1,024 and hide a full queue. The slice would also be about 530 um long.
+* At 512 we have 48 macros, two link banks with spare slots for the free list, and a
+  slice that fits the die.
+
+Throughput does not depend on the depth under the full-load definition below. Any other
+depth is an architecture change and goes through review again. The first synthesis
+checks the choice against the planned cell count.
+
+
+Protocol models
+---------------
+
+Two small Murphi models run under ``make model``. They cover the parts of the design whose
+order rules are the main job of the block.
+
+* The buffer-manager pipeline of one slice, cycle by cycle, with 2 to 3 queues, 4 to 6
+  cells and frames scaled down to 2 or 3 cells, so that a grant can both empty its queue
+  and leave cells behind. It checks that every cell has one owner, that no cell's data is
+  overwritten before it is read, that each queue keeps its order, and that nothing
+  deadlocks.
+* The frame and credit protocol between slices, distributor and planes, with a core
+  reset. It checks that no FIFO overflows, that no credit is lost or invented, that each
+  plane receives its cells in order, and that nothing deadlocks.
+
+Each model is cut down until it runs in under five minutes. What a model leaves out, what
+it finds, and each decision its writer had to take are added to this section as the
+models are run, and each counterexample becomes a testbench case. No result of either
+model is claimed here until it has run.
+
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: line-side pins, the four slices,
+the distributor, and the plane-side pins.
+
+Die and partition sizes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Area is counted from flops and SRAM inputs rather than from a flat area per cell. An
+SDFHx1 flop is 0.3645 um2, and a slice has about 7,800 flops with a 24-bit head
+descriptor. The other cells average about 0.09 um2, and room is kept for hold buffers in
+front of the SRAM inputs, which need about 50 ps of hold.
+
+==========================  ============  ============
+Item                        Slice (um2)   Distributor
+==========================  ============  ============
+flops                       2,840
+other cells and hold room   1,660
+cells                       4,500         about 4,500
+macros                      11,990        12,450
+core at 52%                 31,700        32,600
+==========================  ============  ============
+
+The die is sized by one equation. The slices are stacked with a core h high and A_s / h
+wide, and the distributor is as tall as the stack. With 12 um channels (c), a 20 um north
+strip, a 6 um south strip, a 6 um west strip and a 72 um east region,
+
+* H = 4h + 3c + 20 + 6,
+* W = 6 + A_s / h + c + A_d / (4h + 3c) + 72,
+* W = 1.3 H.
+
+With the planned areas this gives h of about 88 um, slices about 360 um wide, a
+distributor about 84 um wide, and a die of about 414 x 538 um. The distributor's macro
+column (33.25 um), the strip of at least 14 um east of it for the link registers, and a
+crossbar region of about 40 um ask for about 88 um, so the plan draws it 88 um wide. The
+floorplan script solves the same equation with the synthesized areas and each partition's
+core margins, so these figures are first estimates. If the distributor comes out under
+88 um, the crossbar region is narrower and the first global-route congestion map decides
+whether it holds.
+
+Placement
+~~~~~~~~~
+
+========================  ===================  ===================
+Region                    x (um)               y (um)
+========================  ===================  ===================
+west strip                0 to 6               6 to 394
+slice 0                   6 to 366             306 to 394
+slice 1                   6 to 366             206 to 294
+slice 2                   6 to 366             106 to 194
+slice 3                   6 to 366             6 to 94
+channel                   366 to 378           6 to 394
+distributor               378 to 466           6 to 394
+east region               466 to 538           6 to 394
+north strip               0 to 538             394 to 414
+south strip               0 to 538             0 to 6
+keep-out                  484 to 538           166 to 248
+========================  ===================  ===================
+
+The west strip holds the line-side port buffers. The top's own logic (AXI slave, register
+hub, top registers, reset synchronizers) sits in the north strip above the channel, with
+the AXI pins on the north edge above it. The register bus, the reset stations and the
+clock trunk run down the channel, whose rows get their taps from the floorplan script.
+The east region holds only the plane-side buffers. M7 is vertical and is the top's only
+layer over a partition, so the top cannot cross the distributor from east to west, and
+nothing that a partition needs comes from the east region.
+
+The keep-out is reserved for the fabric SerDes PLL. It is the middle fifth of the east
+edge (414 / 5 = 83 um, from y = 166 to 248) and a tenth of the die width deep (54 um, from
+x = 484). It is a placement blockage and a routing blockage on M1 to M7, and the top's M7
+straps stop at its edge. It splits the plane pins: planes 0 to 3 are above it and planes
+4 to 7 below.
+
+Inside a slice, the ingress sits on the west (about 50 um), then the macro band, then
+queue control (queue table, select, buffer manager) and the frame builder on the east
+(about 80 um). The band holds four face-to-face pairs of cell SRAMs (N and FN). Each pair
+shares a channel of at least 14 um, which carries that quarter's write fan-out and read
+mux, because narrower rows beside a macro get no taps. The two link SRAMs are stacked at
+the east end of the band. Macros sit flush with the core edge. Across the band only M6
+runs horizontally, about 1,300 tracks across 84 um, and about 512 bits cross it.
+
+Inside the distributor, the eight FIFO macros stand in one column, plane 0 at the north,
+with their pins facing west to the crossbar logic. Each plane's link register sits in a
+strip of at least 14 um east of its macro, and the read data crosses the macro on M6. At
+mid-height about 1,300 bits run vertically (four 259-bit slice buses and the two halves of
+the backlog OR), on M3 in the crossbar region and on M5 across the whole width (about
+1,800 tracks). This is the tightest track budget in the design, and it is judged from the
+congestion map of the first placed run.
+
+Pins and buses
+~~~~~~~~~~~~~~
+
+===========  ==============================================================  ======
+Edge         Pins                                                            Count
+===========  ==============================================================  ======
+west         ``line<s>_*``, slice 0 at the north                             1,036
+east         ``plane<p>_*`` and ``plane<p>_status``, plane 0 at the north    1,296
+north        ``s_axi_*``, ``axi_clk``, ``axi_rst_n``                         122
+south        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan            84
+===========  ==============================================================  ======
+
+The pin orders are in doc/integration.rst. Partition pins are on M4 and M6. The buses
+between levels come to 4 x 389 + 8 x 162 = 2,852 bits (per slice 256 data, 3 beat flags,
+frame start and go, and 128 backlog bits; per plane 130 link bits and a 32-bit status
+word). Each bus is listed, with its route, layers, stations and repeaters, in the bus
+table, which must agree with the RTL and the routed database.
+
+Layers
+~~~~~~
+
+The partitions route signals up to M6, and the top up to M7, with M7 its only layer over
+the partitions. M8 and M9 carry power only.
+
+
+Power
+-----
+
+Each partition has M1 rails, M5 and M6 straps, macro grids from the SRAMs' M4 pins up to
+M5, and supply pins on M6. The top has M7 straps that land on the partition pins and an
+M8 and M9 mesh fed from bumps. The bumps are 50 um apart on each rail, with 16 um pads,
+and the source points sit on the M9 straps under each pad.
+
+Static IR drop may be at most 3% of the supply on each rail. Since the drops of the two
+levels add, the limit is split: 1.0% inside each partition and 2.0% in the top's grid. At
+SS (0.63 V) that is 6.3 mV and 12.6 mV. The IR analysis adds the SRAMs' power at full
+load:
+
+=====================  ========  =====  =============
+Macro                  Power     Count  Total
+=====================  ========  =====  =============
+``fakeram_256x128``    4 mW      32     128 mW
+``fakeram7_256x34``    1.5 mW    8      12 mW
+``fakeram7_64x256``    3 mW      8      24 mW
+=====================  ========  =====  =============
+
+That is 35 mW in each slice, 24 mW in the distributor, and 164 mW over the 48 macros.
+SLVT cells stay under 25% of the cells at every level, checked by a script of our own.
+
+
+Timing budgets
+--------------
+
+=================================  ============  ==================================================
+Interface                          Budget        Note
+=================================  ============  ==================================================
+line-side inputs                   0.56 ns in    segmentation block is adjacent
+plane links                        0.625 ns out  SerDes at the die edge
+plane status                       0.625 ns in   SerDes at the die edge
+AXI4-Lite                          1.0 ns        of its 2.5 ns period, in and out
+partition ports                    0.75 ns       outside the partition, 0.5 ns left inside
+distributor ``plane<p>_status``    0.465 ns      inside the distributor (written exception)
+=================================  ============  ==================================================
+
+Minimum delays are 0 ns. Every partition port is a register through at most a buffer, so
+a partition uses at most 0.5 ns of its own for a port path. Between two partitions, the
+sending partition's 0.5 ns and the receiving partition's 0.5 ns leave about 0.25 ns for
+the top's wire, which holds because the slices and the distributor are 12 um apart. The
+same budgets must hold in all four slice contexts.
+
+The status exception gives the distributor 0.465 ns from its status port to the bitmap
+register, for the decode of valid and segment onto the register enables. Its input delay
+is then 1.25 − 0.465 = 0.785 ns. Of that, 0.625 ns is outside the top, which leaves about
+0.16 ns (0.125 ns after the setup uncertainty) for the top's buffered wire from the east
+pins to the distributor.
+
+The clock has 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV on cells and nets.
+Each partition builds its own clock tree. The top's trunk runs up the 12 um channel from
+the ``clk`` pin on the south edge and balances each partition's pin arrival plus its
+insertion delay, aiming at 30 ps between partitions at SS.
+
+The paths to watch are the 128-way select, the queue table's 128:1 reads, the link-memory
+hop (SRAM clock-to-out of 218 ps, then the bank mux, then the address setup), and the
+crossbar's vertical wires in the distributor.
+
+
+Scan and clock gating
+---------------------
+
+Scan is full muxed-D scan with the ASAP7 SDFH flops. SDFH has only an inverting output, so
+every chain inverts once per flop. Chains are cut per partition and per clock domain at
+about 1,000 flops:
+
+===========  ======  ===============================
+Level        Chains  Note
+===========  ======  ===============================
+slice        8       each of the four instances
+distributor  6
+top          2       one on ``clk``, one on ``axi_clk``
+total        40
+===========  ======  ===============================
+
+The top takes every chain to ``scan_in`` and ``scan_out`` (the map is in the interface
+document). No chain ends on the first stage of a synchronizer. The RTL ties
+``scan_out`` to 0, and the flow stitches the chains.
+
+Clock gates are ICGs behind the ``clock_gate`` wrapper, one per queue-table entry, per
+FIFO and per counter bank, with ``scan_en`` on the test enable. ``test_mode`` is used only
+to hold the SRAM chip enables low.
+
+
+Verification
+------------
+
+The interface document and the reference model state the behaviour that the RTL and the
+testbench are held to. The reference model
+(model/itm_model.py) is a cell-level Python model of one subsystem. It keeps the queues,
+applies the select rule, builds frames with pads, numbers them, rotates the slices over
+the planes, keeps each plane's FIFO and credit, and gives the plane-link cells in order
+with their headers. Its tests (``make model-test``) check per-queue order, pads and n,
+the select rule on small cases, the rotation of slot k to plane k, a credit stall, the
+credit reload across a core reset, and the full-queue bound below.
+
+The self-checking top-level testbench is written from the interface document by someone
+other than the RTL's author. Its runs are:
+
+=================  =================================================================
+Run                Purpose
+=================  =================================================================
+``workload``       full load, measures cells per kcycle per slice and gives activity
+``spread128``      traffic over all 128 ports, records its figure
+``light``          light load, frames with pads
+``backlog``        select with backlog bits set
+``credit``         credit stall and resume
+``core_reset``     core reset alone in mid-traffic, access in the first cycle after
+``axi_reset``      AXI reset alone in mid-access, access in the first cycle after
+``regs``           every register through AXI, DECERR and SLVERR
+``orphan``         orphan beats on the line
+``bad_status``     credit returns that saturate the counter
+``one_per_frame``  one cell per queue per frame, back-to-back grants of one queue
+``fill512``        all 512 cells of one slice in one queue
+=================  =================================================================
+
+A top-level simulation of our own measures the two fixed latencies. The Murphi models run
+under ``make model``, outside CI. A scan shift simulation runs through every chain, and a
+four-state simulation checks that no control output is unknown after reset.
+
+
+Full load
+---------
+
+Every plane slot carries exactly what was granted, so a pad is a plane slot lost for good,
+and a slice runs at line rate only if it finds a full queue at every grant. Full load is
+therefore defined as every line offered one cell every two cycles, in trains of 1 to 24
+cells, to at most 32 destination ports per slice.
+
+Under this definition line rate holds at any depth above 224. With 32 ports in use, a
+slice that holds more than 7 x 32 = 224 cells must have a queue with 8 or more, so every
+grant finds a full queue and sends 8 cells. A slice that falls behind its input holds
+more cells with every padded frame, so it soon passes 224 cells, and from then on it
+sends as many cells as arrive. The reference model checks the bound directly and runs trains over 32 ports
+at line rate with 256 and 512 cells.
+
+Traffic spread over all 128 ports is different. It can leave a 7-cell remainder in every
+queue, which is 896 cells, more than the buffer holds. A slice in that state sends padded
+frames and falls below line rate. With 9-cell trains over 128 ports, for example, the
+reference model gives about 85% of line rate with a 256-cell buffer. With 512 cells, the
+same model's trains of 9 and 15 cells to successive ports stay at or near line rate,
+because a port is revisited before its remainder has aged out. The ``spread128`` run
+measures this case on the design and records its figure, with the 896-cell remainder as
+the cause of any shortfall. It is not held to the line-rate target.
