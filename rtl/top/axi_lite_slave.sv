@@ -46,7 +46,6 @@ module axi_lite_slave (
   logic write_ready;
   logic read_ready;
   logic busy;
-  logic read_first;
 
   logic write_handshake;
   logic read_handshake;
@@ -63,17 +62,16 @@ module axi_lite_slave (
   assign read_handshake = read_ready && s_axi_arvalid;
   assign response_taken = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
 
-  // choose the next transfer, alternating when both wait
+  // next transfer, writes first
   assign free = enable && !busy && !write_ready && !read_ready;
-  assign start_write = free && s_axi_awvalid && s_axi_wvalid && !(s_axi_arvalid && read_first);
-  assign start_read = free && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid && !read_first);
+  assign start_write = free && s_axi_awvalid && s_axi_wvalid;
+  assign start_read = free && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
       busy <= 1'b0;
-      read_first <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       write_ready <= start_write;
@@ -81,7 +79,6 @@ module axi_lite_slave (
       access_valid <= write_handshake || read_handshake;
       if (write_handshake || read_handshake) begin
         busy <= 1'b1;
-        read_first <= write_handshake;
       end else if (response_taken) begin
         busy <= 1'b0;
       end
