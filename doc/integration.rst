@@ -1,0 +1,192 @@
+Vervain-ITM integration notes
+=============================
+
+Vervain-ITM (``vervain_itm``) is one fabric ingress subsystem, and the chip places four
+of them. Each is a 538 x 414 um block (a first estimate, see the specification's
+floorplan) with its line-side ports on the west edge, its plane links on the east edge,
+its AXI4-Lite register port on the north edge, and clock, reset and scan on the south
+edge. This note lists what the chip must provide and what it gets. The port behaviour is
+specified in doc/interface.rst.
+
+
+Clocks
+------
+
+===========  ========  ==========================================================
+Pin          Period    Requirement
+===========  ========  ==========================================================
+``clk``      1.25 ns   core clock, 800 MHz in func, 10 ns in scan shift
+``axi_clk``  2.50 ns   ``clk`` divided by two, 10 ns in scan shift
+===========  ========  ==========================================================
+
+``clk`` and ``axi_clk`` must come from one clock generator, with every rising edge of
+``axi_clk`` on a rising edge of ``clk``. The block times them as synchronous clocks and
+crosses between them with no synchronizers. The chip must deliver the two clocks to the
+block's pins within 20 ps of each other, at every corner. The block's constraints add
+this 20 ps to the uncertainty between the two clocks (55 ps setup, 28 ps hold). A larger
+skew at the pins breaks the hold margin of the register hub's crossing.
+
+Both clocks must run while a reset is asserted, because every register resets
+synchronously.
+
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and may be asserted and released
+at any time, together or alone. Each is synchronized inside the block by two flops. A
+reset must stay asserted for at least 4 cycles of its own clock to be seen. The block
+leaves every port idle while the logic behind it is in reset, and the interface document
+(section Resets) states what a reset of each domain alone does. After a core reset each
+plane link waits for its plane's credit answer before it sends a cell.
+
+
+I/O budgets
+-----------
+
+These apply in func mode. Minimum delays are 0 ns.
+
+===========================  =====================  ===========================
+Ports                        Budget outside block   Edge
+===========================  =====================  ===========================
+``line<s>_*`` inputs         0.56 ns                west
+``plane<p>_*`` outputs       0.625 ns               east
+``plane<p>_status``          0.625 ns               east
+``s_axi_*``                  1.0 ns of 2.5 ns       north
+===========================  =====================  ===========================
+
+``line<s>_ready`` comes from a slice register through buffers only. The requirements give
+it no budget of its own, and we ask the chip to allow it the line-side 0.56 ns. The
+line-side budget assumes the segmentation block is placed next to the west edge, and
+the plane budgets assume the fabric SerDes at the die edge next to the east edge.
+
+
+Pin sides and orders
+--------------------
+
+The block's pins are on M4 and M6 on the west and east edges, and on M5 and M7 on the
+north and south edges. Within a bus the lowest bit comes first in the order given.
+
+==========  ======================================================================
+Edge        Order
+==========  ======================================================================
+west        north to south: slice 0, 1, 2, 3. Each slice's group is
+            ``line<s>_valid``, ``line<s>_first``, ``line<s>_data``,
+            ``line<s>_ready``, and lies beside that slice.
+east        north to south: planes 0 to 3 above the keep-out, planes 4 to 7 below
+            it. Each plane's group is ``plane<p>_valid``, ``plane<p>_first``,
+            ``plane<p>_data``, ``plane<p>_status``, so the status sits beside its
+            link.
+north       the AXI4-Lite channels AW, W, B, AR, R, then ``axi_clk`` and
+            ``axi_rst_n``, above the channel between the slices and the distributor
+south       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+            ``scan_out``, below the same channel
+==========  ======================================================================
+
+The middle fifth of the east edge (y = 166 to 248 um) carries no pin. A keep-out a tenth
+of the die width deep (x = 484 to 538 um) is left for the fabric SerDes PLL. It holds no
+cell or macro and no signal routing on M1 to M7.
+
+
+Scan
+----
+
+The block has 40 chains for full muxed-D scan, shifted at 100 MHz with ``scan_en`` and
+``test_mode`` high. ``scan_in[i]`` and ``scan_out[i]`` serve these chains:
+
+=========  ====================================
+Bits       Chain
+=========  ====================================
+0 to 31    slice s, chain i, at bit 8s + i
+32 to 37   distributor, chain i, at bit 32 + i
+38         top, ``clk`` domain
+39         top, ``axi_clk`` domain
+=========  ====================================
+
+Every chain inverts once per flop, because the scan flops have an inverting output only.
+The chip's test patterns must allow for this. In func mode ``scan_en`` and ``test_mode``
+must be held at 0.
+
+
+Plane side
+----------
+
+Each plane must keep to these rules for its link and status channel:
+
+* A link cell is four 128-bit beats in consecutive cycles with ``plane<p>_valid`` high
+  and ``plane<p>_first`` on the first beat. The plane must discard a cell that stops
+  short of four beats. This happens only when the block's core is reset in the middle of
+  a cell.
+* A cycle with ``plane<p>_first`` high and ``plane<p>_valid`` low is a credit request.
+  The plane answers it with one status word that carries the absolute flag, and sends an
+  absolute word at no other time.
+* The absolute credit is the plane's free space for this link, in cells, less the
+  credits that it has freed but not yet returned, and at most 127. Sending the answer
+  must not cancel any return still owed, which later words then carry as usual.
+* Each freed cell is returned exactly once, in the returned field (0 to 15 per word, one
+  word per cycle at most).
+* Pad cells take buffer space and credit like any other cell. The plane drops them after
+  the header has been read.
+
+With these rules the credit that the block loads after a core reset matches the plane's
+free space exactly (the reason is given in the interface document, section Credit rule).
+
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail across the hierarchy, split as 1.0% inside each
+partition and 2.0% in the block's top grid. The chip's own grid and bumps must deliver
+the supply at the block's M9 straps within the chip's own share. The block's power
+analysis assumes bumps on a 50 um pitch per rail with 16 um pads over the whole block.
+The SRAMs add 164 mW at full load (35 mW in each slice, 24 mW in the distributor).
+
+
+Hand-off views
+--------------
+
+Each level is handed off with the same set of views. They are produced by the project's
+Makefile from the committed sources and are never committed themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``itm_slice``
+     - ``itm_distributor``
+     - ``vervain_itm``
+     - Use
+   * - GDS
+     - not built
+     - not built
+     - not built
+     - layout
+   * - LEF
+     - not built
+     - not built
+     - not built
+     - abstract
+   * - Liberty
+     - not built
+     - not built
+     - not built
+     - timing model
+   * - netlist
+     - not built
+     - not built
+     - not built
+     - logic and equivalence
+   * - SPEF
+     - not built
+     - not built
+     - not built
+     - parasitics
+   * - SDC
+     - not built
+     - not built
+     - not built
+     - constraints and budgets
+
+At the time of this note no level has reached routing, so no view is built yet, and this
+table is updated as each view is first produced. The budgets, the pin orders above and
+the bus table are handed off with the views.
