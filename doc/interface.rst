@@ -540,7 +540,9 @@ Resets
 
 The core reset (``rst_n``) and the AXI reset (``axi_rst_n``) are asynchronous at the top's
 pins, each is synchronized in its own clock domain, and each can be asserted alone. The
-core reset reaches all five partitions on the same edge. While a domain is in reset, no
+core reset reaches all five partitions on the same edge. A reset takes effect inside the
+block two cycles of its clock after its pin falls, because of the synchronizer, and the
+rules of this section count from then. While a domain is in reset, no
 port behind it accepts a transfer: ``line<s>_ready`` and every ``plane<p>_valid`` and
 ``plane<p>_first`` are low, status words are ignored, no partition acknowledges a register
 request, and every AXI ready is low.
