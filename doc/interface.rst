@@ -141,7 +141,8 @@ Queues and frames
 
 Every accepted cell is appended to the queue named by its destination field. A queue
 holds its cells in arrival order, and the cells of one queue leave the slice in that
-order.
+order. Since one frame spreads its cells over the eight planes, the order of a queue's
+cells on the fabric side is the order of (frame number, slot) within one source slice.
 
 Select rule
 ~~~~~~~~~~~
@@ -170,11 +171,12 @@ and no backlog bit changes at the slice ports from cycle t − 40 to cycle t. A 
 data beat is at the slice port by cycle t − 40 is always counted, and so is the previous
 grant.
 
-This is the padded-frame dispatch of the padded-frame in-order switching paper for MMM
-Clos networks (Journal of Electronics and Information Technology, 2012, section 2.1),
-with the backlog bitmap taking the place of the middle-stage threshold. The bit-reversed
-order follows the binary reversal of the self-routed cell interleaving paper ("An
-Efficient Self-routed Scheme for Multi-stage Switching Network", section 3.1).
+This is the padded-frame dispatch of Gao, Qiu, Zhang and Li, "An in-order packet
+switching algorithm for MMM Clos networks based on padded frames" (Journal of Electronics
+and Information Technology, 2012, in Chinese, title translated), section 2.1, with the
+backlog bitmap in the place of the middle-stage buffer threshold. The bit-reversed order
+is the binary reversal of Ni, Zhang, Chen and Xu, "An Efficient Self-routed Scheme for
+Multi-stage Switching Network" (Telecommunication Engineering, 2012), section 3.1.
 
 Frames and pads
 ~~~~~~~~~~~~~~~

@@ -166,8 +166,11 @@ It reads a snapshot of the lengths, full flags and backlog bits taken after the 
 grant has been applied, and it may use up to 12 cycles of pipeline. The 128-way
 comparison is the hardest timing in the slice, so select was built first. The
 bit-reversed order spreads successive grants across the queue numbers, in the way that
-the binary reversal of the cell interleaving paper ("An Efficient Self-routed Scheme for
-Multi-stage Switching Network", section 3.1) spreads consecutive cells across time slots.
+the binary reversal in "An Efficient Self-routed Scheme for Multi-stage Switching
+Network" (section 3.1) spreads consecutive cells across time slots. The frame with pads
+is the padded-frame dispatch of "An in-order packet switching algorithm for MMM Clos
+networks based on padded frames" (section 2.1), both cited in full in the interface
+document.
 
 ``frame_builder`` grants at ``frame_start`` when ``frame_go`` is high. It takes n =
 min(8, length) cells. It chases the pointers at one hop per two cycles, reads each cell
