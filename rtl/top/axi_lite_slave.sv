@@ -87,14 +87,23 @@ module axi_lite_slave (
 
   // access fields
   always_ff @(posedge clk) begin
-    if (write_handshake) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wstrb <= '0;
+    end else if (write_handshake) begin
       access_write <= 1'b1;
       access_addr <= s_axi_awaddr;
-      access_wdata <= s_axi_wdata;
       access_wstrb <= s_axi_wstrb;
     end else if (read_handshake) begin
       access_write <= 1'b0;
       access_addr <= s_axi_araddr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_handshake) begin
+      access_wdata <= s_axi_wdata;
     end
   end
 

@@ -129,16 +129,25 @@ module register_hub #(
     end
   end
 
-  // request fields, read by the core side only while request_pending is high
+  // request fields
   always_ff @(posedge axi_clk) begin
-    if (issue) begin
+    if (!axi_rst_n) begin
+      request_tag <= 2'd0;
+      request_write <= 1'b0;
+      request_select <= '0;
+    end else if (issue) begin
       request_tag <= taken_tag + 2'd1;
       request_write <= access_write;
-      request_addr <= access_addr[11:0];
-      request_wdata <= access_wdata;
       for (int p = 0; p < PARTITIONS; p++) begin
         request_select[p] <= region == 4'(p + 1);
       end
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (issue) begin
+      request_addr <= access_addr[11:0];
+      request_wdata <= access_wdata;
     end
   end
 
@@ -181,14 +190,15 @@ module register_hub #(
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      partition_write <= request_write;
-      partition_addr <= request_addr;
-      partition_wdata <= request_wdata;
-    end
     if (core_busy && ack) begin
       done_rdata <= ack_rdata;
     end
   end
+
+  // The request fields go to the stations straight from the AXI side, which holds them until the response,
+  // so they are steady when a station takes them with the partition_req pulse.
+  assign partition_write = request_write;
+  assign partition_addr = request_addr;
+  assign partition_wdata = request_wdata;
 
 endmodule
