@@ -134,42 +134,43 @@ module queue_select_tb;
 
   task automatic drive_noise();
     for (int q = 0; q < QUEUES; q++) begin
-      full[q] <= 1'($urandom_range(0, 1));
-      nonempty[q] <= 1'($urandom_range(0, 1));
-      backlog[q] <= 1'($urandom_range(0, 1));
-      length[q*LEN_W +: LEN_W] <= LEN_W'($urandom_range(0, CELL_DEPTH));
+      full[q] = 1'($urandom_range(0, 1));
+      nonempty[q] = 1'($urandom_range(0, 1));
+      backlog[q] = 1'($urandom_range(0, 1));
+      length[q*LEN_W +: LEN_W] = LEN_W'($urandom_range(0, CELL_DEPTH));
     end
   endtask
 
   task automatic drive_snapshot(snapshot_t snap);
-    full <= snap.full;
-    nonempty <= snap.nonempty;
-    backlog <= snap.backlog;
+    full = snap.full;
+    nonempty = snap.nonempty;
+    backlog = snap.backlog;
     for (int q = 0; q < QUEUES; q++) begin
-      length[q*LEN_W +: LEN_W] <= LEN_W'(snap.length[q]);
+      length[q*LEN_W +: LEN_W] = LEN_W'(snap.length[q]);
     end
   endtask
 
-  // One select: the snapshot is on the inputs only in the cycle of start, and noise is driven
-  // in every other cycle. A grant of the previous result may come before start or with it.
+  // One select, driven on the falling edge. The snapshot is on the inputs only in the cycle of
+  // start, with noise in every other cycle. A grant of the previous result may come before start
+  // or with it.
   task automatic run_select(snapshot_t snap, bit take_grant, bit grant_with_start);
     int gap = $urandom_range(0, 4);
     if (take_grant && !grant_with_start) begin
-      grant_taken <= 1'b1;
-      @(posedge clk);
-      grant_taken <= 1'b0;
+      grant_taken = 1'b1;
+      @(negedge clk);
+      grant_taken = 1'b0;
     end
-    repeat (gap) @(posedge clk);
+    repeat (gap) @(negedge clk);
     drive_snapshot(snap);
-    start <= 1'b1;
-    grant_taken <= take_grant && grant_with_start;
-    @(posedge clk);
-    start <= 1'b0;
-    grant_taken <= 1'b0;
+    start = 1'b1;
+    grant_taken = take_grant && grant_with_start;
+    @(negedge clk);
+    start = 1'b0;
+    grant_taken = 1'b0;
     drive_noise();
-    repeat (LATENCY) @(posedge clk);
-    while (expected.size() != 0) @(posedge clk);
-    @(posedge clk);
+    repeat (LATENCY) @(negedge clk);
+    while (expected.size() != 0) @(negedge clk);
+    @(negedge clk);
   endtask
 
   // model updates and checks, sampled at every rising edge
@@ -237,13 +238,13 @@ module queue_select_tb;
     all_backlog = '1;
 
     drive_noise();
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if ($isunknown({result_valid, result_some, result_full, result_queue})) begin
       $error("outputs unknown in reset");
       errors++;
     end
-    rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
 
     // all empty
     foreach (lengths[q]) lengths[q] = 0;
@@ -339,18 +340,18 @@ module queue_select_tb;
     for (int spacing = 1; spacing <= 2; spacing++) begin
       for (int n = 0; n < 40; n++) begin
         drive_snapshot(random_snapshot());
-        start <= 1'b1;
-        @(posedge clk);
-        start <= 1'b0;
+        start = 1'b1;
+        @(negedge clk);
+        start = 1'b0;
         drive_noise();
-        repeat (spacing - 1) @(posedge clk);
+        repeat (spacing - 1) @(negedge clk);
       end
-      repeat (LATENCY) @(posedge clk);
-      while (expected.size() != 0) @(posedge clk);
-      @(posedge clk);
+      repeat (LATENCY) @(negedge clk);
+      while (expected.size() != 0) @(negedge clk);
+      @(negedge clk);
     end
 
-    repeat (LATENCY + 2) @(posedge clk);
+    repeat (LATENCY + 2) @(negedge clk);
     $display("queue_select_tb: %0d results checked (%0d round-robin, %0d longest, %0d idle), %0d pointer moves, %0d errors",
              checked, round_robin_results, longest_results, idle_results, pointer_moves, errors);
     if (errors != 0 || checked < RANDOM_SNAPSHOTS) begin
