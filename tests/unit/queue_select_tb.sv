@@ -49,7 +49,7 @@ module queue_select_tb;
     .result_full  (result_full)
   );
 
-  always #0.625 clk = ~clk;
+  always #1 clk = ~clk;
 
   int cycle = 0;
   int errors = 0;

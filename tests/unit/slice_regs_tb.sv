@@ -64,7 +64,7 @@ module slice_regs_tb;
     .queue_descriptor (queue_descriptor)
   );
 
-  always #0.625 clk = ~clk;
+  always #1 clk = ~clk;
 
   // queue table with its read latency
   entry_t table_entries [QUEUES];
