@@ -9,4 +9,5 @@ all: help
 help:
 	@echo "targets: test model synth place signoff clean"
 
+include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
