@@ -92,11 +92,20 @@ module frame_scheduler
     end
   end
 
-  // promise release at the second beat of each plane's cell
+  // Promises are released at the second beat of each plane's cell, decoded one cycle ahead.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      release_offset[p] = arrival_phase - 4'(2 * p + 1);
-      release_cell[p] = (release_offset[p][1:0] == 2'd0) && arrival_go[release_offset[p][3:2]];
+      release_offset[p] = arrival_phase - 4'(2 * p);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_cell <= '0;
+    end else begin
+      for (int p = 0; p < PLANES; p++) begin
+        release_cell[p] <= (release_offset[p][1:0] == 2'd0) && arrival_go[release_offset[p][3:2]];
+      end
     end
   end
 

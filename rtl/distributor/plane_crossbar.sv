@@ -19,12 +19,16 @@ module plane_crossbar
 
   localparam int SOURCE_LOW = 40;
 
+  // The source select of each plane is kept in one copy per 32-bit lane, to bound its fan-out.
+  localparam int LANES = 8;
+  localparam int LANE_W = BEAT_W / LANES;
+
   logic [SLICES-1:0]               valid_q;
   logic [SLICES-1:0]               first_q;
   logic [SLICES-1:0][BEAT_W-1:0]   data_q;
   logic [3:0]                      next_phase;
   logic [PLANES-1:0][3:0]          next_offset;
-  logic [PLANES-1:0][SLICES-1:0]   source;
+  logic [PLANES-1:0][LANES-1:0][SLICES-1:0]  source;
   logic [PLANES-1:0]               header_beat;
   logic [SLICES-1:0]               header_ok;
 
@@ -58,8 +62,10 @@ module plane_crossbar
       header_beat <= '0;
     end else begin
       for (int p = 0; p < PLANES; p++) begin
-        for (int s = 0; s < SLICES; s++) begin
-          source[p][s] <= (next_offset[p][3:2] == 2'(s));
+        for (int l = 0; l < LANES; l++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            source[p][l][s] <= (next_offset[p][3:2] == 2'(s));
+          end
         end
         header_beat[p] <= (next_offset[p][1:0] == 2'd0);
       end
@@ -71,7 +77,7 @@ module plane_crossbar
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
-      cell_start[p] = header_beat[p] && |(source[p] & header_ok);
+      cell_start[p] = header_beat[p] && |(source[p][0] & header_ok);
     end
   end
 
@@ -79,12 +85,14 @@ module plane_crossbar
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       cell_data[p] = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        cell_data[p] = cell_data[p] | (data_q[s] & {BEAT_W{source[p][s]}});
+      for (int l = 0; l < LANES; l++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          cell_data[p][l*LANE_W +: LANE_W] = cell_data[p][l*LANE_W +: LANE_W] | (data_q[s][l*LANE_W +: LANE_W] & {LANE_W{source[p][l][s]}});
+        end
       end
       if (header_beat[p]) begin
-        cell_data[p][SOURCE_LOW+1] = source[p][2] | source[p][3];
-        cell_data[p][SOURCE_LOW] = source[p][1] | source[p][3];
+        cell_data[p][SOURCE_LOW+1] = source[p][SOURCE_LOW/LANE_W][2] | source[p][SOURCE_LOW/LANE_W][3];
+        cell_data[p][SOURCE_LOW] = source[p][SOURCE_LOW/LANE_W][1] | source[p][SOURCE_LOW/LANE_W][3];
       end
     end
   end
