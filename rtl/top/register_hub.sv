@@ -195,8 +195,9 @@ module register_hub #(
     end
   end
 
-  // The request fields go to the stations straight from the AXI side, which holds them until the response,
-  // so they are steady when a station takes them with the partition_req pulse.
+  // The request fields go to the stations straight from the AXI side. It changes them only when it issues
+  // a request, which is at least three axi_clk cycles after the core side took the previous one, so they are
+  // steady when a station takes them with the partition_req pulse.
   assign partition_write = request_write;
   assign partition_addr = request_addr;
   assign partition_wdata = request_wdata;

@@ -1,4 +1,6 @@
-// Register path of the top: AXI slave, register hub, stations and resets, with partition stand-ins
+// Register path of the top: AXI slave, register hub, stations and resets, with partition stand-ins.
+// With REAL_DISTRIBUTOR defined, the distributor is the real one and its CTRL register stands in for the
+// stand-in's words.
 `timescale 1ps/1ps
 
 module tb;
@@ -142,7 +144,7 @@ module tb;
 
   // A ready may lag the start of a core reset by two clk cycles, and must stay low for three clk cycles after
   // the partitions leave reset. Oldest sample on the left.
-  assign core_reset_history = {core_reset_last, dut.partition_rst_n[0]};
+  assign core_reset_history = {core_reset_last, dut.u_slice0.rst_n};
 
   always @(posedge clk) begin
     core_reset_last <= core_reset_history[2:0];
@@ -151,11 +153,10 @@ module tb;
       $error("AXI ready high during or right after a core reset (history %b)", core_reset_history);
       errors++;
     end
-    for (int p = 1; p < 5; p++) begin
-      if (dut.partition_rst_n[p] !== dut.partition_rst_n[0]) begin
-        $error("partition %0d leaves reset on another edge than partition 0", p);
-        errors++;
-      end
+    if (dut.u_slice1.rst_n !== dut.u_slice0.rst_n || dut.u_slice2.rst_n !== dut.u_slice0.rst_n
+        || dut.u_slice3.rst_n !== dut.u_slice0.rst_n || dut.u_distributor.rst_n !== dut.u_slice0.rst_n) begin
+      $error("the partitions' resets differ");
+      errors++;
     end
   end
 
@@ -295,10 +296,33 @@ module tb;
     return 16'(16'h1000 * (partition + 1));
   endfunction
 
-  function automatic int partition_requests();
-    return dut.u_slice0.u_registers.requests + dut.u_slice1.u_registers.requests
-         + dut.u_slice2.u_registers.requests + dut.u_slice3.u_registers.requests
-         + dut.u_distributor.u_registers.requests;
+  int partition_requests;
+
+  initial partition_requests = 0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (dut.reg_req[p] === 1'b1) begin
+        partition_requests++;
+      end
+    end
+  end
+
+  // distributor word as stored: the real distributor keeps CTRL[7:0]
+  function automatic logic [31:0] distributor_word(input logic [31:0] value);
+`ifdef REAL_DISTRIBUTOR
+    return value & 32'h0000_00FF;
+`else
+    return value;
+`endif
+  endfunction
+
+  function automatic int partition_words(input int partition);
+`ifdef REAL_DISTRIBUTOR
+    return partition < 4 ? 4 : 1;
+`else
+    return 4;
+`endif
   endfunction
 
   // stale acknowledgement after an AXI reset
@@ -356,28 +380,34 @@ module tb;
 
     // every partition region, at the stand-ins' acknowledgement delays of 2, 3 and 4 cycles
     write_expect(base(3) + 16'h010, 32'd3, OKAY);
+`ifndef REAL_DISTRIBUTOR
     write_expect(base(4) + 16'h010, 32'd2, OKAY);
+`else
+    read_expect(base(4), 32'h0000_00FF, OKAY);
+`endif
     for (int p = 0; p < 5; p++) begin
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < partition_words(p); w++) begin
         write_expect(base(p) + 16'(4 * w), pattern(p, w), OKAY);
       end
     end
     for (int p = 0; p < 5; p++) begin
-      for (int w = 0; w < 4; w++) begin
-        read_expect(base(p) + 16'(4 * w), pattern(p, w), OKAY);
+      for (int w = 0; w < partition_words(p); w++) begin
+        read_expect(base(p) + 16'(4 * w), p == 4 ? distributor_word(pattern(p, w)) : pattern(p, w), OKAY);
       end
     end
     read_expect(base(3) + 16'h010, 32'd3, OKAY);
+`ifndef REAL_DISTRIBUTOR
     read_expect(base(4) + 16'h010, 32'd2, OKAY);
+`endif
     read_expect(base(4) + 16'hFFC, 32'h0, OKAY);
 
     // decode errors leave the partitions untouched
-    requests = partition_requests();
+    requests = partition_requests;
     read_expect(16'h6000, 32'h0, DECERR);
     read_expect(16'hFFFC, 32'h0, DECERR);
     write_expect(16'h7004, 32'hDEAD_0001, DECERR);
     write_expect(16'hF000, 32'hDEAD_0002, DECERR);
-    if (partition_requests() != requests) begin
+    if (partition_requests != requests) begin
       $error("a decode error reached a partition");
       errors++;
     end
@@ -493,7 +523,7 @@ module tb;
     rst_n = 1'b1;
     write_expect(base(4), 32'h0D0D_0001, OKAY);
     check_prompt("overlapping resets");
-    read_expect(base(4), 32'h0D0D_0001, OKAY);
+    read_expect(base(4), distributor_word(32'h0D0D_0001), OKAY);
     read_expect(base(1) + 16'h010, 32'd4, OKAY);
 
     repeat (20) @(posedge clk);

@@ -20,7 +20,6 @@ module partition_register_model (
   logic        write;
   logic [11:0] addr;
   logic [31:0] wdata;
-  int          requests;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,14 +62,5 @@ module partition_register_model (
       end
     end
   end
-
-  // request count for the testbench
-  always_ff @(posedge clk) begin
-    if (reg_req === 1'b1) begin
-      requests <= requests + 1;
-    end
-  end
-
-  initial requests = 0;
 
 endmodule
