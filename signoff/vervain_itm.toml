@@ -1,0 +1,50 @@
+# Top level with the five hardened partitions
+include = "signoff/vervain_itm.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/vervain_itm/synth.v"
+def = "build/vervain_itm/final.def"
+gds = "build/vervain_itm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vervain_itm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vervain_itm.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "itm_slice"
+lef = "build/itm_slice/itm_slice.lef"
+gds = "build/itm_slice/final.gds"
+lib = { slow = "build/itm_slice/itm_slice_SS.lib", typical = "build/itm_slice/itm_slice_TT.lib", fast = "build/itm_slice/itm_slice_FF.lib" }
+
+[[macro]]
+name = "itm_distributor"
+lef = "build/itm_distributor/itm_distributor.lef"
+gds = "build/itm_distributor/final.gds"
+lib = { slow = "build/itm_distributor/itm_distributor_SS.lib", typical = "build/itm_distributor/itm_distributor_TT.lib", fast = "build/itm_distributor/itm_distributor_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the top's own scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer"
