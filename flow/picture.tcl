@@ -1,0 +1,27 @@
+# Picture of a placed level, read from its DEF
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block [split [expr {[info exists ::env(FLOW_BLOCK_LEFS)] ? $::env(FLOW_BLOCK_LEFS) : ""}]] {
+  read_lef $block
+}
+read_def $::env(FLOW_DEF)
+
+# The supply straps and pins would hide the cells, so they are left out
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach pin [$net getBTerms] {
+      odb::dbBTerm_destroy $pin
+    }
+  }
+}
+
+save_image -width 1600 $::env(FLOW_IMAGE)

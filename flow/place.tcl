@@ -1,0 +1,39 @@
+# Placement of one level: global placement, electrical repair, legal placement
+source flow/common.tcl
+
+read_db $out/scan.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# Constraints: every endpoint timed, every register clocked
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
+  error "placement: check_setup found unconstrained endpoints, unclocked registers or loops"
+}
+
+# Global placement, timed; the cells fill about a quarter of the room beside the
+# macros, so a moderate density keeps each unit together without crowding pins
+global_placement -timing_driven -density $::env(FLOW_DENSITY)
+write_db $out/global_place.odb
+if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_place"} {
+  exit
+}
+
+# Slew, capacitance and fanout, then legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Timing at SS with ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out/place_timing.rpt
+report_tns -digits 1 >> $out/place_timing.rpt
+report_worst_slack -min -digits 1 >> $out/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $out/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 > $out/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place_electrical.rpt
+report_design_area > $out/place_area.rpt
+
+write_db $out/place.odb
+write_def $out/place.def
