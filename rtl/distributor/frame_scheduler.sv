@@ -32,6 +32,7 @@ module frame_scheduler
   logic [PLANES-1:0]                room;
   logic                             all_room;
   logic [SLICES-1:0]                start_now;
+  logic [SLICES-1:0]                arrival_load;
   logic                             promise;
   logic [PLANES-1:0][3:0]           release_offset;
   logic [PLANES-1:0]                release_cell;
@@ -56,10 +57,16 @@ module frame_scheduler
 
   assign all_room = &room;
 
-  // frame starts
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      start_now[s] = (phase == 4'(4 * s));
+  // frame starts and arrival loads, decoded one cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_now <= '0;
+      arrival_load <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        start_now[s] <= (phase == 4'(4 * s - 1));
+        arrival_load[s] <= (arrival_phase == 4'(4 * s - 2));
+      end
     end
   end
 
@@ -85,7 +92,7 @@ module frame_scheduler
       arrival_go <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        if (arrival_phase == 4'(4 * s - 1)) begin
+        if (arrival_load[s]) begin
           arrival_go[s] <= go_history[s][HISTORY-1];
         end
       end

@@ -371,8 +371,7 @@ module tb;
         word[31] = 1'b1;
         word[27:24] = 4'd0;
         word[23] = 1'b1;
-        word[22:16] = 7'(PLANE_DEPTH - occupancy[p]);
-        owed[p] = 0;
+        word[22:16] = 7'(PLANE_DEPTH - occupancy[p] - owed[p]);
         answer_due[p] = 0;
       end else if (stale_due[p] != 0 && cycle >= stale_due[p]) begin
         word[31] = 1'b1;
