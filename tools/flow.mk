@@ -44,7 +44,7 @@ TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: synth floorplan place groute pictures views flow-ci
+.PHONY: synth floorplan place groute pictures views ci-flow ci-equivalence
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/floorplan.odb)
@@ -103,23 +103,27 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(foreach m,fakeram_256x128 fakeram7_256x34 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 
-flow-ci: $(BUILD)/itm_slice/place.odb
+ci-flow: $(BUILD)/itm_slice/place.odb
+
+ci-equivalence: $(BUILD)/itm_slice/place.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cd $(ROOT) && FLOW_LEVEL=itm_slice FLOW_OUT=$(BUILD)/itm_slice FLOW_FROM=place FLOW_NETLIST=$(EQ_DIR)/in/place.v \
 	  $(LAYPNR) -exit flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	$(GATESYN) ref --top itm_slice $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_itm_slice) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	cp -r $(realpath $(BUILD))/itm_slice/stages $(EQ_DIR)/in/stages
-	{ echo "input_paths: [[in/ref.v, in/ref.v.boxes], [in/place.v, in/ref.v.boxes]]"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: itm_slice"; \
 	  echo "verilog_design2_top: itm_slice"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(EQ_LIBS)))']"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk]"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: [in/stages]"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "budget_wall_s: 600"; \
 	  echo "report_json: report.json"; } > $(EQ_DIR)/job.yaml
