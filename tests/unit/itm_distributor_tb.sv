@@ -124,7 +124,6 @@ module tb;
   int   drain_percent;
   int   status_percent;
   bit   ample_credit;
-  bit   sever_backlog_check;
 
   // cycle count and the distributor's own reset register
   logic dut_reset_n;
@@ -158,7 +157,6 @@ module tb;
   int               latency_short;
   bit               drain_stop;
   bit               plane_quiet [PLANES];
-  logic [QUEUES-1:0] plane_bitmap [PLANES];
   logic [QUEUES-1:0] mirror_bitmap [PLANES];
   logic [QUEUES-1:0] mirror_backlog;
   bit               duplicate_answer [PLANES];
@@ -260,6 +258,9 @@ module tb;
     cell_record_t record;
     logic [2*BEAT_W-1:0] want;
     int latency;
+    if (test_mode) begin
+      return;
+    end
     if (expected[p].size() == 0) begin
       $error("plane %0d: cell received with none expected", p);
       errors++;
@@ -390,7 +391,6 @@ module tb;
       if (word[31]) begin
         word[30:28] = 3'(segment);
         word[15:0] = 16'($urandom) & 16'($urandom);
-        plane_bitmap[p][16*segment +: 16] = word[15:0];
       end
       if (!status_override[p]) begin
         plane_status[p] <= word;
@@ -446,6 +446,10 @@ module tb;
         end
         if (u_dut.g_plane[p].u_fifo.write_second && u_dut.g_plane[p].u_fifo.level == 6'd32) begin
           $error("plane %0d: FIFO overflow", p);
+          errors++;
+        end
+        if (test_mode && u_dut.g_plane[p].u_fifo.memory_enable) begin
+          $error("plane %0d: SRAM enabled in test mode", p);
           errors++;
         end
         if (u_dut.g_plane[p].u_fifo.writing &&
@@ -548,7 +552,6 @@ module tb;
     drain_stop = 1'b0;
     for (int p = 0; p < PLANES; p++) begin
       plane_status[p] = '0;
-      plane_bitmap[p] = '0;
       occupancy[p] = 0;
       owed[p] = 0;
       answer_due[p] = 0;
@@ -731,6 +734,16 @@ module tb;
     for (int p = 0; p < PLANES; p++) begin
       check(probe_running[p] == 1'b1, $sformatf("plane %0d not running after the reset", p));
     end
+
+    // test mode holds every SRAM's chip enable low, also under traffic
+    grant_percent = 100;
+    wait_cycles(100);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(200);
+    @(negedge clk);
+    test_mode = 1'b0;
+    grant_percent = 0;
 
     $display("cells: %0d with latency %0d, %0d longer, %0d shorter", latency_exact, CELL_LATENCY, latency_long,
              latency_short);
