@@ -109,7 +109,7 @@ module itm_distributor
   logic [PLANES-1:0]               credit_error;
   logic [PLANES-1:0][QUEUES-1:0]   bitmap;
 
-  // The slice pad flag is carried in the header, so its port is not used here.
+  // scan chains are stitched in layout
   assign scan_out = '0;
 
   // reset port register
@@ -117,7 +117,7 @@ module itm_distributor
     reset_n <= rst_n;
   end
 
-  // slice ports
+  // Slice ports. The pad flag is also in the cell header, so the pad ports are not used here.
   assign slice_valid[0] = slice0_valid;
   assign slice_first[0] = slice0_first;
   assign slice_data[0] = slice0_data;
