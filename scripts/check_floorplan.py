@@ -459,9 +459,9 @@ class Report:
 
 # Checks
 
-def macro_names(design, lef):
+def macro_names(design, lef, partitions=False):
     return sorted(name for name, entry in design.components.items()
-                  if lef.is_block(entry["master"]) and entry["master"] not in LEVELS)
+                  if lef.is_block(entry["master"]) and (partitions or entry["master"] not in LEVELS))
 
 
 def cell_area(design, lef, scan_twins):
@@ -497,6 +497,13 @@ def check_utilization(report, level, placed, floorplan, lef):
     text = (f"{percent:.2f}% (cells {cells:.0f} + macros {macros:.0f} over core {core_area:.0f} um2, "
             f"{stage}; target {UTILIZATION:.0f} +- {UTILIZATION_MARGIN})")
     report.add("PASS" if abs(percent - UTILIZATION) <= UTILIZATION_MARGIN else "FAIL", "utilization", text)
+
+    # after placement, for the record: repair adds buffers, so this figure is not held to the target
+    if floorplan is not None and os.path.abspath(floorplan.path) != os.path.abspath(placed.path):
+        cells, macros = cell_area(placed, lef, scan_twins=False)
+        placed_percent = 100.0 * (cells + macros) / core_area
+        report.add("NOT JUDGED", "placed utilization", f"{placed_percent:.2f}% after placement and repair "
+                   "(the target is the starting utilization)")
 
 
 def check_die(report, level, design, lef):
@@ -561,9 +568,12 @@ def check_keepout(report, level, design, lef):
         boxes = [tuple(design.um(v) for v in box) for k, box in design.blockages if k == kind]
         if not covered(region, boxes, SNAP):
             faults.append(f"no {'placement' if kind == 'PLACEMENT' else kind + ' routing'} blockage over it")
+    # wires are kept as centre lines, so each is widened by a nanometre to have an area
     for layer, box, net in design.wires:
-        if layer in KEEPOUT_LAYERS and design.nets.get(net, {}).get("use") not in ("POWER", "GROUND") \
-                and overlap(tuple(design.um(v) for v in box), region) > 0:
+        wire = (design.um(box[0]) - 0.001, design.um(box[1]) - 0.001, design.um(box[2]) + 0.001,
+                design.um(box[3]) + 0.001)
+        if layer in KEEPOUT_LAYERS and design.nets[net]["use"] not in ("POWER", "GROUND") \
+                and overlap(wire, region) > 0:
             faults.append(f"net {net} routed on {layer} inside")
     area = "x {:.3f}..{:.3f}, y {:.3f}..{:.3f} um".format(region[0], region[2], region[1], region[3])
     report.judge("keep-out", faults, f"{area} empty, placement and M1-M7 routing blockages cover it")
@@ -694,7 +704,7 @@ def macro_pin_tracks(design, lef, name):
 
 
 def check_macro_placement(report, design, lef):
-    macros = macro_names(design, lef)
+    macros = macro_names(design, lef, partitions=design.design == "vervain_itm")
     if not macros:
         report.add("FAIL", "macro grid", "no macros in the DEF")
         return macros
@@ -702,7 +712,6 @@ def check_macro_placement(report, design, lef):
     if grid <= 0:
         raise Unreadable("no MANUFACTURINGGRID in the technology LEF")
     faults = []
-    off_track = 0
     for name in macros:
         entry = design.components[name]
         if entry["status"] not in ("FIXED", "PLACED"):
@@ -711,12 +720,15 @@ def check_macro_placement(report, design, lef):
         if entry["x"] % grid or entry["y"] % grid:
             faults.append(f"{name} at ({design.um(entry['x'])}, {design.um(entry['y'])}) off the "
                           f"{lef.grid} um grid")
+        if entry["master"] in PARTITIONS:
+            continue
         missed = macro_pin_tracks(design, lef, name)
         if missed:
             faults.append(f"{name}: {missed} pins off their tracks")
-            off_track += missed
-    report.judge("macro grid", faults, f"{len(macros)} macros placed, on the {lef.grid} um grid, pins on track")
-    return macros
+    kinds = "partitions placed" if design.design == "vervain_itm" else "macros placed"
+    tracks = "" if design.design == "vervain_itm" else ", SRAM pins on their tracks"
+    report.judge("macro grid", faults, f"{len(macros)} {kinds}, on the {lef.grid} um grid{tracks}")
+    return [n for n in macros if design.components[n]["master"] not in PARTITIONS]
 
 
 def check_slice_macros(report, design, lef, macros):
@@ -826,8 +838,6 @@ def check_distributor_macros(report, design, lef, macros):
 
 def check_macros(report, level, design, lef):
     macros = check_macro_placement(report, design, lef)
-    if not macros:
-        return
     if level == "itm_slice":
         check_slice_macros(report, design, lef, macros)
     elif level == "itm_distributor":
@@ -926,8 +936,8 @@ def check_scan(report, level, design, lef, require_chains):
     stitched = {p: c for p, c in chains.items() if c[0] or (isinstance(c[1], tuple) and c[1][0] != "open")}
     if not stitched:
         verdict = "FAIL" if require_chains else "NOT JUDGED"
-        report.add(verdict, "scan chains", f"not stitched: none of the {len(scan_ins)} scan_in ports reaches a "
-                   "scan flop")
+        report.add(verdict, "scan chains", f"not stitched ({len(scan_ins)} scan_in ports, none reaches a "
+                   "scan flop)")
         return
 
     faults = []
@@ -944,6 +954,8 @@ def check_scan(report, level, design, lef, require_chains):
         if not flops:
             faults.append(f"{port} reaches {end[1]} through no flop")
             continue
+        if end[1] != port.replace("scan_in", "scan_out"):
+            faults.append(f"{port} chain ends at {end[1]}")
         if len(flops) > CHAIN_FLOPS_MAX:
             faults.append(f"{port} chain holds {len(flops)} flops")
         last = flops[-1]

@@ -1,0 +1,130 @@
+"""The floorplan check passes on the good cases and fails on every bad one."""
+
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "check_floorplan.py")
+CASES = os.path.join(ROOT, "tests", "cases", "floorplan")
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+LEVELS = {"slice": "itm_slice", "distributor": "itm_distributor", "top": "vervain_itm"}
+
+
+def run(case, *extra, flow="flow_good", def_path=None):
+    level = LEVELS[case.split("_")[0]]
+    def_path = def_path or os.path.join(CASES, case + ".def")
+    command = [sys.executable, SCRIPT, "--level", level, "--def", def_path, "--floorplan-def", def_path,
+               "--flow", os.path.join(CASES, flow)]
+    if level == "vervain_itm":
+        for lef in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef"):
+            command += ["--lef", os.path.join(KIT, lef)]
+        command += ["--lef", os.path.join(CASES, "partitions.lef")]
+    command += list(extra)
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def verdicts(output):
+    found = {}
+    for line in output.splitlines():
+        match = re.match(r"(PASS|FAIL|NOT JUDGED)\s+(\S+(?: \S+)?)\s{2,}", line)
+        if match:
+            found[match.group(2)] = match.group(1)
+    return found
+
+
+@pytest.mark.parametrize("case", ["slice_good", "distributor_good", "top_good"])
+def test_good_case_passes(case):
+    code, output = run(case)
+    assert code == 0, output
+    assert "FAIL" not in output, output
+    assert output.rstrip().endswith("PASS"), output
+
+
+BAD = [
+    ("slice_utilization", "utilization"),
+    ("slice_pin_side", "pin sides"),
+    ("slice_pin_layer", "pin layers"),
+    ("slice_unknown_port", "pin sides"),
+    ("slice_pin_unplaced", "pin sides"),
+    ("slice_pair_facing", "macro placement"),
+    ("slice_pair_channel", "macro placement"),
+    ("slice_pair_quarters", "macro placement"),
+    ("slice_link_column", "macro placement"),
+    ("slice_macro_track", "macro grid"),
+    ("slice_macro_unplaced", "macro grid"),
+    ("slice_plain_flop", "scan flops"),
+    ("slice_chain_missing", "scan chains"),
+    ("slice_chain_crossed", "scan chains"),
+    ("slice_wire_m7", "routing layers"),
+    ("distributor_plane_order", "macro placement"),
+    ("distributor_pins_east", "macro placement"),
+    ("distributor_strip", "macro placement"),
+    ("distributor_slice_order", "pin order"),
+    ("distributor_plane_pin_west", "pin sides"),
+    ("top_aspect", "die aspect"),
+    ("top_channel", "channels"),
+    ("top_keepout_cell", "keep-out"),
+    ("top_keepout_blockage", "keep-out"),
+    ("top_keepout_wire", "keep-out"),
+    ("top_plane_pin", "pin order"),
+    ("top_chain_synchronizer", "scan chains"),
+]
+
+
+@pytest.mark.parametrize("case,check", BAD)
+def test_bad_case_fails(case, check):
+    code, output = run(case)
+    assert code == 1, output
+    assert verdicts(output).get(check) == "FAIL", output
+
+
+def test_unstitched_chains_are_not_judged_by_default():
+    code, output = run("slice_unstitched")
+    assert code == 0, output
+    assert verdicts(output)["scan chains"] == "NOT JUDGED", output
+    assert "not stitched" in output
+
+
+def test_unstitched_chains_fail_when_required():
+    code, output = run("slice_unstitched", "--require-chains")
+    assert code == 1, output
+    assert verdicts(output)["scan chains"] == "FAIL", output
+
+
+def test_chain_over_the_flop_limit_fails(tmp_path):
+    # chain 0 runs through 1,001 flops before it reaches scan_out[0]
+    with open(os.path.join(CASES, "slice_good.def")) as text:
+        good = text.read()
+    flops = [f"    - long_{i}_reg SDFHx1_ASAP7_75t_R + PLACED ( 255000 60480 ) N ;" for i in range(1001)]
+    nets = [f"    - long_{i}_qn ( long_{i}_reg QN ) ( long_{i + 1}_reg SI ) + USE SIGNAL ;" for i in range(1000)]
+    long_chain = good.replace("END COMPONENTS", "\n".join(flops) + "\nEND COMPONENTS")
+    long_chain = long_chain.replace(
+        "    - scan_out[0] ( PIN scan_out[0] ) ( chain_0_reg QN ) + USE SIGNAL ;",
+        "    - chain_0_qn ( chain_0_reg QN ) ( long_0_reg SI ) + USE SIGNAL ;\n" + "\n".join(nets)
+        + "\n    - scan_out[0] ( PIN scan_out[0] ) ( long_1000_reg QN ) + USE SIGNAL ;")
+    assert long_chain.count("long_1000_reg QN") == 1
+    path = tmp_path / "slice_long_chain.def"
+    path.write_text(long_chain)
+    code, output = run("slice_long_chain", def_path=str(path))
+    assert code == 1, output
+    assert verdicts(output)["scan chains"] == "FAIL", output
+    assert "1002 flops" in output
+
+
+def test_signal_layer_above_the_plan_fails():
+    code, output = run("top_good", flow="flow_m8")
+    assert code == 1, output
+    assert verdicts(output)["routing layers"] == "FAIL", output
+
+
+@pytest.mark.parametrize("case,flow", [("slice_garbled", "flow_good"), ("slice_good", "flow_proc"),
+                                       ("slice_missing", "flow_good")])
+def test_unreadable_input_fails(case, flow):
+    code, output = run(case, flow=flow)
+    assert code == 2, output
+    assert "cannot read" in output
