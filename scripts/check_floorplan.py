@@ -445,7 +445,7 @@ class Report:
     def add(self, verdict, check, text):
         if verdict == "FAIL":
             self.failed = True
-        self.lines.append(f"{verdict:<11} {check:<18} {text}")
+        self.lines.append(f"{verdict:<11} {check:<20} {text}")
         print(self.lines[-1])
 
     def judge(self, check, faults, good_text):
@@ -1049,23 +1049,24 @@ def layer_range(text, lef):
 def check_routing_layers(report, level, design, lef, flow_dir):
     settings = routing_settings(flow_dir, level)
     top = SIGNAL_TOP_LAYER[level]
-    if len(settings) != 1:
-        where = ", ".join(f"{os.path.basename(p)}:{n}" for p, n, _ in settings) or "none"
-        report.add("FAIL", "routing layers", f"{len(settings)} set_routing_layers lines apply to {level} ({where}),"
-                   " one expected")
+    if not settings:
+        report.add("FAIL", "routing layers", f"no set_routing_layers line in {flow_dir} applies to {level}")
         return
-    path, number, command = settings[0]
-    words = command.split()
     faults = []
-    ranges = {}
-    for option in ("-signal", "-clock"):
-        if option in words:
-            ranges[option] = layer_range(words[words.index(option) + 1], lef)
-    if "-signal" not in ranges:
-        raise Unreadable(f"{path}:{number}: no -signal range")
-    for option, (low, high) in ranges.items():
-        if lef.layers[high] != top:
-            faults.append(f"{option} reaches {lef.layers[high]}, {top} planned")
+    places = []
+    for path, number, command in settings:
+        words = command.split()
+        where = f"{os.path.relpath(path)}:{number}"
+        places.append(f"{where} sets {' '.join(words[1:])}")
+        ranges = {}
+        for option in ("-signal", "-clock"):
+            if option in words:
+                ranges[option] = layer_range(words[words.index(option) + 1], lef)
+        if "-signal" not in ranges:
+            raise Unreadable(f"{where}: no -signal range")
+        for option, (low, high) in ranges.items():
+            if lef.layers[high] != top:
+                faults.append(f"{where} {option} reaches {lef.layers[high]}, {top} planned")
     wired = {}
     for layer, _, net in design.wires:
         if design.nets[net]["use"] not in ("POWER", "GROUND"):
@@ -1073,8 +1074,7 @@ def check_routing_layers(report, level, design, lef, flow_dir):
     if layer_index_over(wired, lef, top):
         faults.append(f"routed wires on {', '.join(layer_index_over(wired, lef, top))}")
     wires = "no routed wires in the DEF" if not wired else f"routed wires up to {max(wired, key=lef.layers.index)}"
-    report.judge("routing layers", faults,
-                 f"{os.path.relpath(path)}:{number} sets {' '.join(words[1:])} (top layer {top}); {wires}")
+    report.judge("routing layers", faults, f"{'; '.join(places)} (top layer {top}); {wires}")
 
 
 def layer_index_over(wired, lef, top):
@@ -1107,7 +1107,7 @@ def main():
 
     report = Report()
     def_path = args.def_path or os.path.join(args.build, args.level, "place.def")
-    floorplan_path = args.floorplan_def or os.path.join(args.build, args.level, "floorplan.def")
+    floorplan_path = args.floorplan_def or os.path.join(os.path.dirname(def_path), "floorplan.def")
     print(f"floorplan check of {args.level}: {def_path}")
     checks = ("utilization", "die", "keep-out", "pins", "macros", "scan", "routing layers")
     try:
