@@ -232,12 +232,12 @@ module frame_builder
     end
   end
 
-  // head write of a queue that kept cells
+  // head write of a queue that kept cells, in phase 3 because enqueues use the head lines in even cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_write_valid <= 1'b0;
     end else begin
-      head_write_valid <= phase_one && head_pending && !forward;
+      head_write_valid <= frame_phase == 4'd2 && head_pending && !forward;
     end
   end
 

@@ -36,6 +36,13 @@ module itm_slice
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // port reset, registered like every other port
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // input port registers
   logic                in_valid_q;
   logic                in_first_q;
@@ -50,7 +57,7 @@ module itm_slice
   logic [31:0]         reg_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_valid_q <= 1'b0;
       ready_seen <= 1'b0;
       frame_start_q <= 1'b0;
@@ -78,7 +85,7 @@ module itm_slice
   logic started;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       started <= 1'b0;
     end else if (frame_start_q) begin
       started <= 1'b1;
@@ -98,7 +105,7 @@ module itm_slice
 
   slice_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .even_cycle   (even_cycle),
     .started      (started),
     .enable       (ingress_enable),
@@ -157,8 +164,9 @@ module itm_slice
 
   queue_table u_queue_table (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n              (reset_n),
     .scan_en          (scan_en),
+    .even_cycle       (even_cycle),
     .enq_valid        (write_valid),
     .enq_queue        (write_queue),
     .enq_cell         (alloc_cell),
@@ -171,6 +179,7 @@ module itm_slice
     .head_write_queue (head_write_queue),
     .head_write_cell  (head_write_cell),
     .head_write_desc  (head_write_desc),
+    .view_queue       (queue_index),
     .read_queue       (read_queue),
     .read_grant       (read_grant),
     .read_head        (read_head),
@@ -197,7 +206,7 @@ module itm_slice
 
   buffer_manager u_buffer_manager (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n             (reset_n),
     .test_mode       (test_mode),
     .even_cycle      (even_cycle),
     .alloc_cell      (alloc_cell),
@@ -227,7 +236,7 @@ module itm_slice
 
   queue_select u_queue_select (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .start        (select_start),
     .full         (full),
     .nonempty     (nonempty),
@@ -247,7 +256,7 @@ module itm_slice
 
   frame_builder u_frame_builder (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n              (reset_n),
     .frame_start      (frame_start_q),
     .frame_go         (frame_go_q),
     .even_cycle       (even_cycle),
@@ -292,7 +301,7 @@ module itm_slice
 
   slice_regs u_regs (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n              (reset_n),
     .reg_req          (reg_req_q),
     .reg_write        (reg_write_q),
     .reg_addr         (reg_addr_q),
@@ -316,7 +325,7 @@ module itm_slice
 
   // output port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin

@@ -1,14 +1,17 @@
 // Queue table of the 128 virtual output queues.
-// Each entry holds head, tail, length and the head cell's descriptor in flops on its own gated
-// clock. One enqueue, one grant and one head write can land in the same cycle, also on one queue.
-// The two 128:1 reads (enqueue tail, and the shared grant and register read) are split into a
-// registered 16:1 stage per group of 16 entries and an 8:1 stage in the following cycle.
+// Each entry holds head, tail, length and the head cell's descriptor in flops. An entry's length,
+// tail and head each run on their own gated clock, so no flop needs a hold multiplexer. One
+// enqueue and one grant can land in the same cycle, also on one queue; head writes from the frame
+// builder come in odd cycles and share the head data lines with enqueues, which come in even
+// cycles. The two 128:1 reads (tail, and head with length) are split into a registered 16:1 stage
+// per group of 16 entries and an 8:1 stage in the following cycle.
 module queue_table
   import itm_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    even_cycle,
 
   input  logic                    enq_valid,
   input  logic [QUEUE_W-1:0]      enq_queue,
@@ -25,6 +28,7 @@ module queue_table
   input  logic [CELL_W-1:0]       head_write_cell,
   input  logic [DESC_W-1:0]       head_write_desc,
 
+  input  logic [QUEUE_W-1:0]      view_queue,
   input  logic [QUEUE_W-1:0]      read_queue,
   input  logic                    read_grant,
   output logic [CELL_W-1:0]       read_head,
@@ -51,6 +55,13 @@ module queue_table
   logic [LEN_W-1:0]  entry_length [QUEUES];
   logic [QUEUES-1:0] entry_link;
 
+  // head data lines
+  logic [CELL_W-1:0] head_cell;
+  logic [DESC_W-1:0] head_desc;
+
+  assign head_cell = head_write_valid ? head_write_cell : enq_cell;
+  assign head_desc = head_write_valid ? head_write_desc : enq_desc;
+
   // entries
   for (genvar q = 0; q < QUEUES; q++) begin : gen_entry
     logic              hit_enqueue;
@@ -59,7 +70,9 @@ module queue_table
     logic              more;
     logic              empty_after_grant;
     logic [LEN_W-1:0]  remaining;
-    logic              gated_clk;
+    logic              count_clk;
+    logic              tail_clk;
+    logic              head_clk;
     logic [CELL_W-1:0] head;
     logic [CELL_W-1:0] tail;
     logic [DESC_W-1:0] desc;
@@ -78,14 +91,15 @@ module queue_table
     assign empty_after_grant = hit_grant ? !more : !nonempty[q];
     assign entry_link[q] = !empty_after_grant;
 
-    clock_gate u_gate (
+    // length
+    clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (hit_enqueue || hit_grant || hit_head || !rst_n),
+      .enable      (hit_enqueue || hit_grant || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (count_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         count <= '0;
       end else begin
@@ -93,18 +107,29 @@ module queue_table
       end
     end
 
-    // An enqueue to a queue that is empty after this cycle's grant makes the cell the head.
-    always_ff @(posedge gated_clk) begin
-      if (hit_enqueue) begin
-        tail <= enq_cell;
-      end
-      if (hit_enqueue && empty_after_grant) begin
-        head <= enq_cell;
-        desc <= enq_desc;
-      end else if (hit_head) begin
-        head <= head_write_cell;
-        desc <= head_write_desc;
-      end
+    // tail
+    clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (hit_enqueue),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= enq_cell;
+    end
+
+    // head, written by an enqueue to a queue that is empty after this cycle's grant
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      ((hit_enqueue && empty_after_grant) || hit_head),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_cell;
+      desc <= head_desc;
     end
 
     assign entry_head[q] = head;
@@ -114,26 +139,31 @@ module queue_table
     assign length[q*LEN_W +: LEN_W] = count;
   end
 
-  // enqueue read, stage 1
+  // tail read, stage 1
+  // Enqueues come only in even cycles, so odd cycles read the tail for the register view.
   logic [CELL_W-1:0]  enq_group_tail [GROUPS];
   logic [GROUPS-1:0]  enq_group_link;
   logic [GROUP_W-1:0] enq_group;
+  logic [QUEUE_W-1:0] tail_queue;
+  logic               tail_was_view;
+
+  assign tail_queue = even_cycle ? enq_queue : view_queue;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      enq_group_tail[g] <= entry_tail[{GROUP_W'(g), enq_queue[3:0]}];
-      enq_group_link[g] <= entry_link[{GROUP_W'(g), enq_queue[3:0]}];
+      enq_group_tail[g] <= entry_tail[{GROUP_W'(g), tail_queue[3:0]}];
+      enq_group_link[g] <= entry_link[{GROUP_W'(g), tail_queue[3:0]}];
     end
-    enq_group <= enq_queue[QUEUE_W-1:4];
+    enq_group <= tail_queue[QUEUE_W-1:4];
+    tail_was_view <= !even_cycle;
   end
 
-  // enqueue read, stage 2
+  // tail read, stage 2
   assign enq_tail = enq_group_tail[enq_group];
   assign enq_link = enq_group_link[enq_group];
 
-  // shared read, stage 1
+  // head read, stage 1
   logic [CELL_W-1:0]  read_group_head [GROUPS];
-  logic [CELL_W-1:0]  read_group_tail [GROUPS];
   logic [DESC_W-1:0]  read_group_desc [GROUPS];
   logic [LEN_W-1:0]   read_group_length [GROUPS];
   logic [GROUP_W-1:0] read_group;
@@ -142,7 +172,6 @@ module queue_table
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       read_group_head[g] <= entry_head[{GROUP_W'(g), read_queue[3:0]}];
-      read_group_tail[g] <= entry_tail[{GROUP_W'(g), read_queue[3:0]}];
       read_group_desc[g] <= entry_desc[{GROUP_W'(g), read_queue[3:0]}];
       read_group_length[g] <= entry_length[{GROUP_W'(g), read_queue[3:0]}];
     end
@@ -150,13 +179,14 @@ module queue_table
     read_was_grant <= read_grant;
   end
 
-  // shared read, stage 2
+  // head read, stage 2
   assign read_head = read_group_head[read_group];
   assign read_desc = read_group_desc[read_group];
   assign read_length = read_group_length[read_group];
 
   // register view
   // Pointers and descriptor of an empty queue read as zero, because the entry flops have no reset.
+  // In odd cycles no grant lands, so the tail read's link flag tells whether the queue holds cells.
   logic read_empty;
 
   assign read_empty = ~|read_length;
@@ -166,14 +196,20 @@ module queue_table
       queue_length <= '0;
       queue_full <= 1'b0;
       queue_head <= '0;
-      queue_tail <= '0;
       queue_descriptor <= '0;
     end else if (!read_was_grant) begin
       queue_length <= read_length;
       queue_full <= |read_length[LEN_W-1:3];
       queue_head <= read_empty ? '0 : read_head;
-      queue_tail <= read_empty ? '0 : read_group_tail[read_group];
       queue_descriptor <= read_empty ? '0 : read_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+    end else if (tail_was_view) begin
+      queue_tail <= enq_link ? enq_tail : '0;
     end
   end
 

@@ -344,6 +344,9 @@ module tb;
       if (dut.u_buffer_manager.return_valid && !dut.u_buffer_manager.even_cycle) begin
         hit_return++;
       end
+      if (dut.head_write_valid && dut.write_valid) begin
+        fail("head write and enqueue share the head lines in one cycle");
+      end
       if (dut.write_valid && !dut.u_buffer_manager.alloc_valid) begin
         fail("cell written without an allocated cell");
       end
@@ -499,6 +502,8 @@ module tb;
       reg_access(1'b1, 12'h020, 32'd5, rdata);
       idle(4);
       reg_expect(12'h024, 32'h0001_0200, "QUEUE_LENGTH");
+      reg_expect(12'h028, {7'd0, dut.u_queue_table.entry_tail[5], 7'd0, dut.u_queue_table.entry_head[5]}, "QUEUE_POINTERS");
+      reg_expect(12'h02C, {8'd0, dut.u_queue_table.entry_desc[5]}, "QUEUE_DESCRIPTOR");
       for (int i = 0; i < 64; i++) begin
         step();
         if (in_ready) begin
@@ -530,7 +535,8 @@ module tb;
       fail($sformatf("ORPHANS reads %0d, expected 4", orphans));
     end
 
-    // counters
+    // counters and an empty queue's view
+    reg_expect(12'h028, 32'd0, "QUEUE_POINTERS of an empty queue");
     reg_expect(12'h004, 32'(CELL_DEPTH), "FREE_CELLS");
     reg_expect(12'h008, 32'(cells_in), "CELLS_IN");
     reg_expect(12'h00C, 32'(cells_out), "CELLS_OUT");
