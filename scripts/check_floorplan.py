@@ -346,6 +346,8 @@ class Def:
         if words[0] != "-" or words[1] not in ("PLACEMENT", "LAYER"):
             raise Unreadable(f"blockage line not understood: {' '.join(words[:6])}")
         kind = "PLACEMENT" if words[1] == "PLACEMENT" else words[2]
+        if kind == "PLACEMENT" and ("SOFT" in words or "PARTIAL" in words):
+            kind = "PLACEMENT SOFT"
         if "RECT" not in words:
             raise Unreadable(f"blockage without a rectangle: {' '.join(words[:8])}")
         at = words.index("RECT")

@@ -70,6 +70,7 @@ BAD = [
     ("top_channel", "channels"),
     ("top_keepout_cell", "keep-out"),
     ("top_keepout_blockage", "keep-out"),
+    ("top_keepout_soft", "keep-out"),
     ("top_keepout_wire", "keep-out"),
     ("top_plane_pin", "pin order"),
     ("top_chain_synchronizer", "scan chains"),
