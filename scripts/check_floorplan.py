@@ -519,6 +519,11 @@ def check_die(report, level, design, lef):
     text = f"{width:.3f} x {height:.3f} um, width / height {ratio:.4f} (target {ASPECT} +- {ASPECT_MARGIN:.0%})"
     report.add("PASS" if abs(ratio / ASPECT - 1.0) <= ASPECT_MARGIN else "FAIL", "die aspect", text)
 
+    unplaced = [name for name, entry in design.components.items()
+                if entry["master"] in PARTITIONS and entry["x"] is None]
+    if unplaced:
+        report.add("FAIL", "channels", f"partitions without a location: {', '.join(sorted(unplaced))}")
+        return
     parts = sorted((name, design.box(name, lef)) for name, entry in design.components.items()
                    if entry["master"] in PARTITIONS)
     if len(parts) != 5:
@@ -533,11 +538,11 @@ def check_die(report, level, design, lef):
                 continue
             if min(a[3], b[3]) > max(a[1], b[1]):
                 low, high, gap = (a, b, b[0] - a[2]) if a[0] < b[0] else (b, a, a[0] - b[2])
-                between = [c for n, c in parts if c not in (a, b) and c[0] >= low[2] and c[2] <= high[0]
+                between = [c for _, c in parts if c not in (a, b) and c[0] >= low[2] and c[2] <= high[0]
                            and min(c[3], a[3], b[3]) > max(c[1], a[1], b[1])]
             elif min(a[2], b[2]) > max(a[0], b[0]):
                 low, high, gap = (a, b, b[1] - a[3]) if a[1] < b[1] else (b, a, a[1] - b[3])
-                between = [c for n, c in parts if c not in (a, b) and c[1] >= low[3] and c[3] <= high[1]
+                between = [c for _, c in parts if c not in (a, b) and c[1] >= low[3] and c[3] <= high[1]
                            and min(c[2], a[2], b[2]) > max(c[0], a[0], b[0])]
             else:
                 continue
@@ -852,7 +857,7 @@ def is_flop(master):
     return master.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF"))
 
 
-def trace_chain(design, lef, start_net, connections, pass_through):
+def trace_chain(design, start_net, connections, pass_through):
     """Flops of one chain from the net of its scan input, and where it ends."""
     flops = []
     seen = set()
@@ -933,7 +938,7 @@ def check_scan(report, level, design, lef, require_chains):
     chains = {}
     for port in scan_ins:
         net = design.pins[port]["net"]
-        chains[port] = trace_chain(design, lef, net, connections, pass_through) if net in connections \
+        chains[port] = trace_chain(design, net, connections, pass_through) if net in connections \
             else ([], "open")
     stitched = {p: c for p, c in chains.items() if c[0] or (isinstance(c[1], tuple) and c[1][0] != "open")}
     if not stitched:
