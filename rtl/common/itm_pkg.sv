@@ -19,8 +19,8 @@ package itm_pkg;
   localparam int STATUS_W = 32;
 
   // scan chains
-  localparam int SLICE_CHAINS = 8;
-  localparam int DIST_CHAINS = 6;
+  localparam int SLICE_CHAINS = 10;
+  localparam int DIST_CHAINS = 7;
   localparam int TOP_CHAINS = 2;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + DIST_CHAINS + TOP_CHAINS;
 
