@@ -17,7 +17,21 @@ ASPECT_MARGIN = 0.01
 CHANNEL_MAX = 12.0
 MACRO_CHANNEL_MIN = 14.0
 CHAIN_FLOPS_MAX = 1000
-CHAINS = {"itm_slice": 8, "itm_distributor": 6, "vervain_itm": 2}
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "common", "itm_pkg.sv")
+
+
+def package_constant(name):
+    with open(PACKAGE) as source:
+        match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, source.read())
+    if not match:
+        sys.exit(f"cannot read {name} from {PACKAGE}")
+    return int(match.group(1))
+
+
+# chains of each level's own flops, as the RTL package sets them
+CHAINS = {"itm_slice": package_constant("SLICE_CHAINS"),
+          "itm_distributor": package_constant("DIST_CHAINS"),
+          "vervain_itm": package_constant("TOP_CHAINS")}
 SIGNAL_TOP_LAYER = {"itm_slice": "M6", "itm_distributor": "M6", "vervain_itm": "M7"}
 PIN_LAYERS = ("M4", "M6")
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
@@ -1110,7 +1124,10 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF to read in place of the kit's and the partitions'")
     parser.add_argument("--flow", default="flow", help="folder of the flow's Tcl")
     parser.add_argument("--require-chains", action="store_true", help="fail when the chains are not stitched")
+    parser.add_argument("--chains", type=int, help="chains of the level's own flops (default from the RTL package)")
     args = parser.parse_args()
+    if args.chains:
+        CHAINS[args.level] = args.chains
 
     report = Report()
     def_path = args.def_path or os.path.join(args.build, args.level, "place.def")

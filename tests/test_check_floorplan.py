@@ -13,12 +13,15 @@ CASES = os.path.join(ROOT, "tests", "cases", "floorplan")
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 LEVELS = {"slice": "itm_slice", "distributor": "itm_distributor", "top": "vervain_itm"}
 
+# the hand-written cases carry fewer chains than the design
+CASE_CHAINS = {"itm_slice": "8", "itm_distributor": "6", "vervain_itm": "2"}
+
 
 def run(case, *extra, flow="flow_good", def_path=None):
     level = LEVELS[case.split("_")[0]]
     def_path = def_path or os.path.join(CASES, case + ".def")
     command = [sys.executable, SCRIPT, "--level", level, "--def", def_path, "--floorplan-def", def_path,
-               "--flow", os.path.join(CASES, flow)]
+               "--flow", os.path.join(CASES, flow), "--chains", CASE_CHAINS[level]]
     if level == "vervain_itm":
         for lef in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef"):
             command += ["--lef", os.path.join(KIT, lef)]
