@@ -1,0 +1,1263 @@
+// Top-level testbench of vervain_itm; the run is chosen by +test=NAME
+module vervain_itm_tb;
+
+  import itm_bench_pkg::*;
+
+  localparam int RESET_SETTLE = 10;
+  localparam logic [15:0] TOP_BASE = 16'h0000;
+  localparam logic [15:0] DIST_BASE = 16'h5000;
+  localparam logic [31:0] ID_VALUE = 32'h5649_5431;
+
+  // slice registers
+  localparam logic [11:0] SLICE_CTRL = 12'h000;
+  localparam logic [11:0] SLICE_FREE_CELLS = 12'h004;
+  localparam logic [11:0] SLICE_CELLS_IN = 12'h008;
+  localparam logic [11:0] SLICE_CELLS_OUT = 12'h00c;
+  localparam logic [11:0] SLICE_PADS_OUT = 12'h010;
+  localparam logic [11:0] SLICE_ORPHANS = 12'h014;
+  localparam logic [11:0] SLICE_FRAMES = 12'h018;
+  localparam logic [11:0] SLICE_QUEUE_INDEX = 12'h020;
+  localparam logic [11:0] SLICE_QUEUE_LENGTH = 12'h024;
+  localparam logic [11:0] SLICE_QUEUE_POINTERS = 12'h028;
+  localparam logic [11:0] SLICE_QUEUE_DESCRIPTOR = 12'h02c;
+
+  // distributor registers
+  localparam logic [11:0] DIST_CTRL = 12'h000;
+  localparam logic [11:0] DIST_CREDIT_ERRORS = 12'h004;
+  localparam logic [11:0] DIST_PLANE_STATUS = 12'h010;
+  localparam logic [11:0] DIST_CELLS_SENT = 12'h040;
+  localparam logic [11:0] DIST_BITMAP = 12'h100;
+
+  // top registers
+  localparam logic [11:0] TOP_ID = 12'h000;
+  localparam logic [11:0] TOP_SCRATCH = 12'h004;
+  localparam logic [11:0] TOP_CORE_RESETS = 12'h008;
+  localparam logic [11:0] TOP_AXI_ERRORS = 12'h00c;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // clocks, resets and run settings
+  real             period_ns;
+  realtime         half_period;
+  string           test;
+  int              seed;
+  longint unsigned cycle_limit;
+  logic            clk;
+  logic            axi_clk;
+  logic            rst_n;
+  logic            axi_rst_n;
+  logic            reset_window;
+  int              core_epoch;
+  int              core_reset_age;
+  int              settle_left;
+
+  // design ports
+  logic                scan_en;
+  logic                test_mode;
+  logic [39:0]         scan_in;
+  logic [39:0]         scan_out;
+  logic [3:0]          line_valid;
+  logic [3:0]          line_first;
+  logic [255:0]        line_data [4];
+  logic [3:0]          line_ready;
+  logic [7:0]          plane_valid;
+  logic [7:0]          plane_first;
+  logic [127:0]        plane_data [8];
+  logic [31:0]         plane_status [8];
+  logic                s_axi_awvalid;
+  logic                s_axi_awready;
+  logic [15:0]         s_axi_awaddr;
+  logic [2:0]          s_axi_awprot;
+  logic                s_axi_wvalid;
+  logic                s_axi_wready;
+  logic [31:0]         s_axi_wdata;
+  logic [3:0]          s_axi_wstrb;
+  logic                s_axi_bvalid;
+  logic                s_axi_bready;
+  logic [1:0]          s_axi_bresp;
+  logic                s_axi_arvalid;
+  logic                s_axi_arready;
+  logic [15:0]         s_axi_araddr;
+  logic [2:0]          s_axi_arprot;
+  logic                s_axi_rvalid;
+  logic                s_axi_rready;
+  logic [31:0]         s_axi_rdata;
+  logic [1:0]          s_axi_rresp;
+
+  vervain_itm dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .line0_valid   (line_valid[0]),
+    .line0_first   (line_first[0]),
+    .line0_data    (line_data[0]),
+    .line0_ready   (line_ready[0]),
+    .line1_valid   (line_valid[1]),
+    .line1_first   (line_first[1]),
+    .line1_data    (line_data[1]),
+    .line1_ready   (line_ready[1]),
+    .line2_valid   (line_valid[2]),
+    .line2_first   (line_first[2]),
+    .line2_data    (line_data[2]),
+    .line2_ready   (line_ready[2]),
+    .line3_valid   (line_valid[3]),
+    .line3_first   (line_first[3]),
+    .line3_data    (line_data[3]),
+    .line3_ready   (line_ready[3]),
+    .plane0_valid  (plane_valid[0]),
+    .plane0_first  (plane_first[0]),
+    .plane0_data   (plane_data[0]),
+    .plane0_status (plane_status[0]),
+    .plane1_valid  (plane_valid[1]),
+    .plane1_first  (plane_first[1]),
+    .plane1_data   (plane_data[1]),
+    .plane1_status (plane_status[1]),
+    .plane2_valid  (plane_valid[2]),
+    .plane2_first  (plane_first[2]),
+    .plane2_data   (plane_data[2]),
+    .plane2_status (plane_status[2]),
+    .plane3_valid  (plane_valid[3]),
+    .plane3_first  (plane_first[3]),
+    .plane3_data   (plane_data[3]),
+    .plane3_status (plane_status[3]),
+    .plane4_valid  (plane_valid[4]),
+    .plane4_first  (plane_first[4]),
+    .plane4_data   (plane_data[4]),
+    .plane4_status (plane_status[4]),
+    .plane5_valid  (plane_valid[5]),
+    .plane5_first  (plane_first[5]),
+    .plane5_data   (plane_data[5]),
+    .plane5_status (plane_status[5]),
+    .plane6_valid  (plane_valid[6]),
+    .plane6_first  (plane_first[6]),
+    .plane6_data   (plane_data[6]),
+    .plane6_status (plane_status[6]),
+    .plane7_valid  (plane_valid[7]),
+    .plane7_first  (plane_first[7]),
+    .plane7_data   (plane_data[7]),
+    .plane7_status (plane_status[7]),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // line sources
+  line_source #(.SLICE(0)) line0 (.clk(clk), .ready(line_ready[0]), .epoch(core_epoch),
+    .valid(line_valid[0]), .first(line_first[0]), .data(line_data[0]));
+  line_source #(.SLICE(1)) line1 (.clk(clk), .ready(line_ready[1]), .epoch(core_epoch),
+    .valid(line_valid[1]), .first(line_first[1]), .data(line_data[1]));
+  line_source #(.SLICE(2)) line2 (.clk(clk), .ready(line_ready[2]), .epoch(core_epoch),
+    .valid(line_valid[2]), .first(line_first[2]), .data(line_data[2]));
+  line_source #(.SLICE(3)) line3 (.clk(clk), .ready(line_ready[3]), .epoch(core_epoch),
+    .valid(line_valid[3]), .first(line_first[3]), .data(line_data[3]));
+
+  // planes
+  plane_model #(.PLANE(0)) plane0 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[0]),
+    .link_first(plane_first[0]), .link_data(plane_data[0]), .status(plane_status[0]));
+  plane_model #(.PLANE(1)) plane1 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[1]),
+    .link_first(plane_first[1]), .link_data(plane_data[1]), .status(plane_status[1]));
+  plane_model #(.PLANE(2)) plane2 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[2]),
+    .link_first(plane_first[2]), .link_data(plane_data[2]), .status(plane_status[2]));
+  plane_model #(.PLANE(3)) plane3 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[3]),
+    .link_first(plane_first[3]), .link_data(plane_data[3]), .status(plane_status[3]));
+  plane_model #(.PLANE(4)) plane4 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[4]),
+    .link_first(plane_first[4]), .link_data(plane_data[4]), .status(plane_status[4]));
+  plane_model #(.PLANE(5)) plane5 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[5]),
+    .link_first(plane_first[5]), .link_data(plane_data[5]), .status(plane_status[5]));
+  plane_model #(.PLANE(6)) plane6 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[6]),
+    .link_first(plane_first[6]), .link_data(plane_data[6]), .status(plane_status[6]));
+  plane_model #(.PLANE(7)) plane7 (.clk(clk), .reset_window(reset_window), .link_valid(plane_valid[7]),
+    .link_first(plane_first[7]), .link_data(plane_data[7]), .status(plane_status[7]));
+
+  axi_master axi (
+    .clk        (axi_clk),
+    .rst_n      (axi_rst_n),
+    .core_rst_n (rst_n),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .awaddr     (s_axi_awaddr),
+    .awprot     (s_axi_awprot),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .bresp      (s_axi_bresp),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .araddr     (s_axi_araddr),
+    .arprot     (s_axi_arprot),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp)
+  );
+
+  // clocks: axi_clk rises on every other rising edge of clk
+  initial begin
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    half_period = period_ns * 1ns / 2.0;
+    forever begin
+      #(half_period);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(half_period);
+      clk = 1'b0;
+    end
+  end
+
+  // cycle count, reset age and watchdog
+  always @(posedge clk) begin
+    cycle++;
+    core_reset_age = (rst_n === 1'b1) ? 0 : core_reset_age + 1;
+    if (settle_left > 0) begin
+      settle_left--;
+      if (settle_left == 0) begin
+        reset_window = 1'b0;
+      end
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (errors > 100) begin
+      finish_run();
+    end
+  end
+
+  // port checks that hold in every run
+  bit [3:0] mid_cell;
+  int       since_release;
+
+  // line_ready is high no later than 64 cycles after rst_n rises
+  always @(posedge clk) begin
+    since_release = (rst_n === 1'b1) ? since_release + 1 : 0;
+    if (since_release == 64 && line_ready !== 4'hf) begin
+      fail($sformatf("line ready %b 64 cycles after the core reset", line_ready));
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (core_reset_age >= RESET_SETTLE && line_ready[s] !== 1'b0) begin
+        fail($sformatf("line%0d_ready high in a core reset", s));
+      end
+      if (mid_cell[s] && core_reset_age == 0 && !reset_window && line_ready[s] !== 1'b1) begin
+        fail($sformatf("line%0d_ready low between the header and data beats of a cell", s));
+      end
+      if (core_reset_age > 0) begin
+        mid_cell[s] = 1'b0;
+      end else if (line_valid[s] && line_ready[s] === 1'b1) begin
+        mid_cell[s] = line_first[s];
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      if (core_reset_age >= RESET_SETTLE && (plane_valid[p] !== 1'b0 || plane_first[p] !== 1'b0)) begin
+        fail($sformatf("plane%0d link active in a core reset", p));
+      end
+    end
+    if (!reset_window && $isunknown({line_ready, plane_valid, plane_first})) begin
+      fail($sformatf("control output unknown: ready %b valid %b first %b", line_ready, plane_valid, plane_first));
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // helpers
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [15:0] slice_address(input int slice, input logic [11:0] offset);
+    return 16'h1000 * 16'(slice + 1) + {4'd0, offset};
+  endfunction
+
+  function automatic logic [15:0] dist_address(input logic [11:0] offset);
+    return DIST_BASE + {4'd0, offset};
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] value);
+    logic [1:0] resp;
+    bit done;
+    axi.read(addr, value, resp, done);
+    if (!done) begin
+      fail($sformatf("read of %h did not complete", addr));
+    end else if (resp !== OKAY) begin
+      fail($sformatf("read of %h: response %b", addr, resp));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, value, expected, mask));
+    end
+  endtask
+
+  // an access offered in the first cycle after a reset is taken within 16 axi_clk cycles
+  function automatic void check_ready_deadline(input string which);
+    if (axi.address_wait > 17) begin
+      fail($sformatf("first access after the %s waited %0d axi_clk cycles for its ready", which, axi.address_wait));
+    end
+  endfunction
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] value);
+    logic [1:0] resp;
+    bit done;
+    axi.write(addr, value, 4'hf, 0, 0, resp, done);
+    if (!done) begin
+      fail($sformatf("write of %h did not complete", addr));
+    end else if (resp !== OKAY) begin
+      fail($sformatf("write of %h: response %b", addr, resp));
+    end
+  endtask
+
+  // all sources idle and every accepted cell seen on the planes
+  task automatic wait_drained(input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = board.outstanding != 0;
+      for (int s = 0; s < SLICES; s++) begin
+        busy |= !line_idle(s);
+      end
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("traffic not drained after %0d cycles (%0d cells outstanding)", limit, board.outstanding));
+      board.report_left();
+    end
+    cycles(40);
+  endtask
+
+  function automatic void pick_ports(input int slice, input int count);
+    bit [PORTS-1:0] chosen;
+    int port;
+    chosen = '0;
+    line_ports[slice].delete();
+    while (line_ports[slice].size() < count) begin
+      port = $urandom_range(PORTS - 1);
+      if (!chosen[port]) begin
+        chosen[port] = 1'b1;
+        line_ports[slice].push_back(7'(port));
+      end
+    end
+  endfunction
+
+  function automatic void all_ports(input int slice);
+    line_ports[slice].delete();
+    for (int q = 0; q < PORTS; q++) begin
+      line_ports[slice].push_back(7'(q));
+    end
+  endfunction
+
+  task automatic start_trains(input int gap_percent, input int train_max);
+    for (int s = 0; s < SLICES; s++) begin
+      line_gap_percent[s] = gap_percent;
+      line_train_max[s] = train_max;
+      line_trains[s] = 1;
+    end
+  endtask
+
+  task automatic stop_trains();
+    for (int s = 0; s < SLICES; s++) begin
+      line_trains[s] = 0;
+    end
+  endtask
+
+  // counters of every partition against the bench's own counts, then cleared
+  task automatic check_counters();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(slice_address(s, SLICE_CELLS_IN), board.entered_count[s]);
+      reg_expect(slice_address(s, SLICE_CELLS_OUT), board.real_count[s]);
+      reg_expect(slice_address(s, SLICE_PADS_OUT), board.pad_count[s]);
+      reg_expect(slice_address(s, SLICE_ORPHANS), line_orphans[s]);
+      reg_expect(slice_address(s, SLICE_FRAMES), board.frame_count[s]);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(dist_address(DIST_CELLS_SENT + 12'(4*p)), board.plane_cells[p]);
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_write(slice_address(s, SLICE_CELLS_IN), 32'h0);
+      reg_write(slice_address(s, SLICE_CELLS_OUT), 32'h0);
+      reg_write(slice_address(s, SLICE_PADS_OUT), 32'h0);
+      reg_write(slice_address(s, SLICE_ORPHANS), 32'h0);
+      reg_write(slice_address(s, SLICE_FRAMES), 32'h0);
+      line_orphans[s] = 0;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      reg_write(dist_address(DIST_CELLS_SENT + 12'(4*p)), 32'h0);
+    end
+    board.clear_counts();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(slice_address(s, SLICE_CELLS_IN), 32'h0);
+      reg_expect(slice_address(s, SLICE_FRAMES), 32'h0);
+    end
+    reg_expect(dist_address(DIST_CELLS_SENT), 32'h0);
+  endtask
+
+  task automatic set_drain(input bit enable, input int percent = 100);
+    for (int p = 0; p < PLANES; p++) begin
+      plane_drain[p] = enable;
+      plane_drain_percent[p] = percent;
+    end
+  endtask
+
+  // true when no plane link has started a cell for the given number of cycles
+  task automatic wait_links_quiet(input int quiet, input int limit);
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < quiet && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      still = (plane_valid == 8'd0) ? still + 1 : 0;
+    end
+    if (still < quiet) begin
+      fail($sformatf("plane links still busy after %0d cycles", limit));
+    end
+  endtask
+
+  // Core reset pin low for a number of cycles, set and released away from the clock edges.
+  task automatic core_reset_start();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    settle_left = 0;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    settle_left = RESET_SETTLE;
+    core_epoch++;
+    board.flush();
+    board.clear_counts();
+    for (int s = 0; s < SLICES; s++) begin
+      line_orphans[s] = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // runs
+
+  // Full load. The planes answer the first credit request late, so the slices fill past
+  // 7 x 32 cells before any frame leaves; from then on every grant finds a full queue.
+  task automatic run_load(input bit spread);
+    int window;
+    int unsigned lowest;
+    int unsigned figure [SLICES];
+    window = 4000;
+    for (int s = 0; s < SLICES; s++) begin
+      if (spread) begin
+        all_ports(s);
+      end else begin
+        pick_ports(s, 32);
+      end
+    end
+    start_trains(0, 24);
+    while (plane_answers[0] == 0 || plane_answers[7] == 0) begin
+      @(posedge clk);
+    end
+    note($sformatf("planes answered; held cells per slice %0d %0d %0d %0d",
+                   board.slice_outstanding(0), board.slice_outstanding(1),
+                   board.slice_outstanding(2), board.slice_outstanding(3)));
+    cycles(800);
+    board.window_open = 1;
+    cycles(window);
+    board.window_open = 0;
+    lowest = 32'hffff_ffff;
+    for (int s = 0; s < SLICES; s++) begin
+      figure[s] = board.window_real[s] * 1000 / window;
+      if (figure[s] < lowest) begin
+        lowest = figure[s];
+      end
+    end
+    note($sformatf("real cells per 1000 cycles by slice: %0d %0d %0d %0d",
+                   figure[0], figure[1], figure[2], figure[3]));
+    if (spread) begin
+      $display("FIGURE spread_cells_per_kcycle %0d", lowest);
+    end else begin
+      $display("FIGURE slice_cells_per_kcycle %0d", lowest);
+    end
+    stop_trains();
+    wait_drained(6000);
+    check_counters();
+  endtask
+
+  // light load: mostly one-cell frames padded to eight
+  task automatic run_light();
+    int pads;
+    for (int s = 0; s < SLICES; s++) begin
+      all_ports(s);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      plane_drain_percent[p] = 20 + 10 * p;
+    end
+    start_trains(92, 3);
+    cycles(4000);
+    stop_trains();
+    wait_drained(3000);
+    pads = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      pads += board.pad_count[s];
+    end
+    if (pads == 0) begin
+      fail("light load sent no pad cells");
+    end
+    check_counters();
+    clear_counters();
+  endtask
+
+  // Hold every plane, fill the plane FIFOs from slices 1 to 3 so that frame_go falls,
+  // and leave slice 0 empty for the test to load.
+  task automatic hold_with_filler();
+    set_drain(0);
+    for (int s = 1; s < SLICES; s++) begin
+      pick_ports(s, 16);
+      line_gap_percent[s] = 0;
+      line_train_max[s] = 8;
+      line_trains[s] = 1;
+    end
+    cycles(420);
+    stop_trains();
+    cycles(60);
+    wait_links_quiet(40, 400);
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'(32) << 16, 32'h003f_0000);
+    end
+  endtask
+
+  task automatic expect_grants(input int slice, input int first_index, input logic [6:0] ports [$],
+                               input string what);
+    for (int i = 0; i < ports.size(); i++) begin
+      if (first_index + i >= board.grants[slice].size()) begin
+        fail($sformatf("%s: grant %0d of slice %0d missing", what, i, slice));
+      end else if (board.grants[slice][first_index + i].port != ports[i]) begin
+        fail($sformatf("%s: grant %0d of slice %0d went to port %0d, expected %0d", what, i, slice,
+                       board.grants[slice][first_index + i].port, ports[i]));
+      end
+    end
+  endtask
+
+  // full queues in bit-reversed round-robin order, starting after the given queue
+  function automatic void round_robin(input logic [6:0] queues [$], input int after, output logic [6:0] order [$]);
+    logic [6:0] sorted [$];
+    int start;
+    sorted = queues;
+    sorted.sort(x) with (reverse7(x));
+    start = 0;
+    if (after >= 0) begin
+      for (int i = 0; i < sorted.size(); i++) begin
+        if (reverse7(sorted[i]) > reverse7(7'(after))) begin
+          start = i;
+          break;
+        end
+        if (i == sorted.size() - 1) begin
+          start = 0;
+        end
+      end
+    end
+    order.delete();
+    for (int i = 0; i < sorted.size(); i++) begin
+      order.push_back(sorted[(start + i) % sorted.size()]);
+    end
+  endfunction
+
+  task automatic wait_grants(input int slice, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (board.grants[slice].size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // backlog bits steer the longest-queue choice; full queues ignore them
+  task automatic run_backlog();
+    logic [6:0] order [$];
+    logic [6:0] full_queues [$];
+    int base;
+    int last_full;
+
+    hold_with_filler();
+
+    // queue 20 is the longest but its backlog bit is set; 40 is full and backlogged
+    plane_backlog[2][20] = 1'b1;
+    plane_backlog[5][40] = 1'b1;
+    cycles(40);
+    push_cells(0, 7'd20, 5);
+    push_cells(0, 7'd33, 3);
+    push_cells(0, 7'd17, 3);
+    push_cells(0, 7'd50, 2);
+    push_cells(0, 7'd40, 8);
+    push_cells(0, 7'd9, 8);
+    cycles(80);
+    base = board.grants[0].size();
+    set_drain(1);
+    wait_grants(0, base + 5, 3000);
+    cycles(300);
+    if (board.grants[0].size() != base + 5) begin
+      fail($sformatf("backlog: slice 0 made %0d grants, expected 5 while port 20 is backlogged",
+                     board.grants[0].size() - base));
+    end
+    // after reset the search starts at queue 0, as if queue 127 had been granted last
+    full_queues = '{7'd40, 7'd9};
+    round_robin(full_queues, 127, order);
+    last_full = order[order.size() - 1];
+    order.push_back(7'd17);
+    order.push_back(7'd33);
+    order.push_back(7'd50);
+    expect_grants(0, base, order, "backlog");
+
+    // clearing the bit releases queue 20
+    plane_backlog[2][20] = 1'b0;
+    wait_grants(0, base + 6, 1000);
+    order = '{7'd20};
+    expect_grants(0, base + 5, order, "backlog cleared");
+    wait_drained(3000);
+
+    // second round: eight full queues, some backlogged, continue from the last full grant
+    hold_with_filler();
+    plane_backlog[1][64] = 1'b1;
+    plane_backlog[6][3] = 1'b1;
+    full_queues = '{7'd0, 7'd64, 7'd32, 7'd96, 7'd1, 7'd3, 7'd127, 7'd40};
+    foreach (full_queues[i]) begin
+      push_cells(0, full_queues[i], 8);
+    end
+    push_cells(0, 7'd70, 7);
+    cycles(200);
+    base = board.grants[0].size();
+    set_drain(1);
+    wait_grants(0, base + 9, 4000);
+    round_robin(full_queues, last_full, order);
+    order.push_back(7'd70);
+    expect_grants(0, base, order, "round-robin");
+    plane_backlog[1][64] = 1'b0;
+    plane_backlog[6][3] = 1'b0;
+    wait_drained(4000);
+  endtask
+
+  // credit stall in mid-traffic and recovery
+  task automatic run_credit();
+    logic [31:0] value;
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 32);
+    end
+    start_trains(0, 24);
+    cycles(800);
+    set_drain(0);
+    cycles(1400);
+    wait_links_quiet(100, 600);
+    for (int s = 0; s < SLICES; s++) begin
+      if (line_ready[s] !== 1'b0) begin
+        fail($sformatf("line%0d_ready high with every plane holding its credit", s));
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), (32'(32) << 16) | 32'h100, 32'h003f_017f);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(slice_address(s, SLICE_FREE_CELLS), value);
+      if (value[9:0] != 10'd0) begin
+        fail($sformatf("slice %0d has %0d free cells while its line is held", s, value[9:0]));
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      plane_drain[p] = 1;
+      plane_drain_percent[p] = (p % 2 == 0) ? 100 : 30;
+    end
+    cycles(1200);
+    stop_trains();
+    wait_drained(6000);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h0, 32'hff);
+    check_counters();
+  endtask
+
+  // background read for the reset runs
+  logic [31:0] background_data;
+  logic [1:0]  background_resp;
+  bit          background_done;
+  bit          background_over;
+
+  task automatic background_read(input logic [15:0] addr);
+    background_over = 0;
+    fork
+      begin
+        axi.read(addr, background_data, background_resp, background_done);
+        background_over = 1;
+      end
+    join_none
+  endtask
+
+  // core reset alone in mid-traffic and mid-access
+  task automatic run_core_reset();
+    logic [31:0] value;
+    logic [31:0] resets_before;
+    logic [1:0]  resp;
+    bit          done;
+    int          requests_before [PLANES];
+    int          waited;
+
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 32);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      plane_capacity[p] = 48;
+      plane_drain_percent[p] = 30;
+    end
+    start_trains(30, 16);
+    cycles(900);
+    reg_read(TOP_BASE + TOP_CORE_RESETS, resets_before);
+
+    // A read of slice 3 is accepted and the reset falls right after; it must end in SLVERR.
+    for (int p = 0; p < PLANES; p++) begin
+      requests_before[p] = plane_requests[p];
+      plane_answer_delay[p] = 5 + 40 * p;
+    end
+    plane_skip_requests[6] = 1;
+    plane_answer_delay[6] = 20;
+    background_read(slice_address(3, SLICE_FREE_CELLS));
+    while (!axi.want_r) begin
+      @(posedge axi_clk);
+    end
+    @(posedge axi_clk);
+    core_reset_start();
+    waited = 0;
+    while (!background_over && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!background_over) begin
+      fail("read in flight at the core reset never completed");
+    end else if (background_resp !== SLVERR) begin
+      fail($sformatf("read in flight at the core reset ended with response %b, expected SLVERR", background_resp));
+    end
+    cycles(24);
+
+    // an access in the first cycle after the reset ends
+    @(posedge axi_clk);
+    #(half_period / 2);
+    core_reset_end();
+    axi.read(slice_address(3, SLICE_CTRL), value, resp, done, 1);
+    if (!done || resp !== OKAY || value[0] !== 1'b1) begin
+      fail($sformatf("first read after the core reset: done %0d response %b value %h", done, resp, value));
+    end
+    check_ready_deadline("core reset");
+
+    // every link asks once; plane 6 ignores the first request, so its link asks again
+    cycles(1300);
+    for (int p = 0; p < PLANES; p++) begin
+      if (plane_requests[p] - requests_before[p] != ((p == 6) ? 2 : 1)) begin
+        fail($sformatf("plane %0d saw %0d credit requests after the reset", p, plane_requests[p] - requests_before[p]));
+      end
+      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100, 32'h100);
+    end
+
+    // second reset, with a write as the first access
+    core_reset_start();
+    cycles(30);
+    @(posedge axi_clk);
+    #(half_period / 2);
+    core_reset_end();
+    axi.write(slice_address(2, SLICE_QUEUE_INDEX), 32'h2a, 4'hf, 0, 0, resp, done, 1);
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("first write after the core reset: done %0d response %b", done, resp));
+    end
+    check_ready_deadline("core reset");
+    reg_expect(slice_address(2, SLICE_QUEUE_INDEX), 32'h2a, 32'h7f);
+    cycles(600);
+    stop_trains();
+    wait_drained(6000);
+    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + 2);
+    check_counters();
+    note($sformatf("cells lost to the resets %0d, link cells cut %0d", board.forgiven,
+                   plane_cuts[0] + plane_cuts[1] + plane_cuts[2] + plane_cuts[3] +
+                   plane_cuts[4] + plane_cuts[5] + plane_cuts[6] + plane_cuts[7]));
+  endtask
+
+  // AXI reset alone in mid-access; the core keeps its traffic
+  task automatic run_axi_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [15:0] addr;
+    logic [1:0]  resp;
+    bit          done;
+
+    for (int s = 0; s < SLICES; s++) begin
+      all_ports(s);
+    end
+    start_trains(50, 8);
+    reg_write(slice_address(3, SLICE_QUEUE_INDEX), 32'h5a);
+    reg_write(slice_address(1, SLICE_QUEUE_INDEX), 32'h1b);
+
+    for (int trial = 0; trial < 12; trial++) begin
+      background_read(slice_address(3, (trial % 2 == 0) ? SLICE_CTRL : SLICE_FREE_CELLS));
+      while (!axi.want_r) begin
+        @(posedge axi_clk);
+      end
+      repeat (trial % 4) @(posedge axi_clk);
+      #(half_period / 2);
+      axi_rst_n = 1'b0;
+      repeat (1 + trial / 3) @(posedge axi_clk);
+      while (!background_over) begin
+        @(posedge axi_clk);
+      end
+      if (background_done) begin
+        note("read completed before the AXI reset reached it");
+      end
+      #(half_period / 2);
+      axi_rst_n = 1'b1;
+      case (trial % 3)
+        0: begin
+          addr = slice_address(3, SLICE_QUEUE_INDEX);
+          expected = 32'h5a;
+        end
+        1: begin
+          addr = TOP_BASE + TOP_ID;
+          expected = ID_VALUE;
+        end
+        default: begin
+          addr = slice_address(1, SLICE_QUEUE_INDEX);
+          expected = 32'h1b;
+        end
+      endcase
+      axi.read(addr, value, resp, done, 1);
+      if (!done || resp !== OKAY || value !== expected) begin
+        fail($sformatf("AXI reset trial %0d: first read of %h gave %h response %b, expected %h",
+                       trial, addr, value, resp, expected));
+      end
+      check_ready_deadline("AXI reset");
+      repeat (10) @(posedge axi_clk);
+    end
+
+    // a write as the first access after an AXI reset
+    @(posedge axi_clk);
+    #(half_period / 2);
+    axi_rst_n = 1'b0;
+    repeat (3) @(posedge axi_clk);
+    #(half_period / 2);
+    axi_rst_n = 1'b1;
+    axi.write(TOP_BASE + TOP_SCRATCH, 32'hc0de_0001, 4'hf, 0, 0, resp, done, 1);
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("first write after the AXI reset: done %0d response %b", done, resp));
+    end
+    check_ready_deadline("AXI reset");
+    reg_expect(TOP_BASE + TOP_SCRATCH, 32'hc0de_0001);
+    reg_expect(TOP_BASE + TOP_AXI_ERRORS, 32'h0);
+
+    stop_trains();
+    wait_drained(4000);
+    if (board.forgiven != 0) begin
+      fail("cells lost in an AXI reset");
+    end
+    check_counters();
+  endtask
+
+  // register map, responses and the AW and W timing
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned first_seq;
+    int          quiet;
+
+    reg_expect(TOP_BASE + TOP_ID, ID_VALUE);
+    reg_expect(TOP_BASE + TOP_SCRATCH, 32'h0);
+    reg_read(TOP_BASE + TOP_AXI_ERRORS, errors_before);
+    reg_write(TOP_BASE + TOP_SCRATCH, 32'ha5a5_1234);
+    reg_expect(TOP_BASE + TOP_SCRATCH, 32'ha5a5_1234);
+    reg_expect(TOP_BASE + 16'h0800, 32'h0);
+
+    // partial strobes are refused
+    axi.write(TOP_BASE + TOP_SCRATCH, 32'hffff_ffff, 4'h3, 0, 0, resp, done);
+    if (resp !== SLVERR) begin
+      fail($sformatf("write with strobes 0011: response %b, expected SLVERR", resp));
+    end
+    axi.write(slice_address(0, SLICE_QUEUE_INDEX), 32'h7f, 4'h1, 0, 0, resp, done);
+    if (resp !== SLVERR) begin
+      fail($sformatf("write with strobes 0001: response %b, expected SLVERR", resp));
+    end
+    reg_expect(TOP_BASE + TOP_SCRATCH, 32'ha5a5_1234);
+    reg_expect(slice_address(0, SLICE_QUEUE_INDEX), 32'h0, 32'h7f);
+
+    // addresses with no partition
+    axi.read(16'h6000, value, resp, done);
+    if (resp !== DECERR) begin
+      fail($sformatf("read of 6000: response %b, expected DECERR", resp));
+    end
+    axi.read(16'hfffc, value, resp, done);
+    if (resp !== DECERR) begin
+      fail($sformatf("read of fffc: response %b, expected DECERR", resp));
+    end
+    axi.write(16'h8000, 32'h1, 4'hf, 0, 0, resp, done);
+    if (resp !== DECERR) begin
+      fail($sformatf("write of 8000: response %b, expected DECERR", resp));
+    end
+    reg_expect(TOP_BASE + TOP_AXI_ERRORS, errors_before + 5);
+
+    // AW ahead of W and W ahead of AW
+    axi.write(TOP_BASE + TOP_SCRATCH, 32'h0bad_f00d, 4'hf, 0, 3, resp, done);
+    if (resp !== OKAY) begin
+      fail($sformatf("write with W three cycles after AW: response %b", resp));
+    end
+    reg_expect(TOP_BASE + TOP_SCRATCH, 32'h0bad_f00d);
+    axi.write(slice_address(2, SLICE_QUEUE_INDEX), 32'h33, 4'hf, 4, 0, resp, done);
+    if (resp !== OKAY) begin
+      fail($sformatf("write with AW four cycles after W: response %b", resp));
+    end
+    reg_expect(slice_address(2, SLICE_QUEUE_INDEX), 32'h33, 32'h7f);
+
+    // a write and a read offered together: the write first
+    axi.write_and_read(slice_address(3, SLICE_QUEUE_INDEX), 32'h44, slice_address(3, SLICE_QUEUE_INDEX),
+                       value, resp, resp);
+    if (value[6:0] !== 7'h44) begin
+      fail($sformatf("read offered with a write returned %h, expected the written 44", value));
+    end
+
+    // every slice at rest
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(slice_address(s, SLICE_CTRL), 32'h1, 32'h1);
+      reg_expect(slice_address(s, SLICE_FREE_CELLS), 32'd512, 32'h3ff);
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'hffff_ff80 | 32'(9 * s + 5));
+      reg_expect(slice_address(s, SLICE_QUEUE_INDEX), 32'(9 * s + 5), 32'h7f);
+      reg_expect(slice_address(s, SLICE_QUEUE_LENGTH), 32'h0, 32'h1_03ff);
+      reg_expect(slice_address(s, 12'h01c), 32'h0);
+      reg_expect(slice_address(s, 12'hffc), 32'h0);
+      reg_write(slice_address(s, 12'h800), 32'hffff_ffff);
+      reg_expect(slice_address(s, 12'h800), 32'h0);
+    end
+
+    // distributor at rest, with each plane's backlog bits read back
+    reg_expect(dist_address(DIST_CTRL), 32'hff, 32'hff);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h0, 32'hff);
+    reg_expect(dist_address(12'h0fc), 32'h0);
+    for (int p = 0; p < PLANES; p++) begin
+      plane_backlog[p] = {$urandom, $urandom, $urandom, $urandom};
+    end
+    cycles(60);
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100 | 32'(plane_capacity[p]), 32'h003f_017f);
+      for (int w = 0; w < 4; w++) begin
+        reg_expect(dist_address(DIST_BITMAP + 12'(16*p + 4*w)), plane_backlog[p][32*w +: 32]);
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      plane_backlog[p] = '0;
+    end
+
+    // Plane 0 disabled: its FIFO holds, frame_go falls and slice 0's cells stay queued.
+    reg_write(dist_address(DIST_CTRL), 32'hfe);
+    cycles(20);
+    for (int s = 1; s < SLICES; s++) begin
+      pick_ports(s, 16);
+      line_trains[s] = 1;
+    end
+    cycles(300);
+    stop_trains();
+    cycles(200);
+    reg_expect(dist_address(DIST_PLANE_STATUS), 32'(32) << 16, 32'h003f_0000);
+    push_cells(0, 7'd9, 20);
+    push_cells(0, 7'd70, 3);
+    cycles(100);
+    reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd9);
+    reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h1_0014, 32'h1_03ff);
+    first_seq = board.expect_q[9][0];
+    reg_expect(slice_address(0, SLICE_QUEUE_DESCRIPTOR), 32'(board.desc_of[0][first_seq]), 32'hff_ffff);
+    reg_read(slice_address(0, SLICE_QUEUE_POINTERS), value);
+    if (value[8:0] == value[24:16]) begin
+      fail($sformatf("queue 9 holds 20 cells but head and tail are both %0d", value[8:0]));
+    end
+    reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd70);
+    reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h0_0003, 32'h1_03ff);
+    reg_expect(slice_address(0, SLICE_FREE_CELLS), 32'd489, 32'h3ff);
+
+    // ingress disabled: line 1 must not be taken
+    reg_write(slice_address(1, SLICE_CTRL), 32'h0);
+    cycles(8);
+    push_cells(1, 7'd5, 4);
+    quiet = 0;
+    repeat (100) begin
+      @(posedge clk);
+      if (line_ready[1] !== 1'b0) begin
+        quiet++;
+      end
+    end
+    if (quiet != 0) begin
+      fail($sformatf("line1_ready high in %0d cycles with ingress disabled", quiet));
+    end
+    reg_write(slice_address(1, SLICE_CTRL), 32'h1);
+
+    reg_write(dist_address(DIST_CTRL), 32'hff);
+    wait_drained(4000);
+    check_counters();
+    clear_counters();
+  endtask
+
+  // orphan beats are dropped and counted, and the cells around them arrive whole
+  task automatic run_orphan();
+    for (int s = 0; s < SLICES; s++) begin
+      push_orphan_data(s);
+      push_cells(s, 7'(11 + s), 3);
+      push_lone_header(s);
+      push_cells(s, 7'(11 + s), 2);
+      push_orphan_data(s);
+      push_orphan_data(s);
+      push_cells(s, 7'(40 + s), 9);
+      push_lone_header(s);
+      push_lone_header(s);
+      push_cells(s, 7'(40 + s), 1);
+      push_idle(s, 3 + s);
+      push_orphan_data(s);
+      push_idle(s, 5);
+      push_lone_header(s);
+      push_cells(s, 7'(90 + s), 12);
+      push_orphan_data(s);
+    end
+    wait_drained(3000);
+    for (int s = 0; s < SLICES; s++) begin
+      if (line_orphans[s] != 9) begin
+        fail($sformatf("line %0d sent %0d orphan beats, expected 9", s, line_orphans[s]));
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 20);
+    end
+    start_trains(20, 10);
+    cycles(1000);
+    stop_trains();
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  // a return past 127 saturates and flags; absolute words while running are ignored
+  task automatic run_bad_status();
+    for (int p = 0; p < PLANES; p++) begin
+      plane_invalid_percent[p] = 40;
+    end
+    cycles(200);
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100 | 32'd127, 32'h17f);
+    end
+    plane_bogus_return[3] = 5;
+    plane_bogus_return[6] = 15;
+    plane_bogus_absolute[5] = 3;
+    cycles(40);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h48, 32'hff);
+    reg_expect(dist_address(DIST_PLANE_STATUS + 12'd12), 32'h100 | 32'd127, 32'h17f);
+    reg_expect(dist_address(DIST_PLANE_STATUS + 12'd20), 32'h100 | 32'd127, 32'h17f);
+    reg_expect(dist_address(DIST_PLANE_STATUS + 12'd24), 32'h100 | 32'd127, 32'h17f);
+    reg_write(dist_address(DIST_CREDIT_ERRORS), 32'h08);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h40, 32'hff);
+    reg_write(dist_address(DIST_CREDIT_ERRORS), 32'h40);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h00, 32'hff);
+
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 32);
+    end
+    start_trains(0, 24);
+    for (int p = 0; p < PLANES; p++) begin
+      plane_drain_percent[p] = 40;
+    end
+    cycles(1500);
+    stop_trains();
+    wait_drained(5000);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h00, 32'hff);
+    check_counters();
+  endtask
+
+  // frames that empty their queue while cells keep coming, and back-to-back grants of one queue
+  task automatic run_one_per_frame();
+    int ports_per_slice [SLICES];
+    int lengths [5];
+    ports_per_slice = '{8, 9, 7, 16};
+    lengths = '{9, 10, 17, 8, 16};
+
+    // one cell per queue per frame
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 400; i++) begin
+        push_cells(s, 7'(5 * s + 3 * (i % ports_per_slice[s])), 1);
+        if (i % 37 == 36) begin
+          push_idle(s, 1);
+        end
+      end
+    end
+    wait_drained(4000);
+
+    // single-queue trains started at every phase of the frame
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        push_idle(s, 48 + t);
+        push_cells(s, 7'(100 + (t % 3)), lengths[t % 5]);
+      end
+    end
+    wait_drained(6000);
+
+    // eight cells, then one more after a growing gap
+    for (int s = 0; s < SLICES; s++) begin
+      for (int gap = 0; gap < 24; gap += 2) begin
+        push_idle(s, 40);
+        push_cells(s, 7'(60 + s), 8);
+        push_idle(s, gap);
+        push_cells(s, 7'(60 + s), 1);
+      end
+    end
+    wait_drained(6000);
+    check_counters();
+  endtask
+
+  // all 512 cells into one queue
+  task automatic run_fill512();
+    int low;
+    int waited;
+    set_drain(0);
+    push_cells(0, 7'd77, 900);
+    low = 0;
+    waited = 0;
+    while (low < 64 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      low = (line_valid[0] && line_ready[0] === 1'b0) ? low + 1 : 0;
+    end
+    if (low < 64) begin
+      fail("line0_ready never fell while one queue filled");
+    end
+    reg_expect(slice_address(0, SLICE_FREE_CELLS), 32'd0, 32'h3ff);
+    reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd77);
+    reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h1_0200, 32'h1_03ff);
+    set_drain(1);
+    wait_drained(6000);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // main
+
+  initial begin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    reset_window = 1'b1;
+    settle_left = 0;
+    core_epoch = 0;
+    core_reset_age = 0;
+    mid_cell = '0;
+    since_release = 0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    errors = 0;
+    board = new();
+    planes_default();
+    lines_default();
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    cycle_limit = 30000;
+
+    // run settings that the planes need before the first credit request
+    case (test)
+      "workload", "spread128": begin
+        for (int p = 0; p < PLANES; p++) begin
+          plane_answer_delay[p] = 900;
+        end
+      end
+      "backlog": begin
+        for (int p = 0; p < PLANES; p++) begin
+          plane_capacity[p] = 8;
+        end
+      end
+      "bad_status": begin
+        for (int p = 0; p < PLANES; p++) begin
+          plane_capacity[p] = 127;
+        end
+      end
+      "fill512": begin
+        for (int p = 0; p < PLANES; p++) begin
+          plane_capacity[p] = 4;
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    // both resets from the start, released away from the clock edges
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    settle_left = RESET_SETTLE;
+    repeat (40) @(posedge clk);
+
+    case (test)
+      "workload": run_load(0);
+      "spread128": run_load(1);
+      "light": run_light();
+      "backlog": run_backlog();
+      "credit": run_credit();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "regs": run_regs();
+      "orphan": run_orphan();
+      "bad_status": run_bad_status();
+      "one_per_frame": run_one_per_frame();
+      "fill512": run_fill512();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+
+    board.report_left();
+    note($sformatf("run %s ends after %0d cycles", test, cycle));
+    finish_run();
+  end
+
+endmodule
