@@ -15,6 +15,21 @@ sdc = ["constraints/itm_distributor.func.sdc"]
 name = "shift"
 sdc = ["constraints/itm_distributor.shift.sdc"]
 
+
+# Port budgets of the partition: every port is a register through at most a buffer,
+# with 0.75 ns of the 1.25 ns period outside. The status inputs are decoded straight
+# into the bitmap registers, so they keep 0.465 ns inside.
+[[timing.port]]
+name = "plane*_status*"
+input_ns = [0.0, 0.785]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]

@@ -15,6 +15,16 @@ sdc = ["constraints/itm_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/itm_slice.shift.sdc"]
 
+
+# Port budgets of the partition: every port is a register through at most a buffer,
+# with 0.75 ns of the 1.25 ns period outside
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -16,6 +16,40 @@ sdc = ["constraints/vervain_itm.func.sdc"]
 name = "shift"
 sdc = ["constraints/vervain_itm.shift.sdc"]
 
+
+# line*_ready leaves with the line side's own budget
+[[timing.port]]
+name = "line*"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+# The shift mode keeps the functional port delays
+[[timing.port]]
+name = "line*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "plane*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Scan and test ports get the partitions' 0.75 ns outside; every port gets the same driver and load
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 
