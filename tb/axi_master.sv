@@ -49,6 +49,7 @@ module axi_master (
   // reset ages, in cycles of this clock
   int          axi_reset_age;
   int          core_reset_age;
+  int          since_axi_fall;
 
   bit          show;
 
@@ -71,6 +72,7 @@ module axi_master (
     open_transfers = 0;
     axi_reset_age = 0;
     core_reset_age = 0;
+    since_axi_fall = 1000;
     show = $test$plusargs("show_axi");
   end
 
@@ -317,6 +319,7 @@ module axi_master (
                arvalid, arready, araddr, rvalid, rready, rdata, rresp);
     end
     axi_reset_age = (rst_n === 1'b1) ? 0 : axi_reset_age + 1;
+    since_axi_fall = (axi_reset_age == 1) ? 0 : since_axi_fall + 1;
     core_reset_age = (core_rst_n === 1'b1) ? 0 : core_reset_age + 1;
 
     aw_fire = awvalid && awready === 1'b1;
@@ -354,20 +357,24 @@ module axi_master (
       if (arready === 1'b1 && !arvalid) begin
         fail("arready high without arvalid");
       end
-      if (rvalid === 1'b1 && !want_r) begin
-        fail($sformatf("read response %h (%b) with no read waiting", rdata, rresp));
-      end
-      if (bvalid === 1'b1 && !want_b) begin
-        fail($sformatf("write response %b with no write waiting", bresp));
-      end
-      if (last_rvalid === 1'b1 && last_rready !== 1'b1) begin
-        if (rvalid !== 1'b1 || rdata !== last_rdata || rresp !== last_rresp) begin
-          fail("read response changed before it was taken");
+      // The slave's own reset starts two cycles after the pin falls, so after a short
+      // pulse it may still show the response of the forgotten transfer for a cycle or two.
+      if (since_axi_fall > 3) begin
+        if (rvalid === 1'b1 && !want_r) begin
+          fail($sformatf("read response %h (%b) with no read waiting", rdata, rresp));
         end
-      end
-      if (last_bvalid === 1'b1 && last_bready !== 1'b1) begin
-        if (bvalid !== 1'b1 || bresp !== last_bresp) begin
-          fail("write response changed before it was taken");
+        if (bvalid === 1'b1 && !want_b) begin
+          fail($sformatf("write response %b with no write waiting", bresp));
+        end
+        if (last_rvalid === 1'b1 && last_rready !== 1'b1) begin
+          if (rvalid !== 1'b1 || rdata !== last_rdata || rresp !== last_rresp) begin
+            fail("read response changed before it was taken");
+          end
+        end
+        if (last_bvalid === 1'b1 && last_bready !== 1'b1) begin
+          if (bvalid !== 1'b1 || bresp !== last_bresp) begin
+            fail("write response changed before it was taken");
+          end
         end
       end
 

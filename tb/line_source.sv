@@ -129,7 +129,9 @@ module line_source #(
           if (header_epoch == epoch) begin
             board.entered(SLICE, beat_seq);
           end else begin
+            // the slice was reset after the header, so it drops this beat as an orphan
             board.dropped(SLICE, beat_seq);
+            line_orphans[SLICE]++;
           end
           beat_kind = BEAT_NONE;
         end

@@ -553,6 +553,29 @@ module vervain_itm_tb;
     clear_counters();
   endtask
 
+  // With every link stalled, grants stop once the fullest FIFO has no room for one more
+  // cell. The links stopped after different counts, so only that FIFO is sure to be full.
+  task automatic check_fifos_stopped(input bit credit_spent);
+    logic [31:0] value;
+    int fullest;
+    fullest = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(dist_address(DIST_PLANE_STATUS + 12'(4*p)), value);
+      if (value[21:16] > 6'd32) begin
+        fail($sformatf("plane %0d FIFO level %0d", p, value[21:16]));
+      end
+      if (int'(value[21:16]) > fullest) begin
+        fullest = value[21:16];
+      end
+      if (value[8] !== 1'b1 || (credit_spent && value[6:0] !== 7'd0)) begin
+        fail($sformatf("plane %0d status %h with its link stalled", p, value));
+      end
+    end
+    if (fullest != 32) begin
+      fail($sformatf("grants stopped with the fullest plane FIFO at %0d cells", fullest));
+    end
+  endtask
+
   // Hold every plane, fill the plane FIFOs from slices 1 to 3 so that frame_go falls,
   // and leave slice 0 empty for the test to load.
   task automatic hold_with_filler();
@@ -567,9 +590,7 @@ module vervain_itm_tb;
     stop_trains();
     cycles(60);
     wait_links_quiet(40, 400);
-    for (int p = 0; p < PLANES; p++) begin
-      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'(32) << 16, 32'h003f_0000);
-    end
+    check_fifos_stopped(0);
   endtask
 
   task automatic expect_grants(input int slice, input int first_index, input logic [6:0] ports [$],
@@ -698,9 +719,7 @@ module vervain_itm_tb;
         fail($sformatf("line%0d_ready high with every plane holding its credit", s));
       end
     end
-    for (int p = 0; p < PLANES; p++) begin
-      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), (32'(32) << 16) | 32'h100, 32'h003f_017f);
-    end
+    check_fifos_stopped(1);
     for (int s = 0; s < SLICES; s++) begin
       reg_read(slice_address(s, SLICE_FREE_CELLS), value);
       if (value[9:0] != 10'd0) begin
