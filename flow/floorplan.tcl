@@ -39,6 +39,16 @@ source $platform/openRoad/make_tracks.tcl
 # Macros, pins and blockages of the level
 source flow/$level.tcl
 
+set unplaced {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced [$port getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: ports without a place: [lrange $unplaced 0 20]"
+}
+
 # Routing layers: M8 and M9 carry power only
 if {$level eq "vervain_itm"} {
   set_routing_layers -signal M2-M7 -clock M2-M7

@@ -35,5 +35,7 @@ foreach name $link_srams {
 # Pins: line side west, plane side and frame control east with the register bus,
 # clock, reset and scan in the middle of the east edge
 set top [expr {$slice_height - $margin_y}]
-place_pins_along [spread [concat in_valid in_first [bus_bits in_data 256] in_ready] $top $margin_y] left
-place_pins_along [slice_east_pins] right
+place_pins_along [spread [concat in_valid in_first [port_bits in_data] in_ready] $top $margin_y] left
+set control [concat clk rst_n scan_en test_mode [port_bits scan_in] [port_bits scan_out] reg_req reg_write \
+  [port_bits reg_addr] [port_bits reg_wdata] reg_ack [port_bits reg_rdata]]
+place_pins_along [slice_east_pins $control] right

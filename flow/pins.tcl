@@ -1,6 +1,21 @@
 # Pins in a given order along the edges
 
-# Bits of a bus, lowest first
+# Bits of a port of the design, lowest first
+proc port_bits {name} {
+  set bits {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set port_name [$port getName]
+    if {$port_name eq $name} {
+      return [list $name]
+    }
+    if {[string first "$name\[" $port_name] == 0} {
+      lappend bits [list [string trim [string range $port_name [string length $name] end] {[]}] $port_name]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# Bits of a bus of a given width, lowest first
 proc bus_bits {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {
@@ -42,18 +57,27 @@ proc place_pins_along {pins edge {layers {M4 M6}}} {
 }
 
 # East edge of a slice, north to south: plane side, then the register bus, clock,
-# reset and scan in the middle, then frame control and backlog. Offsets count from
-# the slice's south edge; the distributor's west edge mirrors the outer two groups.
-proc slice_east_groups {} {
-  set plane [concat cell_valid cell_first cell_pad [bus_bits cell_data 256]]
-  set control [concat clk rst_n scan_en test_mode \
-    [bus_bits scan_in 8] [bus_bits scan_out 8] reg_req reg_write \
-    [bus_bits reg_addr 12] [bus_bits reg_wdata 32] reg_ack [bus_bits reg_rdata 32]]
-  set frame [concat frame_start frame_go [bus_bits backlog 128]]
-  return [list $plane $control $frame]
+# reset and scan in the middle, then frame control and backlog, as {port offset}
+# with offsets from the slice's south edge. The distributor's west edge mirrors the
+# plane and frame groups, so their places are fixed by the contract's widths alone,
+# and the middle group spreads over a share of 100 places whatever its width.
+proc slice_plane_pins {} {
+  return [concat cell_valid cell_first cell_pad [bus_bits cell_data 256]]
 }
 
-proc slice_east_pins {} {
+proc slice_frame_pins {} {
+  return [concat frame_start frame_go [bus_bits backlog 128]]
+}
+
+proc slice_east_pins {{control {}}} {
+  set plane [slice_plane_pins]
+  set frame [slice_frame_pins]
+  set middle 100
+  set places [expr {[llength $plane] + $middle + [llength $frame]}]
   set top [expr {$::slice_height - $::margin_y}]
-  return [spread [concat {*}[slice_east_groups]] $top $::margin_y]
+  set step [expr {($top - $::margin_y) / $places}]
+  set plane_end [expr {$top - [llength $plane] * $step}]
+  set frame_start [expr {$plane_end - $middle * $step}]
+  return [concat [spread $plane $top $plane_end] [spread $control $plane_end $frame_start] \
+    [spread $frame $frame_start $::margin_y]]
 }

@@ -19,9 +19,21 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_place"} {
   exit
 }
 
-# Slew, capacitance and fanout, then legal rows
+# The floorplan's regions only steer global placement. Repair buffers join no
+# group, and legalizing them outside a region would move them far from their nets.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Slew, capacitance and fanout, then setup, then legal rows
 estimate_parasitics -placement
 repair_design
+report_worst_slack -max -digits 1 > $out/place_repair_design.rpt
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
@@ -37,3 +49,4 @@ report_design_area > $out/place_area.rpt
 
 write_db $out/place.odb
 write_def $out/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $out/place.v

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -36,6 +37,9 @@ foreach inst [$block getInsts] {
   }
   [$flop findITerm SE] connect $scan_en
   [$flop findITerm SI] connect [dict get $nets QN]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   incr swapped
 }
 global_connect
