@@ -72,7 +72,8 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/floorplan.odb flow/scan_swap.tcl
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl
 	$$(call layout_stage,$(1),place,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
-	cat $(BUILD)/$(1)/place_timing.rpt | head -3
+	head -3 $(BUILD)/$(1)/place_timing.rpt
+	$(PYTHON) flow/cells.py $(BUILD)/$(1)/place.v | tee $(BUILD)/$(1)/place_cells.txt
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/place.odb flow/groute.tcl
 	$$(call layout_stage,$(1),groute,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
