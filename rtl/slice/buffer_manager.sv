@@ -121,7 +121,9 @@ module buffer_manager
   assign ready_sum = 4'(alloc_valid) + 4'(popped_valid) + recycle_count + 4'(fresh_ready);
   assign alloc_ready = |ready_sum[3:2] ? 2'd3 : ready_sum[1:0];
 
-  // link write request, two cycles after the enqueue
+  // link write request, three cycles after the enqueue
+  // A grant counts only cells enqueued before its cycle, and its first hop reads two cycles after
+  // it, so a link word is always written before any chase reads it and needs no forwarding.
   logic              enq_pending;
   logic [CELL_W-1:0] enq_pending_cell;
   logic [DESC_W-1:0] enq_pending_desc;

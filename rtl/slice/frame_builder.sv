@@ -3,6 +3,8 @@
 // at one hop per even cycle and stores the cell pointers. In the next frame period it reads cell
 // k in phase 2k+1 and sends it as beats 2k and 2k+1, so beat b of a frame granted at the
 // frame_start port cycle t leaves the output register in cycle t + 20 + b. Slots past n carry pads.
+// The outgoing descriptor is taken from the stored input header, which holds the same bits as the
+// link word and the queue table.
 module frame_builder
   import itm_pkg::*;
 (
@@ -25,7 +27,6 @@ module frame_builder
   output logic [QUEUE_W-1:0]  read_queue,
   output logic                read_grant,
   input  logic [CELL_W-1:0]   read_head,
-  input  logic [DESC_W-1:0]   read_desc,
   input  logic [LEN_W-1:0]    read_length,
 
   output logic                head_write_valid,
@@ -169,10 +170,8 @@ module frame_builder
   assign read_n = read_full ? N_W'(FRAME_CELLS) : N_W'(read_length[3:0]);
 
   logic [CELL_W-1:0] first_cell;
-  logic [DESC_W-1:0] first_desc;
 
   assign first_cell = forward ? chase_next_cell : read_head;
-  assign first_desc = forward ? chase_next_desc : read_desc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,7 +202,6 @@ module frame_builder
 
   // pointer chase
   logic [CELL_W-1:0] slot_cell [FRAME_CELLS];
-  logic [DESC_W-1:0] slot_desc [FRAME_CELLS];
   logic [CELL_W-1:0] new_head_cell;
   logic [DESC_W-1:0] new_head_desc;
 
@@ -222,13 +220,11 @@ module frame_builder
     if (phase_one) begin
       chase_cell <= first_cell;
       slot_cell[0] <= first_cell;
-      slot_desc[0] <= first_desc;
       new_head_cell <= chase_next_cell;
       new_head_desc <= chase_next_desc;
     end else if (chase_data) begin
       chase_cell <= chase_next_cell;
       slot_cell[frame_phase[3:1]] <= chase_next_cell;
-      slot_desc[frame_phase[3:1]] <= chase_next_desc;
     end
   end
 
@@ -271,8 +267,6 @@ module frame_builder
   logic [SLOT_W-1:0] slot;
   logic              fetch_real;
   logic              fetch_pad;
-  logic [SLOT_W-1:0] fetch_slot;
-  logic [DESC_W-1:0] fetch_desc;
 
   assign slot = frame_phase[3:1];
 
@@ -289,8 +283,6 @@ module frame_builder
   always_ff @(posedge clk) begin
     if (even_cycle) begin
       fetch_cell <= slot_cell[slot];
-      fetch_desc <= slot_desc[slot];
-      fetch_slot <= slot;
     end
   end
 
@@ -301,6 +293,11 @@ module frame_builder
 
   logic                send;
   logic                send_pad;
+  logic [NUMBER_W-1:0] send_number;
+  logic [N_W-1:0]      send_n;
+  logic [SLOT_W-1:0]   send_slot;
+  logic [QUEUE_W-1:0]  send_queue;
+  logic [DESC_W-1:0]   send_desc;
   logic [HEADER_W-1:0] send_header;
 
   always_ff @(posedge clk) begin
@@ -315,7 +312,10 @@ module frame_builder
 
   always_ff @(posedge clk) begin
     if (!even_cycle) begin
-      send_header <= {out_number, 8'd0, fetch_pad ? DESC_W'(0) : fetch_desc, 1'b0, out_n, fetch_slot, fetch_pad, out_queue};
+      send_number <= out_number;
+      send_n <= out_n;
+      send_slot <= slot;
+      send_queue <= out_queue;
     end
   end
 
@@ -333,6 +333,10 @@ module frame_builder
       cell_pad <= send && send_pad;
     end
   end
+
+  // input header bits [31:8] carry the descriptor
+  assign send_desc = send_pad ? DESC_W'(0) : read_data[8 +: DESC_W];
+  assign send_header = {send_number, 8'd0, send_desc, 1'b0, send_n, send_slot, send_pad, send_queue};
 
   always_ff @(posedge clk) begin
     if (send && even_cycle) begin
