@@ -1,9 +1,9 @@
 // Link memory and cell allocator of the slice.
 // Every cell owns one link word (bank c[0], row c[8:1]) holding its successor's pointer and
-// descriptor. Both banks read in even cycles (pointer chase, free-list pop) and write in odd
-// cycles (enqueue link, free-list push). Cells are handed out from the recycle FIFO first, then
-// from a counter of never-used cells, and from the free list only when both are empty. A dequeued
-// cell goes to the free list only when the recycle FIFO is full.
+// descriptor, and both banks read in even cycles (chase, free-list pop) and write in odd cycles
+// (enqueue link, free-list push). Cells are handed out from the recycle FIFO first, then from a
+// counter of never-used cells, and from the free list only when both are empty. A dequeued cell
+// goes to the free list only when the recycle FIFO is full.
 module buffer_manager
   import itm_pkg::*;
 (

@@ -2,9 +2,8 @@
 // A grant in phase 0 reads the queue's head through the queue table, then chases the link words
 // at one hop per even cycle and stores the cell pointers. In the next frame period it reads cell
 // k in phase 2k+1 and sends it as beats 2k and 2k+1, so beat b of a frame granted at the
-// frame_start port cycle t leaves the output register in cycle t + 20 + b. Slots past n carry pads.
-// The outgoing descriptor is taken from the stored input header, which holds the same bits as the
-// link word and the queue table.
+// frame_start port cycle t leaves the output register in cycle t + 20 + b. Slots past n carry
+// pads, and the outgoing descriptor comes from the stored input header.
 module frame_builder
   import itm_pkg::*;
 (

@@ -1,10 +1,8 @@
-// Queue table of the 128 virtual output queues.
-// Each entry holds head, tail, length and the head cell's descriptor in flops. An entry's length,
-// tail and head each run on their own gated clock, so no flop needs a hold multiplexer. One
-// enqueue and one grant can land in the same cycle, also on one queue; head writes from the frame
-// builder come in odd cycles and share the head data lines with enqueues, which come in even
-// cycles. The two 128:1 reads (tail, and head with length) are split into a registered 16:1 stage
-// per group of 16 entries and an 8:1 stage in the following cycle.
+// Queue table of the 128 virtual output queues: head, tail, length and head descriptor in flops.
+// Length, tail and head of an entry each run on their own gated clock, so no flop needs a hold
+// multiplexer. An enqueue (even cycles) and a grant can land on one queue in the same cycle, and
+// head writes from the frame builder come in odd cycles on the enqueue's head lines. The two 128:1
+// reads are split into a registered 16:1 stage per group of 16 entries and an 8:1 stage after it.
 module queue_table
   import itm_pkg::*;
 (
