@@ -36,6 +36,9 @@ PLANNED_LATER = "from layout"
 POWER_LAYERS = ("M8", "M9")
 OVER_PARTITION_LAYER = "M7"
 
+# Depth (um) inside a partition's edge that a wire may reach to land on its pin
+PIN_ACCESS = 1.0
+
 # Masters that the layout inserts as repeaters
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV|CLKBUF)")
 
@@ -308,8 +311,11 @@ class Top:
         self.modules = modules
         self.params = {**self.module.params, **read_parameters(self.module.body, self.module.params)}
         self.ports = {}
+        self.scalars = set()
         for port, direction, dims in self.module.ports:
             self.ports[port] = (direction, dims_range(dims, self.params))
+            if not dims:
+                self.scalars.add(port)
         self.instances = {}
         body = remove_procedures(self.module.body)
         for prefix, text in expand_loops(body, self.params):
@@ -592,14 +598,14 @@ class Report:
         print("\n".join(self.lines))
 
 
-def bit_names(keys):
+def bit_names(keys, scalars=()):
     """Short text for a list of (name, bit) keys, runs of bits folded."""
     by_name = {}
     for name, bit in keys:
         by_name.setdefault(name, []).append(bit)
     parts = []
     for name, bits in by_name.items():
-        if bits == [None]:
+        if bits == [None] or name in scalars:
             parts.append(name)
             continue
         bits = sorted(bit for bit in bits if isinstance(bit, int))
@@ -744,10 +750,10 @@ def check_rtl(buses, summary, top, report):
     all_pins = [(name, bit) for name, (_, bits) in top.ports.items() for bit in bits]
     missing = [key for key in all_pins if key not in covered_pins]
     if missing:
-        faults.append(f"top port bits not in the table: {bit_names(missing)}")
+        faults.append(f"top port bits not in the table: {bit_names(missing, top.scalars)}")
     for key, names in covered_pins.items():
         if len(names) > 1:
-            faults.append(f"top port bit {bit_names([key])} is in several buses: {', '.join(names)}")
+            faults.append(f"top port bit {bit_names([key], top.scalars)} is in several buses: {', '.join(names)}")
     for name, instance in sorted(top.partitions().items()):
         for port, _, _ in instance.module.ports:
             if (name, port) not in covered_ports:
@@ -863,9 +869,16 @@ class Def:
                 continue
             layer = tokens[0]
             points = []
+            skip = False
             for token in tokens[1:]:
                 if token.startswith("+"):
                     break
+                if skip:
+                    skip = False
+                    continue
+                if token in ("RECT", "MASK"):
+                    skip = True
+                    continue
                 if token.startswith("("):
                     values = token[1:-1].split()
                     if len(values) < 2:
@@ -943,12 +956,16 @@ def check_layout(buses, top, build, require, report, top_def_path=None, partitio
 
     if top_def is None:
         report.not_run(f"{TOP} pins and wires", f"no placed or routed DEF in {os.path.join(build, TOP)}")
+        if require:
+            report.judge("routed top", [f"required, and {os.path.join(build, TOP)} has no DEF"], "")
         return not require, False
 
     check_top_pins(buses, top_def, terminals, report)
     routed = check_top_wires(buses, top, top_def, terminals, partition_dies, report)
     if not routed:
         report.not_run(f"{TOP} wire layers and repeaters", f"{top_def.path} holds no routing")
+    if require and not (ran_partitions and routed):
+        report.judge("routed top", ["required, and the partition DEFs or the top's routing are missing"], "")
     return (ran_partitions and routed) or not require, routed
 
 
@@ -969,7 +986,7 @@ def check_partition_pins(buses, top, design, module, top_def, terminals, report)
             if group.owner == "pins" or top.instances[group.owner].module.name != module:
                 continue
             edge = group.edge
-            if top_def is not None and group.owner in top_def.components:
+            if top_def is not None and top_def.components.get(group.owner, {}).get("orient"):
                 orient = top_def.components[group.owner]["orient"]
                 if orient not in ORIENT_EDGES:
                     raise Unreadable(f"{top_def.path}: {group.owner} placed {orient}, a rotation")
@@ -1035,7 +1052,7 @@ def check_top_pins(buses, design, terminals, report):
                         faults.append(f"{bus.name}: top pin {name} is not above the keep-out")
                     if "below the keep-out" in bus.route and y > keepout_low:
                         faults.append(f"{bus.name}: top pin {name} is not below the keep-out")
-            elif group.owner not in design.components:
+            elif design.components.get(group.owner, {}).get("location") is None:
                 faults.append(f"{bus.name}: partition {group.owner} is not placed in {design.path}")
     report.judge(f"{TOP} pins", fold(faults), f"{checked} top pins on their edges and layers in {design.path}")
 
@@ -1085,7 +1102,7 @@ def check_top_wires(buses, top, design, terminals, partition_dies, report):
                         faults.append(f"{bus.name}: net {net} has wire on {layer}, the table says "
                                       f"{','.join(sorted(allowed))}")
                         break
-                    if layer != OVER_PARTITION_LAYER and over_partition(points, boxes):
+                    if layer != OVER_PARTITION_LAYER and over_partition(points, boxes, PIN_ACCESS * design.scale):
                         faults.append(f"{bus.name}: net {net} runs over a partition on {layer}")
                         break
             if bus.repeaters is None:
@@ -1122,11 +1139,13 @@ def trace(design, start_terms):
     return nets, repeaters
 
 
-def over_partition(points, boxes):
-    """True when a wire's two ends lie inside one partition, clear of its edge."""
-    for first, second in zip(points, points[1:] or points):
+def over_partition(points, boxes, margin):
+    """True when a wire runs inside a partition by more than the margin that its pin access takes."""
+    for (x1, y1), (x2, y2) in zip(points, points[1:] or points):
         for _, left, bottom, right, top in boxes:
-            if all(left < x < right and bottom < y < top for x, y in (first, second)):
+            inside_x = min(max(x1, x2), right - margin) - max(min(x1, x2), left + margin)
+            inside_y = min(max(y1, y2), top - margin) - max(min(y1, y2), bottom + margin)
+            if inside_x >= 0 and inside_y >= 0 and (inside_x > 0 or inside_y > 0):
                 return True
     return False
 
