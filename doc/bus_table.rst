@@ -795,3 +795,8 @@ of the keep-out, and that every bus is connected end to end through repeaters on
 also checks the wire layers of every bus, that no bus wire runs over a partition on a layer below M7, and
 the repeater counts. A part whose DEF does not exist is reported as not run. It then fails only when
 ``BUS_TABLE_REQUIRE=1`` is given.
+
+At the time of writing the RTL check passes. The partition pins have been checked against the placed DEFs
+of the slice and the distributor, and every pin in the table is on its edge and layer. The top has no DEF
+yet, so its pins, wires and repeaters have not been checked, and the repeater column still reads "from
+layout".

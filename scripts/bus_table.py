@@ -849,6 +849,9 @@ class Def:
         self.routed = False
         for entry in self.section(text, "NETS"):
             self.read_net(entry)
+        self.component_nets = {}
+        for (owner, _), net in self.net_of.items():
+            self.component_nets.setdefault(owner, []).append(net)
 
     @staticmethod
     def section(text, name):
@@ -931,7 +934,7 @@ def check_layout(buses, top, build, require, report, top_def_path=None, partitio
     terminals = {}
     for bus in buses:
         for group in bus.groups:
-            width, nets, group_terminals, faults = resolve_group(top, bus, group)
+            _, _, group_terminals, faults = resolve_group(top, bus, group)
             if faults:
                 raise Unreadable(f"{bus.name}: the table does not match the RTL, run the RTL check first")
             terminals[(bus.name, id(group))] = group_terminals
@@ -961,7 +964,7 @@ def check_layout(buses, top, build, require, report, top_def_path=None, partitio
         return not require, False
 
     check_top_pins(buses, top_def, terminals, report)
-    routed = check_top_wires(buses, top, top_def, terminals, partition_dies, report)
+    routed = check_top_wires(buses, top_def, terminals, partition_dies, report)
     if not routed:
         report.not_run(f"{TOP} wire layers and repeaters", f"{top_def.path} holds no routing")
     if require and not (ran_partitions and routed):
@@ -1057,14 +1060,9 @@ def check_top_pins(buses, design, terminals, report):
     report.judge(f"{TOP} pins", fold(faults), f"{checked} top pins on their edges and layers in {design.path}")
 
 
-def check_top_wires(buses, top, design, terminals, partition_dies, report):
+def check_top_wires(buses, design, terminals, partition_dies, report):
     faults = []
     counts = []
-    by_component = {}
-    for (owner, pin), net in design.net_of.items():
-        by_component.setdefault(owner, []).append(((owner, pin), net))
-    design.net_of_component = by_component
-
     boxes = []
     for name, component in design.components.items():
         if component["master"] in partition_dies and component["location"]:
@@ -1135,7 +1133,7 @@ def trace(design, start_terms):
             component = design.components.get(owner)
             if component and REPEATER.match(component["master"]) and owner not in repeaters:
                 repeaters.add(owner)
-                pending.extend(other for _, other in design.net_of_component.get(owner, []))
+                pending.extend(design.component_nets.get(owner, []))
     return nets, repeaters
 
 
