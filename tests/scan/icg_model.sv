@@ -1,0 +1,20 @@
+// Integrated clock gate of the kit, whose Liberty gives a state table but no function
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  // enable latched while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && open_q;
+
+endmodule
