@@ -75,8 +75,16 @@ module frame_builder
     end
   end
 
+  // Phase 0 comes from its own flop, because the grant decode behind it reaches every queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_zero <= 1'b1;
+    end else begin
+      phase_zero <= !frame_start && frame_phase == 4'd15;
+    end
+  end
+
   assign even_cycle = !frame_phase[0];
-  assign phase_zero = frame_phase == 4'd0;
   assign phase_one = frame_phase == 4'd1;
 
   // select result

@@ -36,11 +36,23 @@ module itm_slice
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
-  // port reset, registered like every other port
+  // port reset, registered like every other port, with one flop per unit to keep each fanout small
   logic reset_n;
+  logic ingress_reset_n;
+  logic table_reset_n;
+  logic manager_reset_n;
+  logic select_reset_n;
+  logic builder_reset_n;
+  logic regs_reset_n;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+    ingress_reset_n <= rst_n;
+    table_reset_n <= rst_n;
+    manager_reset_n <= rst_n;
+    select_reset_n <= rst_n;
+    builder_reset_n <= rst_n;
+    regs_reset_n <= rst_n;
   end
 
   // input port registers
@@ -105,7 +117,7 @@ module itm_slice
 
   slice_ingress u_ingress (
     .clk          (clk),
-    .rst_n          (reset_n),
+    .rst_n          (ingress_reset_n),
     .even_cycle   (even_cycle),
     .started      (started),
     .enable       (ingress_enable),
@@ -163,7 +175,7 @@ module itm_slice
 
   queue_table u_queue_table (
     .clk              (clk),
-    .rst_n              (reset_n),
+    .rst_n              (table_reset_n),
     .scan_en          (scan_en),
     .even_cycle       (even_cycle),
     .enq_valid        (write_valid),
@@ -204,7 +216,7 @@ module itm_slice
 
   buffer_manager u_buffer_manager (
     .clk             (clk),
-    .rst_n             (reset_n),
+    .rst_n             (manager_reset_n),
     .test_mode       (test_mode),
     .even_cycle      (even_cycle),
     .alloc_cell      (alloc_cell),
@@ -234,7 +246,7 @@ module itm_slice
 
   queue_select u_queue_select (
     .clk          (clk),
-    .rst_n          (reset_n),
+    .rst_n          (select_reset_n),
     .start        (select_start),
     .full         (full),
     .nonempty     (nonempty),
@@ -254,7 +266,7 @@ module itm_slice
 
   frame_builder u_frame_builder (
     .clk              (clk),
-    .rst_n              (reset_n),
+    .rst_n              (builder_reset_n),
     .frame_start      (frame_start_q),
     .frame_go         (frame_go_q),
     .even_cycle       (even_cycle),
@@ -298,7 +310,7 @@ module itm_slice
 
   slice_regs u_regs (
     .clk              (clk),
-    .rst_n              (reset_n),
+    .rst_n              (regs_reset_n),
     .reg_req          (reg_req_q),
     .reg_write        (reg_write_q),
     .reg_addr         (reg_addr_q),
