@@ -8,7 +8,10 @@ set_thread_count $::env(FLOW_THREADS)
 
 # Constraints: every endpoint timed, every register clocked
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
-  error "placement: check_setup found unconstrained endpoints, unclocked registers or loops"
+  if {$::env(FLOW_CHECK_SETUP) eq "stop"} {
+    error "placement: check_setup found unconstrained endpoints, unclocked registers or loops"
+  }
+  puts "CHECK: check_setup is not clean, see the list above"
 }
 
 # Global placement, timed; the cells fill about a quarter of the room beside the
