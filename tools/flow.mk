@@ -29,16 +29,18 @@ SIZES := $(BUILD)/flow/sizes.tcl
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
 	cd $(ROOT) && FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_SIZES=$(SIZES) \
-	  FLOW_THREADS=$(FLOW_THREADS) FLOW_DENSITY=$(FLOW_DENSITY) $(3) \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_CHECK_SETUP=stop $(3) \
 	  $(LAYPNR) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@if grep -E '\[WARNING STA-[0-9]+\] .*not found' $(BUILD)/$(1)/$(2).log; then \
 	  echo "$(1) $(2): a constraint names an object that does not exist"; exit 1; fi
 endef
 
-# The top reads the placed partitions as blocks
+# The top reads the placed partitions as blocks. Its check_setup only reports: the
+# partitions' scan outputs have no arcs until the chains are stitched, and the
+# asynchronous reset pins have a setup bound and no hold check.
 TOP_BLOCKS := FLOW_BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)" \
-	FLOW_BLOCK_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lib)"
+	FLOW_BLOCK_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lib)" FLOW_CHECK_SETUP=report
 TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p).lib)
 
 comma := ,
