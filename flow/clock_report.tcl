@@ -1,0 +1,106 @@
+# Clock insertion and skew of one level, at SS and FF, on a saved stage
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+set stage $::env(FLOW_FROM)
+set_thread_count $::env(FLOW_THREADS)
+
+set libs $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+  foreach block [split [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : ""}]] {
+    read_liberty -corner $corner $out/../$block/${block}_$process.lib
+  }
+}
+
+read_db $out/$stage.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+if {$stage eq "cts"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$level.spef
+  }
+}
+
+# Rising-edge latency of one clock pin at one corner, midway between early and late;
+# a macro's own tree, where its Liberty gives one, is added.
+proc pin_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+# Registers, clock gates and macros by kind
+set groups {registers {} gates {} macros {}}
+foreach pin [get_pins -hierarchical */CLK] {
+  set master [get_property [get_property $pin instance] ref_name]
+  if {[string match ICG* $master]} {
+    dict lappend groups gates $pin
+  } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+    dict lappend groups registers $pin
+  }
+}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst ref_name] in {fakeram_256x128 fakeram7_256x34 fakeram7_64x256 itm_slice itm_distributor}} {
+    dict lappend groups macros [get_pins -of_objects $inst -filter "name == clk"]
+  }
+}
+
+set report [open $out/${stage}_clock.rpt w]
+puts $report [format "%-6s %-10s %6s %8s %8s %8s" corner kind pins least mean most]
+foreach corner {slow fast} {
+  set mean 0.0
+  dict for {kind pins} $groups {
+    set times {}
+    foreach pin $pins {
+      set time [pin_latency $pin $corner]
+      if {$time ne ""} {
+        lappend times $time
+        dict set latency $corner [get_full_name $pin] $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set sum [tcl::mathop::+ {*}$times]
+    set average [expr {$sum / [llength $times]}]
+    if {$kind eq "registers"} {
+      set mean $average
+    }
+    puts $report [format "%-6s %-10s %6d %8.1f %8.1f %8.1f" $corner $kind [llength $times] \
+      [tcl::mathfunc::min {*}$times] $average [tcl::mathfunc::max {*}$times]]
+  }
+
+  # Each macro's clock pin against the registers' mean
+  foreach pin [dict get $groups macros] {
+    set name [get_full_name $pin]
+    if {[dict exists $latency $corner $name]} {
+      puts $report [format "%-6s macro %-70s %8.1f %+8.1f" $corner $name \
+        [dict get $latency $corner $name] [expr {[dict get $latency $corner $name] - $mean}]]
+    }
+  }
+}
+close $report
+
+report_clock_latency -include_internal_latency -digits 1 > $out/${stage}_clock_latency.rpt
+report_clock_skew -digits 1 >> $out/${stage}_clock_latency.rpt
+report_clock_skew -hold -digits 1 >> $out/${stage}_clock_latency.rpt

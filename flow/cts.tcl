@@ -1,0 +1,118 @@
+# Clock tree of one level, then setup and hold repair at SS and FF
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+# Slow and fast corner together, so that hold repair never costs setup at SS
+set libs $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+  foreach block [split [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : ""}]] {
+    read_liberty -corner $corner $out/../$block/${block}_$process.lib
+  }
+}
+set_dont_use {DFF* DHL* DLL* SDF* ICG*}
+
+read_db $out/place.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+
+# Clock wires are routed on M5 and above, not at the platform's mean of 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# SRAMs and partitions leave the tree while it is built. The builder would put them
+# on a macro tree of their own, clocked well before the registers around them;
+# they are hung on the nearest register leaf afterwards.
+set block [ord::get_db_block]
+set root [$block findNet clk]
+set held {}
+foreach iterm [$root getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    lappend held $iterm
+    $iterm disconnect
+  }
+}
+
+# Tree of RVT buffers up to BUFx12. A slew of 60 ps at SS stays near 40 ps at TT,
+# under the sign-off limit of 60 ps there.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 20 -max_slew 60
+set_propagated_clock [all_clocks]
+
+# Each held pin joins the leaf whose driver stands nearest to it
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && $net ne $root} {
+    dict set leaves [$net getName] $net
+  }
+}
+foreach iterm $held {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e12
+  dict for {name net} $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# Setup and hold at both corners. The hold margin covers what flat timing across
+# the levels reads worse than the partition alone.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup_margin 10 -hold_margin 12
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set report $out/cts_timing.rpt
+file delete $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+report_tns -max -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 > $out/cts_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 >> $out/cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_electrical.rpt
+report_design_area > $out/cts_area.rpt
+
+write_db $out/cts.odb

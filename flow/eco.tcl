@@ -1,0 +1,123 @@
+# Timing ECO on a routed level: repair the last setup and hold misses, reroute only what changed
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+set libs $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+  foreach block [split [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : ""}]] {
+    read_liberty -corner $corner $out/../$block/${block}_$process.lib
+  }
+}
+set_dont_use {DFF* DHL* DLL* SDF* ICG*}
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+if {$level eq "vervain_itm"} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+} else {
+  set_routing_layers -signal M2-M6 -clock M2-M6
+}
+
+# Parasitics: sign-off's own files where given (FLOW_SPEF_DIR/slow.spef and
+# fast.spef), else a fresh extraction
+if {[info exists ::env(FLOW_SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -for_timing
+}
+
+# The ECO aims past the margins that flat timing across the levels eats
+set setup_margin 5
+set hold_margin 8
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set report [open $out/eco.rpt w]
+puts $report [format "before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+  puts $report "nothing to repair"
+  close $report
+  write_db $out/eco.odb
+  exit
+}
+
+# Each net's pins and their cells' places, to find the nets that the repair touches
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair. Cells that stand keep their places while the new ones are legalized.
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the touched nets go; the router lays them again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Timing after the ECO on fresh parasitics
+extract_parasitics -for_timing
+puts $report "nets rerouted: $touched"
+puts $report [format "after: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $out/eco.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $out/eco.rpt
+}
+
+write_db $out/eco.odb

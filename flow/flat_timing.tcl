@@ -1,0 +1,104 @@
+# Flat timing across the levels: the top's routed netlist with each partition's, every
+# instance with its own parasitics, at SS and FF with 5% OCV
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+set libs $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+}
+
+# Netlists: the partitions' modules first, then the top that instantiates them
+set partitions {
+  u_slice0 itm_slice
+  u_slice1 itm_slice
+  u_slice2 itm_slice
+  u_slice3 itm_slice
+  u_distributor itm_distributor
+}
+foreach module {itm_slice itm_distributor vervain_itm} {
+  read_verilog $build/$module/final.v
+}
+link_design -hier vervain_itm
+
+# Parasitics, each corner on its own, each partition instance under its path
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/vervain_itm/vervain_itm.spef
+  foreach {instance module} $partitions {
+    read_spef -corner $corner -path $instance $build/$module/$module.spef
+  }
+}
+
+# The top's constraints with the trees built. The SRAMs inside the partitions
+# keep the 10% derate of their own constraints, since they have one timing view.
+set ::clock_tree_built 1
+read_sdc constraints/vervain_itm.func.sdc
+foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+set_propagated_clock [all_clocks]
+
+# Worst slack of the paths through a set of pins, or "-" where none passes
+proc worst {pins delay corner} {
+  set ends [find_timing_paths -through $pins -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return "-"
+  }
+  return [format %.1f [[lindex $ends 0] slack]]
+}
+
+# Paths into and out of each partition instance
+set report [open $out/flat_timing.rpt w]
+puts $report [format "%-14s %-4s %10s %10s %10s %10s" instance side "setup SS" "hold SS" "setup FF" "hold FF"]
+set failing 0
+foreach {instance module} $partitions {
+  foreach side {in out} {
+    set direction [expr {$side eq "in" ? "input" : "output"}]
+    set pins [get_pins -filter "direction == $direction" $instance/*]
+    set row {}
+    foreach corner {slow fast} {
+      foreach delay {max min} {
+        set slack [worst $pins $delay $corner]
+        lappend row $slack
+        if {$slack ne "-" && $slack < 0} {
+          incr failing
+        }
+      }
+    }
+    puts $report [format "%-14s %-4s %10s %10s %10s %10s" $instance $side {*}$row]
+  }
+}
+
+# Every path, boundaries or not
+set row {}
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+    lappend row [format %.1f [[lindex $ends 0] slack]]
+  }
+}
+puts $report [format "%-14s %-4s %10s %10s %10s %10s" all all {*}$row]
+puts $report "boundary checks that fail: $failing"
+close $report
+
+# The worst boundary paths in full
+set paths $out/flat_paths.rpt
+file delete $paths
+foreach {instance module} $partitions {
+  set pins [get_pins $instance/*]
+  report_checks -through $pins -path_delay max -scenes slow -group_path_count 2 -digits 1 >> $paths
+  report_checks -through $pins -path_delay min -scenes fast -group_path_count 2 -digits 1 >> $paths
+}

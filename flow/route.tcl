@@ -1,0 +1,87 @@
+# Global and detailed routing of one level, with timing repair on each
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+set libs $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x34 fakeram7_64x256} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+  foreach block [split [expr {[info exists ::env(FLOW_BLOCKS)] ? $::env(FLOW_BLOCKS) : ""}]] {
+    read_liberty -corner $corner $out/../$block/${block}_$process.lib
+  }
+}
+set_dont_use {DFF* DHL* DLL* SDF* ICG*}
+
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Partitions route signals up to M6, the top up to M7; M8 and M9 carry power only
+if {$level eq "vervain_itm"} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+} else {
+  set_routing_layers -signal M2-M6 -clock M2-M6
+}
+
+# Global route, judged for overflow and timing before the detailed route
+global_route -congestion_report_file $out/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report $out/route_global.rpt
+file delete $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+
+global_route -start_incremental
+repair_timing -setup_margin 10 -hold_margin 12
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+report_tns -max -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+write_db $out/global_route.odb
+if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_route"} {
+  exit
+}
+
+# Detailed route, then repair on extracted wires
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+repair_routed_timing -setup_margin 5 -hold_margin 8
+detailed_route -check_only -output_drc $out/route_drc.rpt
+
+# Reports on extracted wires
+extract_parasitics -for_timing
+set report $out/route_timing.rpt
+file delete $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
+}
+report_tns -max -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 > $out/route_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 >> $out/route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/route_electrical.rpt
+report_design_area > $out/route_area.rpt
+
+write_db $out/route.odb
