@@ -4,12 +4,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
-# Chains of each level: scan port indices by clock domain (contract, top ports scan map)
-set chain_ports [dict get {
-  itm_slice {clk {0 1 2 3 4 5 6 7}}
-  itm_distributor {clk {0 1 2 3 4 5}}
-  vervain_itm {clk {38} axi_clk {39}}
-} $level]
+# Chains: one a scan_in bit, all on clk in a partition; at the top the last two
+# are its own, on clk and on axi_clk, and the others belong to the partitions
+set scan_bits 0
+while {[$block findBTerm "scan_in\[$scan_bits\]"] ne "NULL"} {
+  incr scan_bits
+}
+if {$scan_bits == 0} {
+  error "scan stitch: $level has no scan_in port"
+}
+if {$level eq "vervain_itm"} {
+  set chain_ports [dict create clk [expr {$scan_bits - 2}] axi_clk [expr {$scan_bits - 1}]]
+} else {
+  set chain_ports [dict create clk [lsearch -all [lrepeat $scan_bits x] x]]
+}
 
 # Clock port behind a net, through clock gates and buffers
 proc scan_clock_source {net} {
