@@ -150,21 +150,57 @@ def break_link(text, module):
     raise Failure("no direct link between two scan flops to break")
 
 
-def read_plans(arguments):
-    """Expected length of every chain by its scan_in index at the level simulated."""
-    lengths = {}
-    for argument in arguments:
-        path, _, offsets = argument.partition(":")
-        offsets = [int(o) for o in offsets.split(",")] if offsets else [0]
-        if not os.path.exists(path):
-            raise Failure(f"{path}: no chain plan; is the level stitched?")
-        with open(path) as handle:
-            rows = [line.split("\t") for line in handle if line.strip() and not line.startswith("#")]
-        if not rows:
-            raise Failure(f"{path}: no chains")
-        for offset in offsets:
-            for row in rows:
-                lengths[offset + int(row[0])] = int(row[2])
+def read_plan(path):
+    """Flop count of each chain of a level's plan, by the level's own scan_in bit."""
+    if not os.path.exists(path):
+        raise Failure(f"{path}: no chain plan; is the level stitched?")
+    with open(path) as handle:
+        rows = [line.split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    if not rows:
+        raise Failure(f"{path}: no chains")
+    return {int(row[0]): int(row[2]) for row in rows}
+
+
+def concatenation(text):
+    return [part.strip() for part in text.strip().lstrip("{").rstrip("}").split(",")]
+
+
+def port_bit(net, drivers):
+    """Top scan_in bit that reaches a net through buffers and inverters, with the inversions counted."""
+    inversions = 0
+    for _ in range(32):
+        found = re.fullmatch(r"scan_in\[(\d+)\]", net)
+        if found:
+            return int(found.group(1)), inversions
+        driver = drivers.get(net)
+        if driver is None or not re.match(r"(BUF|HB|INV)", driver[0]) or "A" not in driver[1]:
+            return None, inversions
+        inversions += driver[0].startswith("INV")
+        net = driver[1]["A"]
+    return None, inversions
+
+
+def chain_lengths(plans, top, modules):
+    """Expected length of every chain by the top's scan_in bit; partition chains found through the netlist."""
+    lengths = dict(plans.get(top, {}))
+    module = modules[top]
+    drivers = {}
+    for master, _, pins, _ in module["instances"]:
+        if "Y" in pins:
+            drivers[pins["Y"]] = (master, pins)
+    for master, name, pins, _ in module["instances"]:
+        if master not in plans or master == top:
+            continue
+        bits = concatenation(pins.get("scan_in", ""))
+        for index, net in enumerate(reversed(bits)):
+            if index not in plans[master]:
+                continue
+            bit, inversions = port_bit(net, drivers)
+            if bit is None or inversions % 2:
+                raise Failure(f"{name.strip()} scan_in[{index}] is not a buffered top scan_in bit")
+            if bit in lengths:
+                raise Failure(f"scan_in[{bit}] reaches two chains")
+            lengths[bit] = plans[master][index]
     return lengths
 
 
@@ -258,7 +294,7 @@ def main():
                         help="stitched netlist; the first holds the top, the others the modules it instantiates")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", action="append", required=True,
-                        help="chain plan PATH[:OFFSET,...], OFFSET being where its chains start among the top's scan_in")
+                        help="MODULE=PATH: chain plan of a module, the top's or that of a partition it instantiates")
     parser.add_argument("--out", required=True)
     parser.add_argument("--break-link", action="store_true", help="simulate a copy with one chain link broken")
     parser.add_argument("--extra", type=int, default=64, help="bits compared beyond the longest chain")
@@ -266,7 +302,12 @@ def main():
 
     try:
         os.makedirs(args.out, exist_ok=True)
-        lengths = read_plans(args.chains)
+        plans = {}
+        for argument in args.chains:
+            module, separator, path = argument.partition("=")
+            if not separator:
+                raise Failure(f"--chains {argument}: MODULE=PATH expected")
+            plans[module] = read_plan(path)
         sources = []
         masters = set()
         top_ports = None
@@ -277,6 +318,7 @@ def main():
                 if args.top not in modules:
                     raise Failure(f"{path}: no module {args.top}")
                 top_ports = modules[args.top]["ports"]
+                lengths = chain_lengths(plans, args.top, modules)
                 if args.break_link:
                     text, what = break_link(text, modules[args.top])
                     path = os.path.join(args.out, "broken_" + os.path.basename(path))
@@ -293,9 +335,10 @@ def main():
         hand = write_cell_models(masters, models)
         bench = os.path.join(args.out, "scan_shift_tb.sv")
         write_testbench(bench, args.top, top_ports, lengths, args.extra)
-        scan_ports = [p for p in top_ports if p[0] == "scan_in"]
-        if not scan_ports or max(lengths) >= scan_ports[0][2]:
-            raise Failure("chain plans name scan_in bits that the top does not have")
+        widths = {name: width for name, _, width in top_ports}
+        if set(lengths) != set(range(widths.get("scan_in", 0))) or widths.get("scan_out") != widths.get("scan_in"):
+            unplanned = sorted(set(range(widths.get("scan_in", 0))) - set(lengths))
+            raise Failure(f"the chain plans do not cover the top's scan ports exactly (bits without a chain: {unplanned})")
         with open(os.path.join(args.out, "files.f"), "w") as handle:
             handle.write("\n".join([os.path.abspath(models)] + hand + sources + [os.path.abspath(bench)]) + "\n")
         print(f"scan shift: {len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "

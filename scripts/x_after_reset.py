@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import HAND_MODELS, REPOSITORY, Failure, read_netlist, write_cell_models  # noqa: E402
 
 BENCH = os.path.join(REPOSITORY, "tests/scan/x_after_reset_tb.sv")
+PACKAGE = os.path.join(REPOSITORY, "rtl/common/itm_pkg.sv")
 BROKEN_FILE = "rtl/top/axi_lite_slave.sv"
 BROKEN_LINE = re.compile(r"^\s*s_axi_bvalid <= 1'b0;\n", re.M)
 
@@ -63,7 +64,7 @@ def main():
                 raise Failure("no netlist holds the module vervain_itm")
             models = os.path.join(args.out, "cells.v")
             hand = write_cell_models(masters - defined, models)
-            files = [os.path.abspath(models)] + hand + [os.path.abspath(p) for p in args.netlist]
+            files = [PACKAGE, os.path.abspath(models)] + hand + [os.path.abspath(p) for p in args.netlist]
         with open(os.path.join(args.out, "files.f"), "w") as handle:
             handle.write("\n".join(files + [BENCH]) + "\n")
         print(f"x after reset: {len(files)} files in {args.out}/files.f")

@@ -2,6 +2,8 @@
 `timescale 1ns/1ps
 module tb;
 
+  import itm_pkg::*;
+
   localparam int RESET_CYCLES = 40;
   localparam int IDLE_CYCLES = 200;
   localparam int TIMEOUT_CYCLES = 200;
@@ -12,8 +14,8 @@ module tb;
   logic axi_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
 
   logic line_valid [4];
   logic line_first [4];
