@@ -21,13 +21,15 @@ x-after-reset: $(SCAN_OUT)/x_rtl/passed $(SCAN_OUT)/x_netlist/passed $(SCAN_OUT)
 $(foreach l,$(LEVELS),$(eval $(BUILD)/$(l)/place.odb: flow/scan_stitch.tcl))
 
 # Shift: each partition alone, then the top with every partition's netlist
-SCAN_CHAINS_itm_slice := --netlist $(SCAN_FROM)/itm_slice/place.v --chains $(SCAN_FROM)/itm_slice/scan_chains.tsv
+SCAN_CHAINS_itm_slice := --netlist $(SCAN_FROM)/itm_slice/place.v \
+  --chains itm_slice=$(SCAN_FROM)/itm_slice/scan_chains.tsv
 SCAN_CHAINS_itm_distributor := --netlist $(SCAN_FROM)/itm_distributor/place.v \
-  --chains $(SCAN_FROM)/itm_distributor/scan_chains.tsv
+  --chains itm_distributor=$(SCAN_FROM)/itm_distributor/scan_chains.tsv
 SCAN_CHAINS_vervain_itm := --netlist $(SCAN_FROM)/vervain_itm/place.v \
   --netlist $(SCAN_FROM)/itm_slice/place.v --netlist $(SCAN_FROM)/itm_distributor/place.v \
-  --chains $(SCAN_FROM)/vervain_itm/scan_chains.tsv --chains $(SCAN_FROM)/itm_slice/scan_chains.tsv:0,8,16,24 \
-  --chains $(SCAN_FROM)/itm_distributor/scan_chains.tsv:32
+  --chains vervain_itm=$(SCAN_FROM)/vervain_itm/scan_chains.tsv \
+  --chains itm_slice=$(SCAN_FROM)/itm_slice/scan_chains.tsv \
+  --chains itm_distributor=$(SCAN_FROM)/itm_distributor/scan_chains.tsv
 SCAN_LEVELS_itm_slice := itm_slice
 SCAN_LEVELS_itm_distributor := itm_distributor
 SCAN_LEVELS_vervain_itm := vervain_itm itm_slice itm_distributor
