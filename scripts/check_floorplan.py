@@ -17,6 +17,8 @@ ASPECT_MARGIN = 0.01
 CHANNEL_MAX = 12.0
 MACRO_CHANNEL_MIN = 14.0
 CHAIN_FLOPS_MAX = 1000
+# repair can put several buffers on a top scan net on its way to a partition
+BUFFER_DEPTH = 12
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "common", "itm_pkg.sv")
 
 
@@ -897,7 +899,7 @@ def trace_chain(design, start_net, connections, pass_through):
                 elif master in PARTITIONS:
                     if pin.startswith("scan_in"):
                         found.append(("partition", f"{inst}/{pin}"))
-                elif master in pass_through and pin == pass_through[master][0] and depth < 4:
+                elif master in pass_through and pin == pass_through[master][0] and depth < BUFFER_DEPTH:
                     output = design.instance_nets[inst].get(pass_through[master][1])
                     if output:
                         frontier.append((output, depth + 1))
