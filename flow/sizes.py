@@ -45,9 +45,9 @@ def up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
-def core_area(netlist, sizes):
+def core_area(netlist, sizes, utilization):
     stats = cells.summary(netlist, sizes)
-    return (stats["cell_area"] + stats["macro_area"]) / UTILIZATION, stats
+    return (stats["cell_area"] + stats["macro_area"]) / utilization, stats
 
 
 def solve(slice_core, distributor_core):
@@ -77,17 +77,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", help="synthesized netlist of itm_slice")
     parser.add_argument("--distributor", help="synthesized netlist of itm_distributor")
+    parser.add_argument("--distributor-utilization", type=float, default=UTILIZATION)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     sizes = cells.lef_sizes()
     notes = []
     cores = {}
+    utilization = {"itm_slice": UTILIZATION, "itm_distributor": args.distributor_utilization}
     for level, netlist in (("itm_slice", args.slice), ("itm_distributor", args.distributor)):
         if netlist and os.path.exists(netlist):
-            cores[level], stats = core_area(netlist, sizes)
+            cores[level], stats = core_area(netlist, sizes, utilization[level])
             notes.append(f"{level}: {stats['cells']} cells ({stats['flops']} flops as scan flops), "
-                         f"{stats['cell_area']:.0f} um2 of cells, {stats['macro_area']:.0f} um2 of macros")
+                         f"{stats['cell_area']:.0f} um2 of cells, {stats['macro_area']:.0f} um2 of macros, "
+                         f"{100 * utilization[level]:.0f}% utilization")
         else:
             cores[level] = PLANNED_CORE[level]
             notes.append(f"{level}: no netlist, the plan's core of {cores[level]:.0f} um2 is used")

@@ -9,5 +9,5 @@ source $platform/setRC.tcl
 set_drive 0 [all_inputs]
 estimate_parasitics -placement
 
-write_abstract_lef $out/$level.lef
+write_abstract_lef -bloat_occupied_layers $out/$level.lef
 write_timing_model -library_name ${level}_ss $out/$level.lib
