@@ -11,6 +11,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 FLOW_DENSITY ?= 0.55
 
+# At the 52% of the other partitions the distributor's crossbar region is 31 um wide,
+# and the global route of its vertical buses overflowed (29,625 gcell overflows).
+# At 45% it is 42 um wide, as the plan's 88 um distributor intended, and routes clean.
+DISTRIBUTOR_UTILIZATION ?= 0.45
+
 LEVELS := itm_slice itm_distributor vervain_itm
 PARTITIONS := itm_slice itm_distributor
 
@@ -93,9 +98,10 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-$(SIZES): flow/sizes.py flow/cells.py $(BUILD)/itm_slice/synth.v $(BUILD)/itm_distributor/synth.v
+$(SIZES): flow/sizes.py flow/cells.py tools/flow.mk $(BUILD)/itm_slice/synth.v $(BUILD)/itm_distributor/synth.v
 	@mkdir -p $(@D)
-	$(PYTHON) flow/sizes.py --slice $(BUILD)/itm_slice/synth.v --distributor $(BUILD)/itm_distributor/synth.v -o $@
+	$(PYTHON) flow/sizes.py --slice $(BUILD)/itm_slice/synth.v --distributor $(BUILD)/itm_distributor/synth.v \
+	  --distributor-utilization $(DISTRIBUTOR_UTILIZATION) -o $@
 
 # Check for every landing: the slice through placement, then its placed netlist
 # proved equal to the RTL. eqcheck refuses paths through links and inputs in its
