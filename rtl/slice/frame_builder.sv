@@ -3,7 +3,8 @@
 // at one hop per even cycle and stores the cell pointers. In the next frame period it reads cell
 // k in phase 2k+1 and sends it as beats 2k and 2k+1, so beat b of a frame granted at the
 // frame_start port cycle t leaves the output register in cycle t + 20 + b. Slots past n carry
-// pads, and the outgoing descriptor comes from the stored input header.
+// pads. Each slot keeps the descriptor that the chase found with its pointer, and the outgoing
+// header is built from it rather than from the stored input header.
 module frame_builder
   import itm_pkg::*;
 (
@@ -26,6 +27,7 @@ module frame_builder
   output logic [QUEUE_W-1:0]  read_queue,
   output logic                read_grant,
   input  logic [CELL_W-1:0]   read_head,
+  input  logic [DESC_W-1:0]   read_desc,
   input  logic [LEN_W-1:0]    read_length,
 
   output logic                head_write_valid,
@@ -177,8 +179,10 @@ module frame_builder
   assign read_n = read_full ? N_W'(FRAME_CELLS) : N_W'(read_length[3:0]);
 
   logic [CELL_W-1:0] first_cell;
+  logic [DESC_W-1:0] first_desc;
 
   assign first_cell = forward ? chase_next_cell : read_head;
+  assign first_desc = forward ? chase_next_desc : read_desc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,6 +213,7 @@ module frame_builder
 
   // pointer chase
   logic [CELL_W-1:0] slot_cell [FRAME_CELLS];
+  logic [DESC_W-1:0] slot_desc [FRAME_CELLS];
   logic [CELL_W-1:0] new_head_cell;
   logic [DESC_W-1:0] new_head_desc;
 
@@ -227,11 +232,13 @@ module frame_builder
     if (phase_one) begin
       chase_cell <= first_cell;
       slot_cell[0] <= first_cell;
+      slot_desc[0] <= first_desc;
       new_head_cell <= chase_next_cell;
       new_head_desc <= chase_next_desc;
     end else if (chase_data) begin
       chase_cell <= chase_next_cell;
       slot_cell[frame_phase[3:1]] <= chase_next_cell;
+      slot_desc[frame_phase[3:1]] <= chase_next_desc;
     end
   end
 
@@ -326,6 +333,14 @@ module frame_builder
     end
   end
 
+  // slot descriptor
+  // Slot k is read in phase 2k+1, the cycle in which the next frame's chase writes it, so the read
+  // still sees this frame's value. The register loads in every cycle and needs no hold multiplexer,
+  // because the output register takes it only in the even cycle that follows.
+  always_ff @(posedge clk) begin
+    send_desc <= fetch_pad ? DESC_W'(0) : slot_desc[slot];
+  end
+
   // output register
   logic [BEAT_W-1:0] second_beat;
 
@@ -341,8 +356,6 @@ module frame_builder
     end
   end
 
-  // input header bits [31:8] carry the descriptor
-  assign send_desc = send_pad ? DESC_W'(0) : read_data[8 +: DESC_W];
   assign send_header = {send_number, 8'd0, send_desc, 1'b0, send_n, send_slot, send_pad, send_queue};
 
   always_ff @(posedge clk) begin

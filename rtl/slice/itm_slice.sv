@@ -162,6 +162,7 @@ module itm_slice
   logic [QUEUE_W-1:0]      read_queue;
   logic                    read_grant;
   logic [CELL_W-1:0]       read_head;
+  logic [DESC_W-1:0]       read_desc;
   logic [LEN_W-1:0]        read_length;
   logic [QUEUE_W-1:0]      queue_index;
   logic [LEN_W-1:0]        queue_length;
@@ -194,6 +195,7 @@ module itm_slice
     .read_queue       (read_queue),
     .read_grant       (read_grant),
     .read_head        (read_head),
+    .read_desc        (read_desc),
     .read_length      (read_length),
     .queue_length     (queue_length),
     .queue_full       (queue_full),
@@ -281,6 +283,7 @@ module itm_slice
     .read_queue       (read_queue),
     .read_grant       (read_grant),
     .read_head        (read_head),
+    .read_desc        (read_desc),
     .read_length      (read_length),
     .head_write_valid (head_write_valid),
     .head_write_queue (head_write_queue),

@@ -30,6 +30,7 @@ module queue_table
   input  logic [QUEUE_W-1:0]      read_queue,
   input  logic                    read_grant,
   output logic [CELL_W-1:0]       read_head,
+  output logic [DESC_W-1:0]       read_desc,
   output logic [LEN_W-1:0]        read_length,
 
   output logic [LEN_W-1:0]        queue_length,
@@ -177,8 +178,6 @@ module queue_table
   end
 
   // head read, stage 2
-  logic [DESC_W-1:0] read_desc;
-
   assign read_head = read_group_head[read_group];
   assign read_desc = read_group_desc[read_group];
   assign read_length = read_group_length[read_group];

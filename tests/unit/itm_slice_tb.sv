@@ -149,7 +149,8 @@ module tb;
     int                accepted;
     entry.id = next_id;
     next_id++;
-    entry.desc = DESC_W'(entry.id * 37 + 5);
+    // An odd multiplier keeps the descriptors distinct and sets every bit of the field.
+    entry.desc = DESC_W'(32'(entry.id) * 32'h0093_5A6D + 32'h00A5_0C3F);
     header = payload_word(entry.id, 1);
     header[QUEUE_W-1:0] = QUEUE_W'(queue);
     header[7] = 1'b1;
