@@ -33,6 +33,7 @@ module axi_master (
   bit          want_r;
   bit          want_b;
   int unsigned transfers;
+  int unsigned error_count;
   int          address_wait;
   int          open_transfers;
 
@@ -68,6 +69,7 @@ module axi_master (
     want_r = 0;
     want_b = 0;
     transfers = 0;
+    error_count = 0;
     address_wait = 0;
     open_transfers = 0;
     axi_reset_age = 0;
@@ -151,6 +153,7 @@ module axi_master (
     resp = fire_rresp;
     done = 1;
     transfers++;
+    error_count += (resp != 2'b00);
     if (resp != 2'b00 && data !== 32'h0) begin
       fail($sformatf("AXI read of %h: response %b with data %h, expected 0", addr, resp, data));
     end
@@ -230,6 +233,7 @@ module axi_master (
     resp = fire_bresp;
     done = 1;
     transfers++;
+    error_count += (resp != 2'b00);
   endtask
 
   // A write and a read offered in the same cycle: the write goes first, and the read
@@ -390,6 +394,7 @@ module axi_master (
       end
     end else begin
       open_transfers = 0;
+      error_count = 0;
     end
 
     last_rvalid = (axi_reset_age == 0) ? rvalid : 1'b0;

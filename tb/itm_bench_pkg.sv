@@ -431,6 +431,8 @@ package itm_bench_pkg;
   int           plane_requests [PLANES];
   int           plane_answers [PLANES];
   int           plane_cuts [PLANES];
+  longint       plane_last_request [PLANES];
+  longint       plane_request_gap [PLANES];
   bit           plane_request_open [PLANES];
 
   function automatic void push_cells(input int slice, input logic [6:0] port, input int count);

@@ -29,6 +29,8 @@ module plane_model #(
     plane_answers[PLANE] = 0;
     plane_cuts[PLANE] = 0;
     plane_request_open[PLANE] = 0;
+    plane_last_request[PLANE] = 0;
+    plane_request_gap[PLANE] = 0;
   end
 
   function automatic logic [31:0] status_word(input logic [3:0] returned, input logic absolute,
@@ -88,6 +90,8 @@ module plane_model #(
       end
       if (link_first === 1'b1) begin
         plane_requests[PLANE]++;
+        plane_request_gap[PLANE] = longint'(cycle) - plane_last_request[PLANE];
+        plane_last_request[PLANE] = longint'(cycle);
         if (link_data !== '0) begin
           fail($sformatf("plane %0d: credit request with data %h", PLANE, link_data));
         end

@@ -761,6 +761,7 @@ module vervain_itm_tb;
     bit          done;
     int          requests_before [PLANES];
     int          waited;
+    longint unsigned released;
 
     for (int s = 0; s < SLICES; s++) begin
       pick_ports(s, 32);
@@ -772,6 +773,8 @@ module vervain_itm_tb;
     start_trains(30, 16);
     cycles(900);
     reg_read(TOP_BASE + TOP_CORE_RESETS, resets_before);
+    reg_write(TOP_BASE + TOP_SCRATCH, 32'h5eed_0001);
+    reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'h3c);
 
     // A read of slice 3 is accepted and the reset falls right after; it must end in SLVERR.
     for (int p = 0; p < PLANES; p++) begin
@@ -802,13 +805,28 @@ module vervain_itm_tb;
     @(posedge axi_clk);
     #(half_period / 2);
     core_reset_end();
+    released = cycle;
     axi.read(slice_address(3, SLICE_CTRL), value, resp, done, 1);
     if (!done || resp !== OKAY || value[0] !== 1'b1) begin
       fail($sformatf("first read after the core reset: done %0d response %b value %h", done, resp, value));
     end
     check_ready_deadline("core reset");
 
-    // every link asks once; plane 6 ignores the first request, so its link asks again
+    // partition registers are reset, top registers keep their values
+    reg_expect(slice_address(0, SLICE_QUEUE_INDEX), 32'h0);
+    reg_expect(TOP_BASE + TOP_SCRATCH, 32'h5eed_0001);
+
+    // plane 6 is still waiting; its status words still write its bitmap
+    plane_backlog[6] = {32'h0, 32'h8000_0001, 32'h0, 32'h0010_0400};
+    cycles(40);
+    reg_expect(dist_address(DIST_PLANE_STATUS + 12'd24), 32'h0, 32'h100);
+    for (int w = 0; w < 4; w++) begin
+      reg_expect(dist_address(DIST_BITMAP + 12'(16*6 + 4*w)), plane_backlog[6][32*w +: 32]);
+    end
+    plane_backlog[6] = '0;
+
+    // Every link asks once, soon after the reset. Plane 6 ignores the first request, so
+    // its link asks again 1,024 cycles later.
     cycles(1300);
     for (int p = 0; p < PLANES; p++) begin
       if (plane_requests[p] - requests_before[p] != ((p == 6) ? 2 : 1)) begin
@@ -816,6 +834,17 @@ module vervain_itm_tb;
       end
       reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100, 32'h100);
     end
+    for (int p = 0; p < PLANES; p++) begin
+      if (p != 6 && plane_last_request[p] - longint'(released) > 32) begin
+        fail($sformatf("plane %0d: first credit request %0d cycles after rst_n rose", p,
+                       plane_last_request[p] - longint'(released)));
+      end
+    end
+    if (plane_request_gap[6] != 1024) begin
+      fail($sformatf("plane 6: repeated credit request %0d cycles after the first, expected 1024", plane_request_gap[6]));
+    end
+    note($sformatf("first credit request of plane 0 came %0d cycles after rst_n rose",
+                   plane_last_request[0] - longint'(released)));
 
     // second reset, with a write as the first access
     core_reset_start();
@@ -855,6 +884,9 @@ module vervain_itm_tb;
     reg_write(slice_address(1, SLICE_QUEUE_INDEX), 32'h1b);
 
     for (int trial = 0; trial < 12; trial++) begin
+      if (trial % 3 == 1) begin
+        reg_write(TOP_BASE + TOP_SCRATCH, 32'hdead_0000 | 32'(trial));
+      end
       background_read(slice_address(3, (trial % 2 == 0) ? SLICE_CTRL : SLICE_FREE_CELLS));
       while (!axi.want_r) begin
         @(posedge axi_clk);
@@ -877,8 +909,9 @@ module vervain_itm_tb;
           expected = 32'h5a;
         end
         1: begin
-          addr = TOP_BASE + TOP_ID;
-          expected = ID_VALUE;
+          // top registers return to their reset values
+          addr = TOP_BASE + TOP_SCRATCH;
+          expected = 32'h0;
         end
         default: begin
           addr = slice_address(1, SLICE_QUEUE_INDEX);
@@ -1010,16 +1043,31 @@ module vervain_itm_tb;
       plane_backlog[p] = '0;
     end
 
-    // Plane 0 disabled: its FIFO holds, frame_go falls and slice 0's cells stay queued.
-    reg_write(dist_address(DIST_CTRL), 32'hfe);
-    cycles(20);
+    // Plane 0 disabled in mid-traffic: its link ends the cell it has begun, its FIFO
+    // holds, frame_go falls and slice 0's cells stay queued.
     for (int s = 1; s < SLICES; s++) begin
       pick_ports(s, 16);
       line_trains[s] = 1;
     end
+    cycles(150);
+    reg_write(dist_address(DIST_CTRL), 32'hfe);
     cycles(300);
+
+    // ingress disabled while line 1 is sending: the cell in progress completes, then ready falls
+    reg_write(slice_address(1, SLICE_CTRL), 32'h0);
+    cycles(8);
+    quiet = 0;
+    repeat (100) begin
+      @(posedge clk);
+      if (line_ready[1] !== 1'b0) begin
+        quiet++;
+      end
+    end
+    if (quiet != 0) begin
+      fail($sformatf("line1_ready high in %0d cycles with ingress disabled", quiet));
+    end
     stop_trains();
-    cycles(200);
+    cycles(100);
     reg_expect(dist_address(DIST_PLANE_STATUS), 32'(32) << 16, 32'h003f_0000);
     push_cells(0, 7'd9, 20);
     push_cells(0, 7'd70, 3);
@@ -1036,20 +1084,6 @@ module vervain_itm_tb;
     reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h0_0003, 32'h1_03ff);
     reg_expect(slice_address(0, SLICE_FREE_CELLS), 32'd489, 32'h3ff);
 
-    // ingress disabled: line 1 must not be taken
-    reg_write(slice_address(1, SLICE_CTRL), 32'h0);
-    cycles(8);
-    push_cells(1, 7'd5, 4);
-    quiet = 0;
-    repeat (100) begin
-      @(posedge clk);
-      if (line_ready[1] !== 1'b0) begin
-        quiet++;
-      end
-    end
-    if (quiet != 0) begin
-      fail($sformatf("line1_ready high in %0d cycles with ingress disabled", quiet));
-    end
     reg_write(slice_address(1, SLICE_CTRL), 32'h1);
 
     reg_write(dist_address(DIST_CTRL), 32'hff);
@@ -1274,6 +1308,8 @@ module vervain_itm_tb;
       default: fail($sformatf("unknown run %s", test));
     endcase
 
+    // every SLVERR and DECERR is counted
+    reg_expect(TOP_BASE + TOP_AXI_ERRORS, axi.error_count);
     board.report_left();
     note($sformatf("run %s ends after %0d cycles", test, cycle));
     finish_run();
