@@ -10,9 +10,12 @@ place_macro -macro_name u_distributor -location [list $distributor_x $distributo
 
 # Keep-out for the fabric SerDes PLL: the middle fifth of the east edge, a tenth of
 # the die width deep. It takes no cells, and no wires on M1 to M7.
-set keepout_x [expr {$die_width - $die_width / 10.0}]
-set keepout_bottom [expr {$die_height * 0.4}]
-set keepout_top [expr {$die_height * 0.6}]
+# Its edges fall on a site and halfway up a row, so that no rail runs along them.
+set site 0.054
+set row 0.27
+set keepout_x [expr {floor($die_width * 0.9 / $site) * $site}]
+set keepout_bottom [expr {floor(($die_height * 0.4 - $row / 2) / $row) * $row + $row / 2}]
+set keepout_top [expr {ceil(($die_height * 0.6 - $row / 2) / $row) * $row + $row / 2}]
 create_blockage -region [list $keepout_x $keepout_bottom $die_width $keepout_top]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
