@@ -36,6 +36,8 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 repair_design
 report_worst_slack -max -digits 1 > $out/place_repair_design.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $out/place_repair_design.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $out/place_repair_design.rpt
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
