@@ -5,5 +5,5 @@ read_db $out/place.odb
 source $platform/setRC.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt -guide_file $out/groute.guide -verbose
 write_db $out/groute.odb
