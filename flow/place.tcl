@@ -17,6 +17,9 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
 # Global placement, timed; the cells fill about a quarter of the room beside the
 # macros, so a moderate density keeps each unit together without crowding pins
 global_placement -timing_driven -density $::env(FLOW_DENSITY)
+
+# Scan chains, stitched by location now that every flop has a place
+source flow/scan_stitch.tcl
 write_db $out/global_place.odb
 if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_place"} {
   exit
