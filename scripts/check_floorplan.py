@@ -806,12 +806,16 @@ def check_slice_macros(report, design, lef, macros):
         faults.append(f"link SRAMs {min(low[0], high[0]) - band_east:.3f} um from the band, "
                       f"neither abutted nor {MACRO_CHANNEL_MIN} um")
 
-    # flush with the core's north or south edge
+    # flush with the core's north or south edge; the upper link SRAM stands on the lower
+    # one, so the stack counts as one macro, flush when its lower end is
     for name in macros:
         box = boxes[name]
         if box[1] < core[1] - 1e-6 or box[3] > core[3] + 1e-6 or box[0] < core[0] - 1e-6 or box[2] > core[2] + 1e-6:
             faults.append(f"{name} outside the core")
-        elif box[1] - core[1] > FLUSH and core[3] - box[3] > FLUSH:
+            continue
+        if name in links:
+            box = (box[0], min(low[1], high[1]), box[2], max(low[3], high[3]))
+        if box[1] - core[1] > FLUSH and core[3] - box[3] > FLUSH:
             faults.append(f"{name} {box[1] - core[1]:.3f} um off the south and {core[3] - box[3]:.3f} um off "
                           "the north core edge")
     report.judge("macro placement", faults,
