@@ -123,7 +123,8 @@ module buffer_manager
 
   // link write request, three cycles after the enqueue
   // A grant counts only cells enqueued before its cycle, and its first hop reads two cycles after
-  // it, so a link word is always written before any chase reads it and needs no forwarding.
+  // it, so a chase that needs a link word reads it at least four cycles after the enqueue. The
+  // write comes after three, so the chase needs no forwarding from a pending link write.
   logic              enq_pending;
   logic [CELL_W-1:0] enq_pending_cell;
   logic [DESC_W-1:0] enq_pending_desc;
@@ -162,6 +163,13 @@ module buffer_manager
       link_desc <= enq_pending_desc;
     end
   end
+
+  // chase against pending link writes
+  // A link write is pending from its enqueue (cycle t) to its write slot (t + 3), and the chase
+  // can read the word in t and t + 2. Both reads are checked in t + 2, when the address is known.
+  chase_clear_of_links: assert property (@(posedge clk) disable iff (!rst_n)
+    even_cycle && link_valid |-> !(chase_read && chase_cell == link_addr)
+                              && !($past(chase_read, 2) && $past(chase_cell, 2) == link_addr));
 
   // free-list pop, read slots
   logic pop;

@@ -321,6 +321,14 @@ module tb;
   int hit_pop = 0;
   int hit_push = 0;
   int hit_return = 0;
+  int hit_chase_after_link = 0;
+  int link_written [CELL_DEPTH];
+
+  initial begin
+    foreach (link_written[c]) begin
+      link_written[c] = -4;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -344,6 +352,12 @@ module tb;
       end
       if (dut.u_buffer_manager.return_valid && !dut.u_buffer_manager.even_cycle) begin
         hit_return++;
+      end
+      if (dut.u_buffer_manager.link_valid && !dut.u_buffer_manager.even_cycle) begin
+        link_written[dut.u_buffer_manager.link_addr] = cycle;
+      end
+      if (dut.chase_read && link_written[dut.chase_cell] == cycle - 1) begin
+        hit_chase_after_link++;
       end
       if (dut.head_write_valid && dut.write_valid) begin
         fail("head write and enqueue share the head lines in one cycle");
@@ -466,6 +480,21 @@ module tb;
     send_cell(10, 0);
     drain();
 
+    // a second cell whose link word is written in the cycle before the grant's first hop reads it
+    for (int lead = 3; lead <= 4; lead++) begin
+      go_setting = 1'b0;
+      send_cell(11, 0);
+      wait_frame_phase(FRAME_OFFSET);
+      idle(1);
+      go_setting = 1'b1;
+      wait_frame_phase(FRAME_OFFSET - lead);
+      send_cell(11, 0);
+      drain();
+    end
+    if (hit_chase_after_link == 0) begin
+      fail("no chase read came in the cycle after its link write");
+    end
+
     // back-to-back grants of one queue with 9 and with 17 cells
     for (int size = 9; size <= 17; size += 8) begin
       go_setting = 1'b0;
@@ -548,6 +577,7 @@ module tb;
     $display("enqueue with emptying grant %0d, emptying grants %0d, forwarded hops %0d", hit_enqueue_emptying,
              hit_emptying_grant, hit_forward);
     $display("free-list pops %0d, pushes %0d, returns waiting %0d", hit_pop, hit_push, hit_return);
+    $display("chase reads in the cycle after their link write %0d", hit_chase_after_link);
     if (errors == 0 && cells_in == cells_out) begin
       $display("itm_slice unit: pass");
     end else begin
