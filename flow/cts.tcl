@@ -28,17 +28,21 @@ read_db $out/place.odb
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 
+# Every port keeps a buffer of its own through all later repairs
+set_opt_config -keep_port_buffers 1
+
 # Clock wires are routed on M5 and above, not at the platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
 
-# SRAMs and partitions leave the tree while it is built. The builder would put them
-# on a macro tree of their own, clocked well before the registers around them;
-# they are hung on the nearest register leaf afterwards.
+# SRAMs leave the tree while it is built. The builder would put them on a macro
+# tree of their own, clocked well before the registers around them; they are hung
+# on the nearest register leaf afterwards. Partitions stay sinks, so that the tree
+# balances their pin arrival plus their own insertion delay.
 set block [ord::get_db_block]
 set root [$block findNet clk]
 set held {}
 foreach iterm [$root getITerms] {
-  if {[[$iterm getInst] isBlock]} {
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
     lappend held $iterm
     $iterm disconnect
   }
@@ -89,6 +93,25 @@ foreach iterm $held {
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+
+# An input port that meets logic, not only registers or one buffer, gets a buffer in between
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set masters [lmap pin $loads {get_property [get_property $pin instance] ref_name}]
+  if {[llength $masters] == 1 && [string match BUF* $masters]} {
+    continue
+  }
+  if {[llength [lsearch -all -not -regexp $masters {^(SDF|DFF)}]] == 0} {
+    continue
+  }
+  insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+}
+
+# Slew and load, scan_en too: held by case analysis in this mode, it would else
+# keep all its loads on one driver
+estimate_parasitics -placement
+repair_design -case_ports
 
 # Setup and hold at both corners. The hold margin covers what flat timing across
 # the levels reads worse than the partition alone.
