@@ -52,11 +52,9 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl
 	$$(call layout_stage,$(1),eco,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	head -3 $(BUILD)/$(1)/eco.rpt
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb flow/finish.tcl
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/eco.odb flow/finish.tcl
 	$$(call layout_stage,$(1),finish,FLOW_THREADS=$(BACKEND_THREADS))
 	cat $(BUILD)/$(1)/final_checks.rpt
-
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb flow/extract.tcl
 	$$(call layout_stage,$(1),extract,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
