@@ -338,7 +338,7 @@ module frame_builder
   // still sees this frame's value. The register loads in every cycle and needs no hold multiplexer,
   // because the output register takes it only in the even cycle that follows.
   always_ff @(posedge clk) begin
-    send_desc <= fetch_pad ? DESC_W'(0) : slot_desc[slot];
+    send_desc <= slot_desc[slot];
   end
 
   // output register
@@ -356,7 +356,8 @@ module frame_builder
     end
   end
 
-  assign send_header = {send_number, 8'd0, send_desc, 1'b0, send_n, send_slot, send_pad, send_queue};
+  assign send_header = {send_number, 8'd0, send_pad ? DESC_W'(0) : send_desc, 1'b0, send_n, send_slot, send_pad,
+                        send_queue};
 
   always_ff @(posedge clk) begin
     if (send && even_cycle) begin
