@@ -80,6 +80,8 @@ module itm_distributor
 );
 
   logic                            reset_n;
+  logic [9:0]                      request_timer;
+  logic                            request_due;
   logic [SLICES-1:0]               slice_valid;
   logic [SLICES-1:0]               slice_first;
   logic [SLICES-1:0][BEAT_W-1:0]   slice_data;
@@ -115,6 +117,21 @@ module itm_distributor
   // reset port register
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // The links share one credit request timer, since they all leave reset together. After a core reset
+  // every link stays silent for 1,024 cycles, because the plane answers a request within 1,024 cycles or
+  // never, and every answer to a request from before the reset has then arrived and been ignored. The
+  // pulse is registered, so it is decoded one count early and each link's request is at the pins in
+  // cycle 1,024 after reset, then every 1,024 cycles.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_timer <= '0;
+      request_due <= 1'b0;
+    end else begin
+      request_timer <= request_timer + 10'd1;
+      request_due <= (request_timer == 10'd1022);
+    end
   end
 
   // Slice ports. The pad flag is also in the cell header, so the pad ports are not used here.
@@ -231,6 +248,7 @@ module itm_distributor
       .rst_n           (reset_n),
       .scan_en         (scan_en),
       .enable          (plane_enable[p]),
+      .request_due     (request_due),
       .read_turn       (read_turn[p]),
       .cell_ready      (cell_ready[p]),
       .read_data       (read_data[p]),

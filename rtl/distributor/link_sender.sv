@@ -1,8 +1,9 @@
 // Link sender
 // Reads one cell from the plane FIFO when the read slot opens, a cell is there and a credit is in hand,
-// and sends it as four 128-bit link beats. After reset the link waits: it sends a credit request (first
-// high, valid low) every 1024 cycles until a valid status word with the absolute flag loads the credit
-// counter. From then on absolute words are ignored and returned credits add, saturating at 127.
+// and sends it as four 128-bit link beats. After reset the link waits. It sends a credit request (first
+// high, valid low) on each pulse of the shared request timer, the first one 1,024 cycles after reset, and
+// only an absolute word that reaches the pins after its first request loads the credit counter. From then
+// on absolute words are ignored and returned credits add, saturating at 127.
 module link_sender
   import itm_pkg::*;
 (
@@ -10,6 +11,7 @@ module link_sender
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               enable,
+  input  logic               request_due,
   input  logic               read_turn,
   input  logic               cell_ready,
   input  logic [BEAT_W-1:0]  read_data,
@@ -29,8 +31,9 @@ module link_sender
   localparam int CREDIT_MAX = 127;
 
   logic                read_next;
-  logic [9:0]          request_timer;
   logic                request;
+  logic                request_sent;
+  logic                requested;
   logic [7:0]          credit_sum;
   logic                send_first;
   logic                send_second;
@@ -47,15 +50,18 @@ module link_sender
   assign read_next = read_turn && cell_ready && running && enable && (credit != 7'd0);
 
   // credit request while waiting
-  assign request = !running && enable && (request_timer == 10'd0);
+  assign request = !running && enable && request_due;
 
+  // A word at the pins reaches the status register one cycle later, so an answer can be there at the
+  // earliest two cycles after the request is on the link. We open the load only then, which also drops
+  // a word that was at the pins in the same cycle as the request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_timer <= '0;
-    end else if (running || !enable) begin
-      request_timer <= '0;
+      request_sent <= 1'b0;
+      requested <= 1'b0;
     end else begin
-      request_timer <= request_timer + 10'd1;
+      request_sent <= link_first && !link_valid;
+      requested <= requested || request_sent;
     end
   end
 
@@ -69,7 +75,7 @@ module link_sender
       credit_error <= 1'b0;
     end else if (!running) begin
       credit_error <= 1'b0;
-      if (status_valid && status_absolute) begin
+      if (requested && status_valid && status_absolute) begin
         credit <= status_credit;
         running <= 1'b1;
       end

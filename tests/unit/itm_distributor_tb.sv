@@ -125,15 +125,19 @@ module tb;
   int   status_percent;
   bit   ample_credit;
 
-  // cycle count and the distributor's own reset register
+  // Cycle count and the distributor's own reset register. Cycle 0 after a reset, where since_reset is 0,
+  // is the first cycle in which the distributor's reset register is released, and the epoch moves on in
+  // every cycle of reset.
   logic dut_reset_n;
   int   since_reset;
+  int   reset_epoch;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     dut_reset_n <= rst_n;
     if (!dut_reset_n) begin
       since_reset <= 0;
+      reset_epoch <= reset_epoch + 1;
     end else if (since_reset < 1000000) begin
       since_reset <= since_reset + 1;
     end
@@ -146,7 +150,12 @@ module tb;
   int               first_cycle [PLANES];
   int               occupancy [PLANES];
   int               owed [PLANES];
-  int               answer_due [PLANES];
+  int               answer_cycle [PLANES][$];
+  int               answer_credit [PLANES][$];
+  int               answer_epoch [PLANES][$];
+  int               answer_delay [PLANES];
+  int               answer_value [PLANES];
+  int               stray_at [PLANES];
   int               stale_due [PLANES];
   int               ignore_requests [PLANES];
   int               requests_seen [PLANES];
@@ -156,6 +165,7 @@ module tb;
   int               latency_long;
   int               latency_short;
   bit               drain_stop;
+  bit               drain_hold [PLANES];
   bit               plane_quiet [PLANES];
   logic [QUEUES-1:0] mirror_bitmap [PLANES];
   logic [QUEUES-1:0] mirror_backlog;
@@ -319,18 +329,28 @@ module tb;
           $error("plane %0d: credit request inside a cell", p);
           errors++;
         end
-        if (requests_seen[p] != 0 && since_reset > cycle - last_request[p]) begin
-          if (cycle - last_request[p] != REQUEST_PERIOD) begin
-            $error("plane %0d: credit request repeated after %0d cycles", p, cycle - last_request[p]);
+        if (requests_seen[p] == 0 || since_reset <= cycle - last_request[p]) begin
+          if (since_reset != REQUEST_PERIOD) begin
+            $error("plane %0d: first credit request in cycle %0d after reset", p, since_reset);
             errors++;
           end
+        end else if (cycle - last_request[p] != REQUEST_PERIOD) begin
+          $error("plane %0d: credit request repeated after %0d cycles", p, cycle - last_request[p]);
+          errors++;
         end
         requests_seen[p]++;
         last_request[p] = cycle;
         if (ignore_requests[p] > 0) begin
           ignore_requests[p]--;
+        end else if (answer_delay[p] > 0) begin
+          // slow plane: the answer counts the buffer as it is when the request arrives
+          answer_cycle[p].push_back(cycle + answer_delay[p]);
+          answer_credit[p].push_back(PLANE_DEPTH - occupancy[p] - owed[p]);
+          answer_epoch[p].push_back(reset_epoch);
         end else begin
-          answer_due[p] = cycle + $urandom_range(3, 30);
+          answer_cycle[p].push_back(cycle + $urandom_range(3, 30));
+          answer_credit[p].push_back(-1);
+          answer_epoch[p].push_back(reset_epoch);
           if (duplicate_answer[p]) begin
             stale_due[p] = cycle + 200;
           end
@@ -359,7 +379,7 @@ module tb;
       end
 
       // draining
-      if (!drain_stop && occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) begin
+      if (!drain_stop && !drain_hold[p] && occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) begin
         occupancy[p]--;
         owed[p]++;
       end
@@ -368,12 +388,28 @@ module tb;
       word = $urandom;
       word[31] = 1'b0;
       segment = $urandom_range(0, 7);
-      if (answer_due[p] != 0 && cycle >= answer_due[p]) begin
+      if (!dut_reset_n) begin
+        answer_value[p] = -1;
+      end
+      if (answer_cycle[p].size() != 0 && cycle >= answer_cycle[p][0]) begin
+        int credit;
+        credit = answer_credit[p].pop_front();
+        if (credit < 0) begin
+          credit = PLANE_DEPTH - occupancy[p] - owed[p];
+        end
         word[31] = 1'b1;
         word[27:24] = 4'd0;
         word[23] = 1'b1;
-        word[22:16] = 7'(PLANE_DEPTH - occupancy[p] - owed[p]);
-        answer_due[p] = 0;
+        word[22:16] = 7'(credit);
+        void'(answer_cycle[p].pop_front());
+        if (answer_epoch[p].pop_front() == reset_epoch) begin
+          answer_value[p] = credit;
+        end
+      end else if (dut_reset_n && since_reset + 1 == stray_at[p]) begin
+        word[31] = 1'b1;
+        word[27:24] = 4'd0;
+        word[23] = 1'b1;
+        word[22:16] = 7'd127;
       end else if (stale_due[p] != 0 && cycle >= stale_due[p]) begin
         word[31] = 1'b1;
         word[27:24] = 4'd0;
@@ -431,12 +467,27 @@ module tb;
   logic [6:0]         probe_credit [PLANES];
   logic               probe_running [PLANES];
   logic [QUEUES-1:0]  probe_bitmap [PLANES];
+  logic               running_before [PLANES];
 
   for (genvar p = 0; p < PLANES; p++) begin : g_fifo_check
     assign probe_level[p] = u_dut.g_plane[p].u_fifo.level;
     assign probe_credit[p] = u_dut.g_plane[p].u_link.credit;
     assign probe_running[p] = u_dut.g_plane[p].u_link.running;
     assign probe_bitmap[p] = u_dut.g_plane[p].u_status.bitmap;
+
+    // A link may start running only on the answer to a request sent since its reset, loaded as sent.
+    always @(posedge clk) begin
+      running_before[p] <= probe_running[p];
+      if (dut_reset_n && probe_running[p] === 1'b1 && running_before[p] === 1'b0) begin
+        if (answer_value[p] < 0) begin
+          $error("plane %0d: link runs with credit %0d and no answer since its reset", p, probe_credit[p]);
+          errors++;
+        end else if (probe_credit[p] != 7'(answer_value[p])) begin
+          $error("plane %0d: link loaded credit %0d, answer was %0d", p, probe_credit[p], answer_value[p]);
+          errors++;
+        end
+      end
+    end
 
     always @(posedge clk) begin
       if (dut_reset_n) begin
@@ -526,12 +577,26 @@ module tb;
     end
   endtask
 
+  // A core reset of 5 cycles at the port. The cells inside the distributor are lost.
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(2);
+    @(negedge clk);
+    flush_expected();
+    wait_cycles(3);
+    @(negedge clk);
+    flush_expected();
+    rst_n = 1'b1;
+  endtask
+
   // test sequence
   logic [31:0] value;
   int          low_before;
   int          high_before;
   int          sent_before [PLANES];
   int          request_cycle;
+  int          requests_before;
   int          seen_cycle;
 
   initial begin
@@ -554,8 +619,11 @@ module tb;
       plane_status[p] = '0;
       occupancy[p] = 0;
       owed[p] = 0;
-      answer_due[p] = 0;
+      answer_delay[p] = 0;
+      answer_value[p] = -1;
+      stray_at[p] = -1;
       stale_due[p] = 0;
+      drain_hold[p] = 1'b0;
       requests_seen[p] = 0;
       beats_in[p] = 0;
       cells_received[p] = 0;
@@ -564,23 +632,35 @@ module tb;
       duplicate_answer[p] = 1'b0;
       ignore_requests[p] = 0;
     end
-    // plane 6 lets two requests pass, plane 5 sends a stale absolute word after its answer
+    // Plane 6 lets two requests pass, and plane 5 sends a stale absolute word after its answer. Plane 7
+    // sends an absolute word in cycle 500 after reset and plane 4 one in cycle 1,024, with its request.
     ignore_requests[6] = 2;
     duplicate_answer[5] = 1'b1;
+    stray_at[7] = 500;
+    stray_at[4] = REQUEST_PERIOD;
 
     wait_cycles(8);
     @(negedge clk);
     rst_n = 1'b1;
 
-    // start with traffic while plane 6 is still waiting
+    // start with traffic while every link waits for its first request
     grant_percent = 100;
     wait_cycles(600);
+    for (int p = 0; p < PLANES; p++) begin
+      check(probe_running[p] == 1'b0, $sformatf("plane %0d runs before its first request", p));
+      check(cells_received[p] == 0, $sformatf("plane %0d sent cells before its first request", p));
+      check(requests_seen[p] == 0, $sformatf("plane %0d sent a request in the first 600 cycles", p));
+    end
+    check(go_low_starts > 0, "frame_go stayed high while no link had credit");
+    check(probe_level[6] >= 6'd20, "plane 6 FIFO did not fill while waiting");
+    wait_cycles(REQUEST_PERIOD);
     check(probe_running[6] == 1'b0, "plane 6 runs before its answer");
     check(cells_received[6] == 0, "plane 6 sent cells while waiting");
-    check(go_low_starts > 0, "frame_go stayed high while plane 6 had no credit");
-    check(probe_level[6] >= 6'd20, "plane 6 FIFO did not fill while waiting");
+    check(probe_running[4] == 1'b1 && probe_running[7] == 1'b1, "plane 4 or 7 not running after its answer");
     wait_cycles(2 * REQUEST_PERIOD);
     check(requests_seen[6] == 3, $sformatf("plane 6 saw %0d credit requests, not 3", requests_seen[6]));
+    stray_at[7] = -1;
+    stray_at[4] = -1;
     check(probe_running[6] == 1'b1, "plane 6 not running after its answer");
     high_before = go_high_starts;
     wait_cycles(300);
@@ -715,25 +795,55 @@ module tb;
     check(value == 32'd0, "CREDIT_ERRORS not cleared by writing 1");
     status_override[3] = 1'b0;
 
-    // core reset in mid-traffic: the planes keep their buffers and answer with an absolute credit
+    // Core reset in mid-traffic. The planes keep their buffers and answer with an absolute credit, and
+    // planes 2 and 3 send absolute words in cycles 1,023 and 2 after reset, before any request.
     grant_percent = 100;
     drain_percent = 20;
+    stray_at[2] = REQUEST_PERIOD - 1;
+    stray_at[3] = 2;
     wait_cycles(150);
-    @(negedge clk);
-    rst_n = 1'b0;
-    wait_cycles(2);
-    @(negedge clk);
-    flush_expected();
-    wait_cycles(3);
-    @(negedge clk);
-    flush_expected();
-    rst_n = 1'b1;
+    core_reset();
     wait_cycles(3000);
     drain_percent = 60;
     drain_all("core reset");
     for (int p = 0; p < PLANES; p++) begin
       check(probe_running[p] == 1'b1, $sformatf("plane %0d not running after the reset", p));
     end
+    stray_at[2] = -1;
+    stray_at[3] = -1;
+
+    // Two core resets within one request round trip. Plane 0 holds 60 cells and does not drain, and it
+    // answers each request 60 cycles late with the space it had when the request arrived. The first reset
+    // comes 40 cycles after the link's request, while the answer is on its way, and the second one 36
+    // cycles after the first ends. The link must send nothing in between, then load exactly 4 credits.
+    grant_percent = 100;
+    drain_hold[0] = 1'b1;
+    plane_quiet[0] = 1'b1;
+    answer_delay[0] = 60;
+    requests_before = requests_seen[0];
+    core_reset();
+    occupancy[0] = PLANE_DEPTH - 4;
+    owed[0] = 0;
+    for (int i = 0; i < 2 * REQUEST_PERIOD && requests_seen[0] == requests_before; i++) begin
+      @(negedge clk);
+    end
+    check(requests_seen[0] > requests_before, "plane 0 sent no request after the reset");
+    wait_cycles(40);
+    core_reset();
+    sent_before[0] = cells_received[0];
+    wait_cycles(36);
+    check(probe_running[0] == 1'b0, "plane 0 runs between the two resets");
+    core_reset();
+    check(cells_received[0] == sent_before[0],
+          $sformatf("plane 0 sent %0d cells between the two resets", cells_received[0] - sent_before[0]));
+    wait_cycles(REQUEST_PERIOD + 200);
+    check(probe_running[0] == 1'b1, "plane 0 not running after the second reset");
+    check(occupancy[0] == PLANE_DEPTH, $sformatf("plane 0 buffer at %0d after the second reset", occupancy[0]));
+    check(probe_credit[0] == 7'd0, "plane 0 credit left with its buffer full");
+    drain_hold[0] = 1'b0;
+    plane_quiet[0] = 1'b0;
+    answer_delay[0] = 0;
+    drain_all("two core resets");
 
     // test mode holds every SRAM's chip enable low, also under traffic
     grant_percent = 100;
