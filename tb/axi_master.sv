@@ -27,7 +27,7 @@ module axi_master (
   import itm_bench_pkg::*;
 
   localparam int TIMEOUT = 2000;
-  localparam int RESET_SETTLE = 6;
+  localparam int RESET_SETTLE = 5;
 
   // responses the master waits for
   bit          want_r;
@@ -35,6 +35,8 @@ module axi_master (
   int unsigned transfers;
   int unsigned error_count;
   int          address_wait;
+  longint      ar_cycle;
+  longint      r_first_cycle;
   int          open_transfers;
 
   // handshakes at the last rising edge, with the response taken there
@@ -71,6 +73,8 @@ module axi_master (
     transfers = 0;
     error_count = 0;
     address_wait = 0;
+    ar_cycle = 0;
+    r_first_cycle = 0;
     open_transfers = 0;
     axi_reset_age = 0;
     core_reset_age = 0;
@@ -334,6 +338,13 @@ module axi_master (
     fire_rdata = rdata;
     fire_rresp = rresp;
     fire_bresp = bresp;
+    if (ar_fire) begin
+      ar_cycle = longint'(cycle);
+      r_first_cycle = 0;
+    end
+    if (rvalid === 1'b1 && r_first_cycle == 0) begin
+      r_first_cycle = longint'(cycle);
+    end
 
     if (axi_reset_age >= RESET_SETTLE || core_reset_age >= RESET_SETTLE) begin
       if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0) begin

@@ -3,6 +3,8 @@ module vervain_itm_tb;
 
   import itm_bench_pkg::*;
 
+  // The core reset reaches the ports through the synchronizer, the reset stations and the
+  // port registers, so the port checks start this many cycles after the pin falls.
   localparam int RESET_SETTLE = 10;
   localparam logic [15:0] TOP_BASE = 16'h0000;
   localparam logic [15:0] DIST_BASE = 16'h5000;
@@ -256,6 +258,8 @@ module vervain_itm_tb;
   // port checks that hold in every run
   bit [3:0] mid_cell;
   int       since_release;
+  int       ready_fall_age;
+  int       link_fall_age;
 
   // line_ready is high no later than 64 cycles after rst_n rises
   always @(posedge clk) begin
@@ -266,6 +270,16 @@ module vervain_itm_tb;
   end
 
   always @(posedge clk) begin
+    if (core_reset_age == 1) begin
+      ready_fall_age = 0;
+      link_fall_age = 0;
+    end
+    if (core_reset_age > 0 && ready_fall_age == 0 && line_ready === 4'h0) begin
+      ready_fall_age = core_reset_age;
+    end
+    if (core_reset_age > 0 && link_fall_age == 0 && plane_valid === 8'h0 && plane_first === 8'h0) begin
+      link_fall_age = core_reset_age;
+    end
     for (int s = 0; s < SLICES; s++) begin
       if (core_reset_age >= RESET_SETTLE && line_ready[s] !== 1'b0) begin
         fail($sformatf("line%0d_ready high in a core reset", s));
@@ -472,6 +486,8 @@ module vervain_itm_tb;
   endtask
 
   task automatic core_reset_end();
+    note($sformatf("core reset: line ready all low %0d cycles and links quiet %0d cycles after the pin fell",
+                   ready_fall_age, link_fall_age));
     rst_n = 1'b1;
     settle_left = RESET_SETTLE;
     core_epoch++;
@@ -762,6 +778,7 @@ module vervain_itm_tb;
     int          requests_before [PLANES];
     int          waited;
     longint unsigned released;
+    longint unsigned fallen;
 
     for (int s = 0; s < SLICES; s++) begin
       pick_ports(s, 32);
@@ -858,10 +875,43 @@ module vervain_itm_tb;
     end
     check_ready_deadline("core reset");
     reg_expect(slice_address(2, SLICE_QUEUE_INDEX), 32'h2a, 32'h7f);
+
+    // Reads offered just after the reset pin falls. A response given before the reset
+    // takes effect, two cycles after the fall, may be OKAY; any later one must be SLVERR.
+    // A read that waits through the reset for its ready completes normally after it.
+    for (int offset = 0; offset < 5; offset++) begin
+      cycles(150);
+      core_reset_start();
+      fallen = cycle;
+      repeat (offset) @(posedge axi_clk);
+      background_read(slice_address(offset % SLICES, SLICE_CTRL));
+      cycles(30);
+      @(posedge axi_clk);
+      #(half_period / 2);
+      core_reset_end();
+      waited = 0;
+      while (!background_over && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!background_over || !background_done) begin
+        fail($sformatf("read offered %0d cycles after the reset fell never completed", 2 * offset));
+      end else if (axi.ar_cycle > longint'(fallen) + 40) begin
+        if (background_resp !== OKAY || background_data !== 32'h1) begin
+          fail($sformatf("read held through the reset: response %b data %h", background_resp, background_data));
+        end
+      end else if (axi.r_first_cycle > longint'(fallen) + 4 && background_resp !== SLVERR) begin
+        fail($sformatf("read taken %0d cycles after the reset fell, answered %0d cycles after it: response %b, expected SLVERR",
+                       axi.ar_cycle - longint'(fallen), axi.r_first_cycle - longint'(fallen), background_resp));
+      end else begin
+        note($sformatf("read taken %0d cycles after the reset fell: response %b after %0d cycles",
+                       axi.ar_cycle - longint'(fallen), background_resp, axi.r_first_cycle - longint'(fallen)));
+      end
+    end
     cycles(600);
     stop_trains();
     wait_drained(6000);
-    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + 2);
+    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + 7);
     check_counters();
     note($sformatf("cells lost to the resets %0d, link cells cut %0d", board.forgiven,
                    plane_cuts[0] + plane_cuts[1] + plane_cuts[2] + plane_cuts[3] +
@@ -1224,6 +1274,15 @@ module vervain_itm_tb;
     reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd77);
     reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h1_0200, 32'h1_03ff);
     set_drain(1);
+    wait_drained(6000);
+
+    // Most of slice 0's cells now sit on the free list, so new cells are popped from it.
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 32);
+    end
+    start_trains(0, 24);
+    cycles(1500);
+    stop_trains();
     wait_drained(6000);
     check_counters();
   endtask
