@@ -13,9 +13,10 @@ plane against link credit, and returns the planes' backlog bitmaps to the slices
 
 The ports, formats, registers and every rule that a testbench needs are in
 doc/interface.rst. This document explains how the design works and how it is built. The
-figures of size, area and power below are first estimates of the plan. The floorplan
-script derives the real sizes from the synthesized area, and figures that rest on the
-SRAM models, which have a single timing view, are estimates.
+partition and die sizes below come from the first synthesis and floorplan run (commit
+a24c68c and later), whose sizes script (flow/sizes.py) derives them from the synthesized
+netlists. The power figures are estimates of the plan, and so is every figure that rests
+on the SRAM models, which have a single timing view.
 
 The design is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C), hold at FF, and
 power is analysed at TT.
@@ -52,7 +53,10 @@ Parameter          Value    Meaning
 ``FRAME_LATENCY``  20       cycles from ``frame_start`` to the frame's first beat
 ``SLICES``         4        port slices
 ``PLANES``         8        fabric planes
-``SCAN_CHAINS``    40       8 per slice, 6 in the distributor, 2 in the top
+``SLICE_CHAINS``   10       scan chains in a slice
+``DIST_CHAINS``    7        scan chains in the distributor
+``TOP_CHAINS``     2        scan chains of the top, one on each clock
+``SCAN_CHAINS``    49       4 x 10 + 7 + 2, the width of the top's scan ports
 =================  =======  ====================================================
 
 
@@ -101,11 +105,21 @@ scan flops have no asynchronous reset. Large data registers that need no reset (
 and SRAM write data) have none.
 
 The synchronized core reset reaches each of the five partitions through its own chain of
-reset stations, all of the same depth (three registers in the current RTL), so that every
-partition leaves reset on the same edge. A partition's ``rst_n`` port is synchronous. The
-AXI side of the hub sees the core reset released only when it leaves the end of the
-station chain, so the first register access after a core reset finds the partitions
-running.
+three reset stations, and the hub's core side through a chain of the same depth. A
+partition's ``rst_n`` port is synchronous, and each partition registers it at the port
+like any other input, so a partition leaves reset one cycle after its ``rst_n`` port
+rises. All five partitions leave reset on the same edge, six ``clk`` cycles after the
+synchronizer first samples the pin high. The hub raises its core-ready flag one cycle
+after that, and the AXI side issues no partition access before it sees that flag, so the
+first register access after a core reset finds the partitions running.
+
+The synchronizer and the stations carry the reset level and have no reset of their own.
+At power-up they hold unknown values until the low level has passed through them, and
+synthesis of the top reports the register stations' valid bits as unknown until then.
+The core reset must therefore be held low for at least 8 ``clk`` cycles at power-up: two
+synchronizer flops, three stations, the partition's port register, the cycle in which
+the partitions' logic takes the reset, and one cycle for the asynchronous pin. The
+integration notes carry this as a rule for the chip.
 
 What a reset of each domain alone does, and that no port takes a transfer while the logic
 behind it is in reset, is stated in the interface document (section Resets). Two points
@@ -129,9 +143,13 @@ A slice is built from six units. We follow one cell through them.
 destination port, which is also the VOQ number. The unit takes a free cell address from
 the buffer manager, holds beat 0, and writes the whole 512-bit cell into the cell buffer
 in one write cycle when beat 1 arrives. ``in_ready`` is a register, so the unit decides
-one cell ahead whether another cell can be taken. Orphan beats (a data beat with no header
-before it, or a header followed by another header) are dropped and counted, so the
-stream realigns at the next header.
+one cell ahead whether another cell can be taken: it stays high only while the allocator
+holds a ready cell beyond those that accepted header beats have already claimed. When a
+header has claimed the last ready cell, ``in_ready`` drops for a cycle, and it then rises
+at least every other cycle until that cell's data beat has been taken, so a cell whose
+header was accepted is always completed. Orphan beats (a data beat with no header before
+it, or a header followed by another header) are dropped and counted, so the stream
+realigns at the next header.
 
 ``cell_buffer`` holds eight ``fakeram_256x128`` macros behind the ``sram_256x128``
 wrapper, in two groups of four. Cell c lives in group c[8] at row c[7:0], and quarter i
@@ -149,10 +167,12 @@ Each bank reads on even cycles and writes on odd cycles. The pointer chase takes
 slots and the enqueue links take the write slots, so the traffic that must happen is one
 read and one write per two cycles. The free list is chained through the same pointer
 field. A recycle FIFO of 8 cells takes the cells that a frame has read out. The allocator
-takes recycled cells first, pops the free list only when the recycle FIFO is empty, and
-pushes to the free list only when the FIFO is full. At full load the cells go round
-through the recycle FIFO, and free-list pops and pushes fall into slots that the chase
-and the links leave spare.
+takes recycled cells first, then cells never used since reset, which a counter hands out
+in order so that the link memory needs no initialization. It pops the free list only when
+both are exhausted, and a dequeued cell is pushed to the free list only when the recycle
+FIFO is full. At full load the cells go round through the recycle FIFO, and free-list
+pops and pushes fall into slots that the chase and the links leave spare. A link word is
+written three cycles after its enqueue, in the first write slot of its bank.
 
 ``queue_table`` holds 128 entries of head, tail, length (10 bits), full flag (length of 8
 or more) and the head cell's descriptor. It takes one enqueue and one grant in the same
@@ -178,6 +198,14 @@ on a read cycle, and sends cell k (beats 2k and 2k + 1) for plane k. Slots k >= 
 pad cells. The first beat leaves FRAME_LATENCY = 20 cycles after ``frame_start``, which
 covers the chase of eight cells, the cell reads and the output register.
 
+The output header is built afresh for each slot, and the header bits stored with the cell
+are not used for it. Slot 0 takes its descriptor from the queue table's head descriptor,
+which the grant reads with the head pointer, and slot k (1 to n − 1) takes the successor
+descriptor that the chase finds in the link word of cell k − 1, with its pointer. The
+descriptor of a cell thus travels from its enqueue to the output with the cell's pointer,
+either in the table (for the head) or in its predecessor's link word. Pads carry
+descriptor 0, which the output register sets, as it zeroes their payload.
+
 Three same-cycle cases in the frame builder needed a written rule:
 
 * The hop after a frame's last cell gives the queue's new head only when the grant left
@@ -189,8 +217,14 @@ Three same-cycle cases in the frame builder needed a written rule:
   write.
 * If the next grant of the same queue comes before the last hop's result has been
   written to the table, the hop's pointer and descriptor are forwarded to that grant and
-  the older frame's head write is cancelled. An enqueue link that writes the word which
-  the chase reads in the same slot is forwarded to the chase.
+  the older frame's head write is cancelled.
+* A link write to a word that the chase reads (rule (c) of the design review) needs no
+  forwarding path. A grant counts only cells enqueued before its cycle, and enqueues and
+  grants fall in even cycles, so a cell is enqueued at least two cycles before the grant
+  that counts it. The grant's first hop reads two cycles after the grant, so no chase read
+  needs a link word sooner than four cycles after its enqueue, while the word is written
+  after three. The assertion ``chase_clear_of_links`` in the buffer manager checks in
+  simulation that the chase never reads a word whose link write is still pending.
 
 ``slice_regs`` is the register slave. It holds the ingress enable, the counters, and the
 indirect reads of the queue table.
@@ -230,13 +264,14 @@ slot and reads in the other two, so the single port never has a read and a write
 cycle.
 
 ``link_sender`` (one per plane) splits each 256-bit entry into two 128-bit link beats and
-keeps the plane's credit counter. The credit rule (interface document, section Credit
-rule) answers the problem of a core reset. Credits in flight across the reset are lost,
-so after the reset a link sends a credit request and nothing else until its plane's
-absolute answer has loaded the counter. The request follows every earlier cell on the
-link, so the answer counts all of them, and nothing is sent between the answer and the
-load. The counter saturates at 127 and flags an error on a return that would pass it. A
-reset in the middle of a cell cuts the cell short, and the plane discards it.
+keeps the plane's credit counter. Credits in flight across a core reset are lost, so
+after a reset each link learns its plane's free space again from an absolute answer to a
+credit request, by the credit rule of the interface document (section Credit rule),
+which also gives its reason. The links share one request timer, because they leave reset
+together. Every link stays silent for 1,024 cycles after the reset, then sends its
+request and repeats it every 1,024 cycles until an answer has loaded the counter. The
+counter saturates at 127 and flags an error on a return that would pass it. A reset in
+the middle of a cell cuts the cell short, and the plane discards it.
 
 ``status_receiver`` (one per plane) decodes the 32-bit status word. ``backlog_merge``
 writes each valid word's 16 backlog bits into that plane's 128-bit bitmap, ORs the eight
@@ -257,10 +292,15 @@ hub. The hub bridges to a register bus on ``clk``. This is a synchronous 2:1 cro
 with no synchronizers, which relies on the two clocks' fixed phase and the 20 ps pin
 constraint. The hub decodes the address (top at 0x0000, slice s at 0x1000 x (s + 1), the
 distributor at 0x5000) and reaches each partition through one bus station in each
-direction. Only one transfer is open at a time, so the five acknowledgements are merged
-by an AND-OR. The top also holds the reset synchronizers and reset stations, the buffering
-of ``scan_en`` and ``test_mode``, and the buffers of the line and plane ports. The slices
-and the distributor are joined directly, since they sit 12 um apart.
+direction. A request station holds 46 bits (``reg_req`` and 45 bits of write flag,
+address and write data) and an acknowledgement station 33 bits (``reg_ack`` and the read
+data). Every partition answers exactly 3 cycles after the request at its port, so an
+access takes 5 ``clk`` cycles from the hub and back. The stations take their partition's
+reset, so a core reset clears them. Only one transfer is open at a time, so the five
+acknowledgements are merged by an AND-OR. The top also holds the reset synchronizers and
+reset stations, the buffering of ``scan_en`` and ``test_mode``, and the buffers of the
+line and plane ports. The slices and the distributor are joined directly, since they sit
+12 um apart.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -314,29 +354,21 @@ depth that fits the plan:
   slice that fits the die.
 
 Throughput does not depend on the depth under the full-load definition below. Any other
-depth is an architecture change and goes through review again. The first synthesis
-checks the choice against the planned cell count.
+depth is an architecture change and goes through review again. The first synthesis gave
+a slice of 29,607 cells, above the estimate of 22,000, and at 512 cells it still fits the
+die (see Die and partition sizes).
 
 
 Protocol models
 ---------------
 
-Two small Murphi models run under ``make model``. They cover the parts of the design whose
-order rules are the main job of the block.
-
-* The buffer-manager pipeline of one slice, cycle by cycle, with 2 to 3 queues, 4 to 6
-  cells and frames scaled down to 2 or 3 cells, so that a grant can both empty its queue
-  and leave cells behind. It checks that every cell has one owner, that no cell's data is
-  overwritten before it is read, that each queue keeps its order, and that nothing
-  deadlocks.
-* The frame and credit protocol between slices, distributor and planes, with a core
-  reset. It checks that no FIFO overflows, that no credit is lost or invented, that each
-  plane receives its cells in order, and that nothing deadlocks.
-
-Each model is cut down until it runs in under five minutes. What a model leaves out, what
-it finds, and each decision its writer had to take are added to this section as the
-models are run, and each counterexample becomes a testbench case. No result of either
-model is claimed here until it has run.
+Two small Murphi models, one of the slice's buffer-manager pipeline cycle by cycle and one
+of the frame and credit protocol between slices, distributor and planes with core resets,
+run under ``make model`` outside CI. Their checks, the decisions their writers had to
+take, what they leave out, their results and the eight counterexamples with the testbench
+case of each are in doc/model_checking.rst. The rules that they check, among them the
+credit rule after a core reset that the second model changed, are stated in this
+document and in the interface document.
 
 
 Floorplan
@@ -348,37 +380,59 @@ the distributor, and the plane-side pins.
 Die and partition sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Area is counted from flops and SRAM inputs rather than from a flat area per cell. An
-SDFHx1 flop is 0.3645 um2, and a slice has about 7,800 flops with a 24-bit head
-descriptor. The other cells average about 0.09 um2, and room is kept for hold buffers in
-front of the SRAM inputs, which need about 50 ps of hold.
+The plan counted area from flops and SRAM inputs rather than from a flat area per cell,
+and the sizes script now takes the cell and macro areas of the synthesized netlists. The
+figures below are those of the first synthesis and floorplan run (commit a24c68c and
+later), against the plan's first estimates.
 
-==========================  ============  ============
-Item                        Slice (um2)   Distributor
-==========================  ============  ============
-flops                       2,840
-other cells and hold room   1,660
-cells                       4,500         about 4,500
-macros                      11,990        12,450
-core at 52%                 31,700        32,600
-==========================  ============  ============
+=====================  ==============  ==============  ===============  ===============
+Item                   Slice, plan     Slice           Distributor,     Distributor
+                                                       plan
+=====================  ==============  ==============  ===============  ===============
+cells                  22,000          29,607          19,000           20,305
+flops                  about 7,800     10,148                           6,807
+cell area (um2)        4,500           5,341           about 4,500      3,552
+macro area (um2)       11,990          11,986          12,450           12,449
+utilization            52%             52%             52%              45%
+core (um)              360 x 88        370.7 x 89.9    88 x 388         89.3 x 398.5
+outline (um)                           371.7 x 91.0                     90.2 x 399.7
+=====================  ==============  ==============  ===============  ===============
 
 The die is sized by one equation. The slices are stacked with a core h high and A_s / h
-wide, and the distributor is as tall as the stack. With 12 um channels (c), a 20 um north
-strip, a 6 um south strip, a 6 um west strip and a 72 um east region,
+wide, and the distributor is as tall as the stack. With channels c, a north strip, a south
+strip, a west strip and an east region, and each partition's core margins,
 
-* H = 4h + 3c + 20 + 6,
-* W = 6 + A_s / h + c + A_d / (4h + 3c) + 72,
+* H = 4h + 3c + north + south,
+* W = west + A_s / h + c + A_d / (4h + 3c) + east,
 * W = 1.3 H.
 
-With the planned areas this gives h of about 88 um, slices about 360 um wide, a
-distributor about 84 um wide, and a die of about 414 x 538 um. The distributor's macro
-column (33.25 um), the strip of at least 14 um east of it for the link registers, and a
-crossbar region of about 40 um ask for about 88 um, so the plan draws it 88 um wide. The
-floorplan script solves the same equation with the synthesized areas and each partition's
-core margins, so these figures are first estimates. If the distributor comes out under
-88 um, the crossbar region is narrower and the first global-route congestion map decides
-whether it holds.
+The sizes script solves it for h and rounds every edge to the row, site and pin grids,
+which gives these figures (build/flow/sizes.tcl):
+
+==================  ===========
+Item                Size (um)
+==================  ===========
+die                 553.5 x 425.7
+slice               371.7 x 91.0
+distributor         90.2 x 399.7
+channel             11.9
+north strip         20.0
+south strip         6.0
+west strip          6.0
+east region         73.7
+==================  ===========
+
+The slice core is 89.9 um high, above the 84 um of the cell SRAMs, because the 1.3 : 1
+outline sets it. A lower slice would be longer, and the die wider than 1.3 times its
+height.
+
+The distributor is placed at 45% starting utilization, not the 52% that the requirements
+set for every partition. At 52% it came out 79 um wide, with a crossbar region of about
+31 um west of the FIFO column, and its global route overflowed (29,625 gcell overflows,
+with M3 and M5 full at mid-height). Changes of placement density and routability settings
+did not clear it. At 45% it is 90 um wide, the width that finding R7 of the design review
+asked for, with a crossbar region of about 42 um, and it routes with no overflow. This is
+an open deviation from the requirement and is not counted as met.
 
 Placement
 ~~~~~~~~~
@@ -386,17 +440,17 @@ Placement
 ========================  ===================  ===================
 Region                    x (um)               y (um)
 ========================  ===================  ===================
-west strip                0 to 6               6 to 394
-slice 0                   6 to 366             306 to 394
-slice 1                   6 to 366             206 to 294
-slice 2                   6 to 366             106 to 194
-slice 3                   6 to 366             6 to 94
-channel                   366 to 378           6 to 394
-distributor               378 to 466           6 to 394
-east region               466 to 538           6 to 394
-north strip               0 to 538             394 to 414
-south strip               0 to 538             0 to 6
-keep-out                  484 to 538           166 to 248
+west strip                0 to 6.0             6.0 to 405.7
+slice 0                   6.0 to 377.7         314.7 to 405.7
+slice 1                   6.0 to 377.7         211.8 to 302.8
+slice 2                   6.0 to 377.7         108.9 to 199.9
+slice 3                   6.0 to 377.7         6.0 to 97.0
+channel                   377.7 to 389.6       6.0 to 405.7
+distributor               389.6 to 479.8       6.0 to 405.7
+east region               479.8 to 553.5       6.0 to 405.7
+north strip               0 to 553.5           405.7 to 425.7
+south strip               0 to 553.5           0 to 6.0
+keep-out                  498.2 to 553.5       170.2 to 255.6
 ========================  ===================  ===================
 
 The west strip holds the line-side port buffers. The top's own logic (AXI slave, register
@@ -408,26 +462,32 @@ layer over a partition, so the top cannot cross the distributor from east to wes
 nothing that a partition needs comes from the east region.
 
 The keep-out is reserved for the fabric SerDes PLL. It is the middle fifth of the east
-edge (414 / 5 = 83 um, from y = 166 to 248) and a tenth of the die width deep (54 um, from
-x = 484). It is a placement blockage and a routing blockage on M1 to M7, and the top's M7
-straps stop at its edge. It splits the plane pins: planes 0 to 3 are above it and planes
-4 to 7 below.
+edge and a tenth of the die width deep. The floorplan script moves its west edge onto the
+site grid and its north and south edges halfway up a row, so that no rail runs along an
+edge, which makes it slightly larger than the bare fifth and tenth (85.3 um high and
+55.4 um deep). It is a placement blockage and a routing blockage on M1 to M7, the rows
+that cross it end at its west edge, and the top's M7 straps stop at its edge. It splits
+the plane pins: planes 0 to 3 are above it and planes 4 to 7 below.
 
-Inside a slice, the ingress sits on the west (about 50 um), then the macro band, then
-queue control (queue table, select, buffer manager) and the frame builder on the east
-(about 80 um). The band holds four face-to-face pairs of cell SRAMs (N and FN). Each pair
-shares a channel of at least 14 um, which carries that quarter's write fan-out and read
-mux, because narrower rows beside a macro get no taps. The two link SRAMs are stacked at
-the east end of the band. Macros sit flush with the core edge. Across the band only M6
-runs horizontally, about 1,300 tracks across 84 um, and about 512 bits cross it.
+Inside a slice, the ingress sits on the west (50 um), then the macro band, then queue
+control (queue table, select, buffer manager) and the frame builder on the east. The band
+holds four face-to-face pairs of cell SRAMs (MY and R0), one pair for each quarter of a
+cell. Each pair shares a channel of 14 um, which carries that quarter's write fan-out and
+read mux, because narrower rows beside a macro get no taps. The two link SRAMs stand as
+one stack at the east end of the band. Every macro sits on the south edge of the core,
+which leaves about 6 um of rows above the band. Across the band only M6 runs
+horizontally, about 1,300 tracks across 84 um, and about 512 bits cross it.
 
-Inside the distributor, the eight FIFO macros stand in one column, plane 0 at the north,
-with their pins facing west to the crossbar logic. Each plane's link register sits in a
-strip of at least 14 um east of its macro, and the read data crosses the macro on M6. At
-mid-height about 1,300 bits run vertically (four 259-bit slice buses and the two halves of
-the backlog OR), on M3 in the crossbar region and on M5 across the whole width (about
-1,800 tracks). This is the tightest track budget in the design, and it is judged from the
-congestion map of the first placed run.
+Inside the distributor, the eight FIFO macros stand in one column spread over the full
+height, plane 0 at the north, with their pins facing west to the crossbar logic. Each
+plane's link register and status receiver sit in a 15 um strip east of its macro, next to
+that plane's pins, and the read data crosses the macro on M6. The status receivers are
+held in their strips during placement, because the decode onto the bitmap enables has
+only 0.465 ns. The west pins of each slice bus sit at the heights of that slice's east
+pins. At mid-height about 1,300 bits run vertically (four 259-bit slice buses and the two
+halves of the backlog OR), on M3 in the crossbar region and on M5 across the whole width
+(about 1,800 tracks). This is the tightest track budget in the design, and it is what set
+the distributor's utilization above.
 
 Pins and buses
 ~~~~~~~~~~~~~~
@@ -438,14 +498,14 @@ Edge         Pins                                                            Cou
 west         ``line<s>_*``, slice 0 at the north                             1,036
 east         ``plane<p>_*`` and ``plane<p>_status``, plane 0 at the north    1,296
 north        ``s_axi_*``, ``axi_clk``, ``axi_rst_n``                         122
-south        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan            84
+south        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan            102
 ===========  ==============================================================  ======
 
 The pin orders are in doc/integration.rst. Partition pins are on M4 and M6. The buses
 between levels come to 4 x 389 + 8 x 162 = 2,852 bits (per slice 256 data, 3 beat flags,
 frame start and go, and 128 backlog bits; per plane 130 link bits and a 32-bit status
 word). Each bus is listed, with its route, layers, stations and repeaters, in the bus
-table, which must agree with the RTL and the routed database.
+table (doc/bus_table.rst), which must agree with the RTL and the routed database.
 
 Layers
 ~~~~~~
@@ -520,40 +580,61 @@ Scan and clock gating
 
 Scan is full muxed-D scan with the ASAP7 SDFH flops. SDFH has only an inverting output, so
 every chain inverts once per flop. Chains are cut per partition and per clock domain at
-about 1,000 flops:
+about 1,000 flops. A slice has 10,148 flops and the distributor about 6,800 at synthesis,
+which gives these counts:
 
-===========  ======  ===============================
-Level        Chains  Note
-===========  ======  ===============================
-slice        8       each of the four instances
-distributor  6
-top          2       one on ``clk``, one on ``axi_clk``
-total        40
-===========  ======  ===============================
+===========  ======  ====================================
+Level        Chains  ``scan_in`` bits at the top
+===========  ======  ====================================
+slice s      10      10s to 10s + 9, for each instance
+distributor  7       40 to 46
+top          2       47 on ``clk``, 48 on ``axi_clk``
+total        49
+===========  ======  ====================================
 
-The top takes every chain to ``scan_in`` and ``scan_out`` (the map is in the interface
-document). No chain ends on the first stage of a synchronizer. The RTL ties
-``scan_out`` to 0, and the flow stitches the chains.
+The RTL ties ``scan_out`` to 0 and takes its chain counts from ``itm_pkg``. The flow
+stitches the chains by location after global placement, with the chain count taken from
+the width of each level's ``scan_in`` port, and puts buffers at the scan ports. A
+synchronizer's first stage, which samples a raw reset pin, is put at the start of a chain,
+so that no chain ends on it. The partitions' chains reach the top's scan ports through
+buffers only.
 
-Clock gates are ICGs behind the ``clock_gate`` wrapper, one per queue-table entry, per
-FIFO and per counter bank, with ``scan_en`` on the test enable. ``test_mode`` is used only
-to hold the SRAM chip enables low.
+Clock gates are ICGs behind the ``clock_gate`` wrapper, one per queue-table entry (for
+length, tail and head), per FIFO and per counter bank, with ``scan_en`` on the test
+enable. ``test_mode`` is used only to hold the SRAM chip enables low.
 
 
 Verification
 ------------
 
 The interface document and the reference model state the behaviour that the RTL and the
-testbench are held to. The reference model
-(model/itm_model.py) is a cell-level Python model of one subsystem. It keeps the queues,
-applies the select rule, builds frames with pads, numbers them, rotates the slices over
-the planes, keeps each plane's FIFO and credit, and gives the plane-link cells in order
-with their headers. Its tests (``make model-test``) check per-queue order, pads and n,
-the select rule on small cases, the rotation of slot k to plane k, a credit stall, the
-credit reload across a core reset, and the full-queue bound below.
+testbench are held to. The reference model (model/itm_model.py) is a cell-level Python
+model of one subsystem. It keeps the queues, applies the select rule, builds frames with
+pads, numbers them, rotates the slices over the planes, keeps each plane's FIFO and
+credit, and gives the plane-link cells in order with their headers. Its tests (``make
+model-test``) check per-queue order, pads and n, the select rule on small cases, the
+rotation of slot k to plane k, a credit stall, the credit reload across a core reset, and
+the full-queue bound below. Its credit model still follows the earlier credit rule, with
+the first request at once after a reset, so its credit tests do not cover the 1,024-cycle
+silent period.
 
-The self-checking top-level testbench is written from the interface document by someone
-other than the RTL's author. Its runs are:
+Each partition and the top's register path have unit testbenches of their own:
+
+=======================  ===================================  ===============================================
+Target                   Testbench                            Scope
+=======================  ===================================  ===============================================
+``select-unit``          tests/unit/queue_select_tb.sv,       select rule, slice registers
+                         tests/unit/slice_regs_tb.sv
+``slice-unit``           tests/unit/itm_slice_tb.sv           the slice alone: traffic, rules (a) to (c),
+                                                              descriptors, 512-cell fill, orphans, registers
+``distributor-unit``     tests/unit/itm_distributor_tb.sv     rotation, FIFOs, latency, backlog, the credit
+                                                              rule with two resets, registers
+``top-unit``             tests/unit/vervain_itm_regs_tb.sv    register path and resets, with stand-in
+                                                              partitions and with the real distributor
+=======================  ===================================  ===============================================
+
+The self-checking top-level testbench (tb/, ``make bench``) is written from the interface
+document by someone other than the RTL's author. Its runs are:
 
 =================  =================================================================
 Run                Purpose
@@ -572,9 +653,11 @@ Run                Purpose
 ``fill512``        all 512 cells of one slice in one queue
 =================  =================================================================
 
-A top-level simulation of our own measures the two fixed latencies. The Murphi models run
-under ``make model``, outside CI. A scan shift simulation runs through every chain, and a
-four-state simulation checks that no control output is unknown after reset.
+A top-level simulation of our own (``make latency``) measures the two fixed latencies.
+The Murphi models run under ``make model``, outside CI. A scan shift simulation runs
+through every chain of each level (``make scan-shift`` and ``make scan-shift-top``), and a
+four-state simulation checks that no control output is unknown after reset (``make
+x-after-reset``).
 
 
 Full load
