@@ -29,8 +29,8 @@ Port                              Dir    Width  Clock     Function
 ``axi_rst_n``                     in     1      async     AXI reset, active low
 ``scan_en``                       in     1      ``clk``   scan shift enable
 ``test_mode``                     in     1      ``clk``   high in scan shift and capture
-``scan_in``                       in     40     ``clk``   scan chain inputs
-``scan_out``                      out    40     ``clk``   scan chain outputs
+``scan_in``                       in     49     ``clk``   scan chain inputs
+``scan_out``                      out    49     ``clk``   scan chain outputs
 ``line<s>_valid``                 in     1      ``clk``   line beat valid
 ``line<s>_first``                 in     1      ``clk``   beat is a cell's header beat
 ``line<s>_data``                  in     256    ``clk``   line beat
@@ -111,19 +111,30 @@ A cell arrives as two beats on ``line<s>_*`` (``in_*`` at the slice), the header
 consecutive cycles. A slice takes at most one cell every two cycles, which is the rate of
 a full stream.
 
-``in_ready`` is a register output. It is low in every one of these cases:
+``in_ready`` is a registered output, and a beat is taken in every cycle in which
+``in_valid`` and ``in_ready`` are both high. The slice claims a cell for every accepted
+header beat. ``in_ready`` is low:
 
 * while the slice is in reset,
 * after reset, until the slice has seen its first ``frame_start``,
 * while the ingress enable (slice register CTRL bit 0) is 0,
-* while no free cell is left for a new cell.
+* while the allocator has no cell ready beyond those already claimed.
 
-Apart from a reset, ``in_ready`` changes only between cells. Once a header beat has been accepted,
-``in_ready`` stays high until the data beat of that cell has been accepted, so a cell is
-never cut short at the input. The slice claims a cell for every accepted header beat and
-holds ``in_ready`` low between cells only when all 512 cells are claimed, so a single
-queue can be filled with all 512 cells. With the enable at its reset value, ``line<s>_ready``
-is high no later than 64 cycles after ``rst_n`` goes high at the top's pin.
+The allocator hands out cells from the recycle FIFO, then cells not used since reset, then
+cells from the free list. A free cell can take a few cycles to become ready, so
+``in_ready`` can be low for a few cycles while the buffer still has free cells. All 512
+cells can be filled: from an empty slice, with no frame granted, a stream of 512 cells to
+one queue is accepted in full, and ``in_ready`` then stays low until a frame has sent
+cells.
+
+Because the decision is registered, ``in_ready`` may drop for a cycle between the header
+beat and the data beat of a cell, when the header has claimed the last ready cell or the
+enable has been cleared. Until that cell's data beat is taken, ``in_ready`` is then high
+at least every other cycle, so a cell whose header beat was accepted is always completed
+once its data beat is offered, and an offered data beat waits at most one cycle. A
+testbench must therefore not expect ``in_ready`` to stay high from a header beat to its
+data beat. With the enable at its reset value, ``line<s>_ready`` is high no later than 64
+cycles after ``rst_n`` goes high at the top's pin.
 
 An orphan beat is dropped and counted in the slice register ORPHANS, one count per beat.
 There are two kinds:
@@ -209,8 +220,8 @@ Port               Dir    Width  Function
 ``rst_n``          in     1      synchronous reset, active low
 ``scan_en``        in     1      scan shift enable
 ``test_mode``      in     1      test mode
-``scan_in``        in     8      scan chain inputs
-``scan_out``       out    8      scan chain outputs
+``scan_in``        in     10     scan chain inputs
+``scan_out``       out    10     scan chain outputs
 ``in_valid``       in     1      line beat valid
 ``in_first``       in     1      header beat
 ``in_data``        in     256    line beat
@@ -260,8 +271,8 @@ Port                       Dir    Width  Function
 ``rst_n``                  in     1      synchronous reset, active low
 ``scan_en``                in     1      scan shift enable
 ``test_mode``              in     1      test mode
-``scan_in``                in     6      scan chain inputs
-``scan_out``               out    6      scan chain outputs
+``scan_in``                in     7      scan chain inputs
+``scan_out``               out    7      scan chain outputs
 ``slice<s>_valid``         in     1      ``cell_valid`` of slice s
 ``slice<s>_first``         in     1      ``cell_first`` of slice s
 ``slice<s>_pad``           in     1      ``cell_pad`` of slice s
@@ -288,8 +299,9 @@ Frame schedule
 ~~~~~~~~~~~~~~
 
 The distributor runs one 16-cycle frame counter. ``slice<s>_frame_start`` pulses once
-every 16 cycles, and slice s's pulse comes 4s cycles after slice 0's. Slice 0's first
-pulse comes no later than 16 cycles after the distributor leaves reset.
+every 16 cycles, and slice s's pulse comes 4s cycles after slice 0's. Counting the
+distributor's first cycle out of reset as cycle 0, slice s's pulses are at its port in
+cycles 16k + 4s + 1, from k = 0 for slices 1 to 3 and from k = 1 for slice 0 (cycle 17).
 
 ``slice<s>_frame_go`` is high with ``slice<s>_frame_start`` when every plane FIFO can take
 one more cell on top of its level and the cells already promised to it. A cell is
@@ -365,12 +377,18 @@ Credit rule
 
 Each link keeps a 7-bit credit counter (0 to 127). A link is in one of two states.
 
-* Waiting. Every link is waiting after a core reset. It sends its first credit request no
-  later than 8 cycles after the distributor leaves reset (or after the plane is enabled,
-  if it was disabled), and one more every 1,024 cycles while it is still waiting. It sends
-  no cell and ignores credit returns. The first valid status word with the absolute flag
-  set loads the counter from bits [22:16], and the link is then running. The returned
-  field of that word is ignored.
+* Waiting. Every link is waiting after a core reset. Counting the distributor's first
+  cycle out of reset as cycle 0 (cycle 6 of the core reset's release, see Resets), a
+  waiting link sends nothing in cycles 0 to 1,023, neither cells nor credit requests, and
+  it ignores the returned and absolute fields of every status word. Every enabled waiting
+  link puts a credit request on its pins in cycle 1,024 and again every 1,024 cycles
+  (2,048, 3,072, ...) while it is still waiting. A disabled plane's link sends no request,
+  and once the plane is enabled its next request falls on the next of these cycles. The
+  link loads the counter from bits [22:16] of the first valid status word with the
+  absolute flag set that is at its status pins at least one cycle after its first request
+  since the reset, and it is then running. The returned field of that word is ignored. An
+  absolute word at the pins before that, or in the cycle of the request itself, is
+  ignored.
 * Running. The link sends a cell only with the counter at 1 or more, and each cell takes
   one credit when its beat 0 is sent. The returned field of every valid word is added. A
   sum that would pass 127 stops at 127 and sets the plane's sticky bit in CREDIT_ERRORS.
@@ -380,18 +398,31 @@ A returned credit is in the counter no later than the end of the second cycle af
 word is at the pin. A link can start a cell in a cycle only with a count of at least 1 at
 the start of that cycle.
 
+The plane side must keep to four rules (see doc/integration.rst). It sends an absolute
+word only in answer to a request. It answers a request within 1,024 cycles, with the
+answer at the block's status pins no later than 1,024 cycles after the request was at
+the link pins, or it does not answer at all. The absolute credit is its free cell space
+less the credits that it has freed but not yet returned. An absolute word does not cancel
+any return still owed.
+
 This rule makes the loaded credit exact. Credits that were in flight when the core was
 reset are lost, so the counter cannot simply restart at a fixed value. The request
 travels on the link behind every cell sent before the reset, so when the plane answers it
-the plane has already received (or discarded, if cut short) every one of those cells. While
-the link waits it sends nothing more, so the answer cannot be overtaken by a cell either.
-The first answer to arrive is therefore exact, and any later answer belongs to a repeated
-request and is out of date, which is why a running link ignores it.
+the plane has already received (or discarded, if cut short) every one of those cells.
+While the link waits it sends nothing more, so no cell can overtake the answer either.
 
-The plane side must keep to three rules (see doc/integration.rst): it sends an absolute
-word only in answer to a request, the absolute credit is its free cell space less the
-credits that it has freed but not yet returned, and an absolute word does not cancel any
-return still owed.
+The silent period is needed because a second reset can fall while an answer is on its
+way. Suppose that a link asked for its credit at once after a reset. After power-up the
+link asks, and the core is reset while the answer is on its way. The link asks again, the
+old answer arrives and loads the counter, and the link sends a cell behind its new
+request, so the plane's answer to that request does not count the cell. The core is
+reset a second time before that answer arrives, and the answer then loads the counter,
+which counts the cell's buffer slot both as credit and as occupied. The plane's buffer
+can then overflow. With the silent period, every answer to a request from before a reset
+arrives while the link ignores it, because the plane answers within 1,024 cycles or
+never, and only an answer to the link's own request since the reset can load the
+counter. A running link ignores absolute words as a guard against a plane that breaks
+the answer-time rule.
 
 
 Fixed latencies
@@ -425,14 +456,16 @@ Register bus
 ------------
 
 The hub in the top reaches each partition on its own register bus (``reg_*``), through
-bus stations. The bus is the same at every partition.
+one bus station in each direction. A request carries 46 bits (``reg_req`` and 45 bits of
+``reg_write``, ``reg_addr`` and ``reg_wdata``) and an acknowledgement 33 bits
+(``reg_ack`` and ``reg_rdata``). The bus is the same at every partition.
 
 * ``reg_req`` is a one-cycle pulse, with ``reg_write``, ``reg_addr`` and ``reg_wdata``
   valid in that cycle.
 * A partition has at most one request outstanding.
-* The partition answers with a one-cycle ``reg_ack`` pulse a fixed 2 to 4 cycles after
-  ``reg_req`` at its port, the same delay for every request. ``reg_rdata`` is valid with
-  ``reg_ack`` and is 0 for a write.
+* The partition answers with a one-cycle ``reg_ack`` pulse exactly 3 cycles after
+  ``reg_req`` at its port. This holds for the slices and the distributor alike.
+  ``reg_rdata`` is valid with ``reg_ack`` and is 0 for a write.
 * ``reg_addr`` is a byte address of a 32-bit word, and bits [1:0] are ignored.
 * Unmapped reads return 0 and unmapped writes are ignored. Both are acknowledged, and so
   are writes to read-only registers, which change nothing.
@@ -541,13 +574,30 @@ Resets
 ------
 
 The core reset (``rst_n``) and the AXI reset (``axi_rst_n``) are asynchronous at the top's
-pins, each is synchronized in its own clock domain, and each can be asserted alone. The
-core reset reaches all five partitions on the same edge. A reset takes effect inside the
-block two cycles of its clock after its pin falls, because of the synchronizer, and the
-rules of this section count from then. While a domain is in reset, no
-port behind it accepts a transfer: ``line<s>_ready`` and every ``plane<p>_valid`` and
-``plane<p>_first`` are low, status words are ignored, no partition acknowledges a register
-request, and every AXI ready is low.
+pins, each is synchronized in its own clock domain by two flops, and each can be asserted
+alone. While a domain is in reset, no port behind it accepts a transfer:
+``line<s>_ready`` and every ``plane<p>_valid`` and ``plane<p>_first`` are low, status
+words are ignored, no partition acknowledges a register request, and every AXI ready is
+low.
+
+The cycles of a reset edge are counted in its own clock from the cycle at whose end the
+synchronizer first samples the new level of the pin (cycle 0). The core reset then passes
+three reset stations on its way to the five partitions and to the hub's core side, and
+each partition registers it at its port, so all five partitions enter and leave reset on
+the same edge:
+
+=====  ===================================================  ===================================================
+Cycle  ``rst_n`` falls                                      ``rst_n`` rises
+=====  ===================================================  ===================================================
+5      partition ``rst_n`` ports and hub core side low      partition ``rst_n`` ports high
+6      partitions in reset, status words ignored, last      first cycle of the partitions out of reset (cycle 0
+       cycle of an OKAY response to a partition access      of the distributor's frame schedule and credit rule)
+7      every port behind the core domain idle               hub core side ready for register accesses
+8      every AXI ready low
+=====  ===================================================  ===================================================
+
+The AXI reset takes effect in the AXI domain without stations, and the AXI side is idle
+from ``axi_clk`` cycle 3 of its assertion.
 
 Core reset alone:
 
@@ -555,9 +605,12 @@ Core reset alone:
   returns to its reset value. A link cell in progress is cut short, and the plane discards
   it.
 * Every backlog bitmap is cleared, and every link is waiting (see Credit rule).
-* Every AXI transfer that has not yet given its response completes with SLVERR. A write
-  that had already reached a partition may or may not have taken effect before the reset.
-  A response already on ``bvalid`` or ``rvalid`` stays as it was.
+* Every AXI transfer to a partition whose response has not appeared on ``bvalid`` or
+  ``rvalid`` by cycle 6 completes with SLVERR, and one accepted in cycles 6 and 7 does
+  too. Up to cycle 6 a response can still appear with OKAY and valid read data. A write
+  that had already reached a partition may or may not have taken effect before the
+  reset. A response already on ``bvalid`` or ``rvalid`` stays as it was. Accesses to the
+  top registers are answered at once and complete normally.
 * CORE_RESETS counts up by one, and the other top registers keep their values.
 * The AXI readies stay low until the core reset has been released at the end of the
   reset-station chain, so the first access after the reset reaches partitions that are
@@ -611,7 +664,8 @@ Where two requests can meet on one resource in one cycle, the outcome is:
    * - write of distributor CTRL (plane enable) during a link cell
      - the cell is finished and the plane stops after it
    * - write of slice CTRL (ingress enable) during a line cell
-     - the cell is completed and ``in_ready`` falls after it
+     - the cell is completed, with ``in_ready`` high at least every other cycle until its
+       data beat is taken, and ``in_ready`` then stays low
 
 Scan and test mode
 ------------------
@@ -624,10 +678,10 @@ their contents and drive no unknown value during scan. The top's ``scan_in[i]`` 
 =========  ================================
 Bits       Chain
 =========  ================================
-8s + i     slice s, chain i (i = 0 to 7)
-32 + i     distributor, chain i (i = 0 to 5)
-38         top, ``clk`` domain
-39         top, ``axi_clk`` domain
+10s + i    slice s, chain i (i = 0 to 9)
+40 + i     distributor, chain i (i = 0 to 6)
+47         top, ``clk`` domain
+48         top, ``axi_clk`` domain
 =========  ================================
 
 Every chain inverts, because the scan flops have an inverting output only, so a chain
