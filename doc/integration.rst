@@ -2,8 +2,8 @@ Vervain-ITM integration notes
 =============================
 
 Vervain-ITM (``vervain_itm``) is one fabric ingress subsystem, and the chip places four
-of them. Each is a 538 x 414 um block (a first estimate, see the specification's
-floorplan) with its line-side ports on the west edge, its plane links on the east edge,
+of them. Each is a 553.5 x 425.7 um block (from the first synthesis and floorplan run,
+see the specification's floorplan) with its line-side ports on the west edge, its plane links on the east edge,
 its AXI4-Lite register port on the north edge, and clock, reset and scan on the south
 edge. This note lists what the chip must provide and what it gets. The port behaviour is
 specified in doc/interface.rst.
@@ -34,11 +34,24 @@ Resets
 ------
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and may be asserted and released
-at any time, together or alone. Each is synchronized inside the block by two flops. A
-reset must stay asserted for at least 4 cycles of its own clock to be seen. The block
-leaves every port idle while the logic behind it is in reset, and the interface document
-(section Resets) states what a reset of each domain alone does. After a core reset each
-plane link waits for its plane's credit answer before it sends a cell.
+at any time, together or alone. Each is synchronized inside the block by two flops, and
+the core reset then passes three reset stations to each partition. Both must be asserted
+at power-up, with both clocks running.
+
+==============  ==================  ===========================================================
+Reset           Least low time      Reason
+==============  ==================  ===========================================================
+``rst_n``       8 ``clk`` cycles    at power-up the synchronizer and the stations hold unknown
+                                    values until the low level has passed through them and the
+                                    partitions have taken it
+``axi_rst_n``   4 ``axi_clk``       two synchronizer flops and the AXI side's own registers
+                cycles
+==============  ==================  ===========================================================
+
+The block leaves every port idle while the logic behind it is in reset, and the interface
+document (section Resets) states what a reset of each domain alone does and in which
+cycles. After a core reset each plane link stays silent for 1,024 cycles, then asks its
+plane for its credit, and sends no cell until the answer has arrived.
 
 
 I/O budgets
@@ -83,25 +96,28 @@ south       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
             ``scan_out``, below the same channel
 ==========  ======================================================================
 
-The middle fifth of the east edge (y = 166 to 248 um) carries no pin. A keep-out a tenth
-of the die width deep (x = 484 to 538 um) is left for the fabric SerDes PLL. It holds no
-cell or macro and no signal routing on M1 to M7.
+The middle fifth of the east edge carries no pin. A keep-out there, a tenth of the die
+width deep, is left for the fabric SerDes PLL: x = 498.2 to 553.5 um and y = 170.2 to
+255.6 um, with its edges moved onto the block's site and row grid. It holds no cell or
+macro and no signal routing on M1 to M7.
 
 
 Scan
 ----
 
-The block has 40 chains for full muxed-D scan, shifted at 100 MHz with ``scan_en`` and
+The block has 49 chains for full muxed-D scan, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` high. ``scan_in[i]`` and ``scan_out[i]`` serve these chains:
 
 =========  ====================================
 Bits       Chain
 =========  ====================================
-0 to 31    slice s, chain i, at bit 8s + i
-32 to 37   distributor, chain i, at bit 32 + i
-38         top, ``clk`` domain
-39         top, ``axi_clk`` domain
+0 to 39    slice s, chain i, at bit 10s + i
+40 to 46   distributor, chain i, at bit 40 + i
+47         top, ``clk`` domain
+48         top, ``axi_clk`` domain
 =========  ====================================
+
+A chain holds about 1,000 flops at most (the top's two are shorter).
 
 Every chain inverts once per flop, because the scan flops have an inverting output only.
 The chip's test patterns must allow for this. In func mode ``scan_en`` and ``test_mode``
@@ -120,6 +136,10 @@ Each plane must keep to these rules for its link and status channel:
 * A cycle with ``plane<p>_first`` high and ``plane<p>_valid`` low is a credit request.
   The plane answers it with one status word that carries the absolute flag, and sends an
   absolute word at no other time.
+* The answer must be at the block's ``plane<p>_status`` pins no later than 1,024 cycles
+  after the request was at the ``plane<p>_first`` pin, or the plane must not answer that
+  request at all. A late answer can load a credit that counts a buffer slot twice, and
+  the block cannot tell it from a valid one.
 * The absolute credit is the plane's free space for this link, in cells, less the
   credits that it has freed but not yet returned, and at most 127. Sending the answer
   must not cancel any return still owed, which later words then carry as usual.
@@ -157,36 +177,39 @@ Makefile from the committed sources and are never committed themselves.
      - ``vervain_itm``
      - Use
    * - GDS
-     - not built
+     - first run
      - not built
      - not built
      - layout
    * - LEF
-     - not built
-     - not built
+     - first run
+     - from placement
      - not built
      - abstract
    * - Liberty
-     - not built
-     - not built
+     - first run
+     - from placement
      - not built
      - timing model
    * - netlist
-     - not built
-     - not built
-     - not built
+     - first run
+     - from placement
+     - from placement
      - logic and equivalence
    * - SPEF
-     - not built
+     - first run
      - not built
      - not built
      - parasitics
    * - SDC
-     - not built
+     - first run
      - not built
      - not built
      - constraints and budgets
 
-At the time of this note no level has reached routing, so no view is built yet, and this
-table is updated as each view is first produced. The budgets, the pin orders above and
-the bus table are handed off with the views.
+The slice has been taken once through routing, finish and extraction, so each of its
+views has been produced by a first run. The distributor and the top have been placed and
+globally routed, and the distributor's abstract and timing model come from its placement,
+for the top's placement. No view is signed off, and this table is updated as each level
+reaches sign-off. The budgets, the pin orders above and the bus table are handed off with
+the views.
