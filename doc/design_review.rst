@@ -9,9 +9,10 @@ faults that a case could show. A second pass over the revised plan, with the sam
 found five more cases (S1 to S5). Every finding changed the plan except where the table
 says otherwise, and no requirement was eased.
 
-The last column names the test or run that covers each finding. A test is marked planned
-until it is in the repository, and the column is brought up to date as tests and runs
-land.
+The last column names the test or run that covers each finding, with the make target
+that runs it. A test is named only once it is in the repository and is marked planned
+until then. The column says what covers a finding, not whether the test passes at a given
+commit, which its make target reports.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +30,15 @@ land.
        sends a free cell or another queue's cell, and the new cell is never sent.
      - serious
      - The last hop gives the new head only when the grant left cells behind. A grant that
-       empties its queue drops the hop, the next enqueue writes head, tail and descriptor
-       in the table with no link write, and a link write to the word being chased in the
-       same slot is forwarded to the chase.
-     - Murphi buffer-manager pipeline model (planned). Bench ``one_per_frame`` (planned).
+       empties its queue drops the hop, and the next enqueue writes head, tail and descriptor
+       in the table with no link write. A link write to a word that the chase reads needs
+       no forwarding path, because the RTL writes a link word 3 cycles after its enqueue
+       and no chase read can need it sooner than 4 cycles after. The RTL assertion
+       ``chase_clear_of_links`` checks this.
+     - Murphi runs ``buffer_manager`` and ``buffer_manager_no_dropped_hop`` (``make model``).
+       Slice unit test (``make slice-unit``): a queue of exactly 8 with a cell right after
+       the grant, and a second cell whose link word is written in the cycle before the
+       first hop reads it, under the assertion. Bench ``one_per_frame``.
    * - R2
      - With 15-cell trains, each to a new port, every train gives one full frame and one frame of
        7 cells and a pad, so the buffer grows by one cell per train until it is full, and
@@ -43,7 +49,8 @@ land.
        Traffic over 128 ports is measured in its own run, and its figure is recorded with
        the 896-cell remainder as the cause.
      - Reference model tests of the 224-cell bound, line rate over 32 ports and the 128-port
-       shortfall (``make model-test``). Bench ``workload`` and ``spread128`` (planned).
+       shortfall (``make model-test``). Bench ``workload`` and ``spread128`` (``make
+       bench``). Slice unit test, full-rate stream to 32 queues.
    * - R3
      - At 1,024 cells a link word needs 10 + 24 bits beside a 10-bit pointer and does not fit 34
        bits, and a 10-bit length wraps and hides a full queue. At 256 cells one link bank
@@ -51,18 +58,25 @@ land.
      - serious
      - ``CELL_DEPTH`` is 512, every width is derived from it, and any other depth is reviewed
        again.
-     - First synthesis count (planned). Bench ``fill512`` (planned).
+     - First synthesis and floorplan run (commit a24c68c and later): a slice of 29,607 cells
+       that fits the die at 512 cells. Bench ``fill512``. Slice unit test, two fills of
+       one queue with all 512 cells.
    * - R4
      - Plane 5 has 20 cells outstanding when the core alone is reset. The counter restarts at a
        fixed value, the 20 credits come back as well, and the link can overrun the plane
        by 20 cells.
      - serious
-     - After a core reset a link sends nothing until a status word with the plane's absolute
-       credit has loaded the counter. The counter saturates and flags an error on excess
-       returns. S1 settles when the absolute word is sent.
-     - Reference model test of the reload across core resets (``make model-test``). Bench
-       ``core_reset`` against a plane model with its own buffer state (planned). Murphi
-       protocol model (planned).
+     - After a core reset a link sends nothing and ignores every credit field for 1,024
+       cycles, then sends a credit request every 1,024 cycles until an absolute word that
+       reaches the pins at least one cycle after its request has loaded the counter.
+       Running links ignore absolute words, and the plane answers a request within 1,024
+       cycles or never. The counter saturates and flags an error on excess returns. S1
+       gives the reason for the timing.
+     - Distributor unit test (``make distributor-unit``): the first request in cycle 1,024,
+       absolute words before it ignored, and the two resets of counterexample 7 against a
+       plane that answers 60 cycles late. Murphi runs ``frame_credit``,
+       ``frame_credit_two_slices`` and ``frame_credit_reset_value`` (``make model``). Bench
+       ``core_reset`` against plane models with their own buffer state.
    * - R5
      - A slice read is accepted and the core reset falls one cycle later, so the acknowledgement
        is lost and the read never completes. After an AXI reset a stale acknowledgement
@@ -72,8 +86,8 @@ land.
      - A core reset completes every open transfer with SLVERR and clears the hub's core side and
        stations. The AXI readies stay low until the reset has left the end of the station
        chain. Acknowledgements are tagged, and a stale one is dropped.
-     - Top register-path unit test (``make top-unit``). Bench ``core_reset`` and ``axi_reset``
-       (planned).
+     - Top register-path unit test (``make top-unit``), with stand-in partitions and with the
+       real distributor. Bench ``core_reset`` and ``axi_reset``.
    * - R6
      - With the AXI slave and hub east of the distributor, about 400 register, reset and clock
        nets must reach the channel through the 6 um north and south strips, which hold 384
@@ -82,14 +96,21 @@ land.
      - The top's own logic moves to a 20 um north strip above the channel, and the register bus
        and reset stations run down the channel. The east region keeps only the plane-side
        buffers.
-     - Top's first placement and global route, and the bus table (planned).
+     - Top floorplan (flow/vervain_itm.tcl), its first placement and global route, and the
+       bus table with its check against the RTL and the partitions' pins (``make
+       bus-table``).
    * - R7
      - The link registers need a strip of at least 14 um east of the FIFO macros, which shrinks
        the crossbar region, and the mid-height demand is 1,292 bits rather than 1,024.
      - serious
-     - The distributor is widened to about 88 um, the bus table counts the backlog bits, and the
-       track budget is judged from the first global-route congestion map.
-     - Distributor's first placed and globally routed run (planned).
+     - The distributor is widened, the bus table counts the backlog bits, and the track budget
+       is judged from the first global-route congestion map. At the required 52%
+       utilization the distributor came out 79 um wide and its global route overflowed
+       (29,625 gcell overflows, M3 and M5 full at mid-height). It is placed at 45%, 90 um
+       wide, which routes with no overflow. The 45% is an open deviation from the
+       requirement.
+     - Distributor global routes of the first synthesis and floorplan run (commit a24c68c
+       and later), at 52% and at 45%.
    * - R8
      - If every allocation pops the free list, a full-load frame needs 16 link reads and fills
        every read slot of both banks, so a pop that meets the chase loses a cell slot for
@@ -97,27 +118,30 @@ land.
      - minor
      - The allocator takes recycled cells first, pops the free list only when the recycle FIFO is
        empty, and pushes only when it is full.
-     - Bench ``workload`` (planned). Murphi buffer-manager pipeline model (planned).
+     - Bench ``workload``. Murphi runs ``buffer_manager``, ``buffer_manager_three_queues`` and
+       ``buffer_manager_no_push_behind_refill`` (``make model``). Slice unit test, which
+       fails unless the free list is both popped and pushed.
    * - R9
      - With a port register in front of the status decode, the backlog path takes 4 edges,
        exactly its bound.
      - minor
      - The status ports are a written exception to the port rule and decode straight into the
        bitmap registers with 0.465 ns inside, so the path takes 3 edges.
-     - Latency simulation (planned).
+     - Latency simulation (``make latency``). Distributor unit test, backlog path from the
+       status pins to the slice backlog ports.
    * - R10
      - If beats are paired by position, one orphan beat misaligns every later cell on that line.
      - minor
      - An orphan beat is dropped and counted, and the stream realigns at the next header beat.
-     - Bench ``orphan`` (planned).
+     - Bench ``orphan``. Slice unit test, orphan beats of both kinds.
    * - R11
      - A core reset in the middle of a cell cuts a link cell after 2 of its 4 beats, and a
        corrupt status word can wrap the credit counter.
      - minor
      - The plane discards a cell cut short (an integration rule), and the counter saturates at
        127 and sets a sticky error flag.
-     - Reference model test of saturation (``make model-test``). Bench ``core_reset`` and
-       ``bad_status`` (planned).
+     - Reference model test of saturation (``make model-test``). Distributor unit test,
+       saturation and CREDIT_ERRORS. Bench ``core_reset`` and ``bad_status``.
    * - R12
      - The queue table alone holds about 6,900 flops at 0.3645 um2 each, so an average of 0.16
        um2 per cell leaves almost nothing for logic, and the SRAM inputs need hold
@@ -126,18 +150,30 @@ land.
      - Area is counted from flops and SRAM inputs, and the outline comes from the synthesized
        area. A placed-cell count off the estimate corrects the planned size, with no
        padding and no cut in function.
-     - First synthesis and placement counts (planned).
+     - First synthesis and floorplan run (commit a24c68c and later): 29,607 cells in the
+       slice and 20,305 in the distributor, with the sizes derived from them by
+       flow/sizes.py, and the placed cell counts of each level.
    * - S1
      - The R4 fix did not say when a plane sends its absolute credit. If the plane sends it
        unasked, the link can load a value computed before the plane saw the cells sent
        since the reset, and later absolute words count those cells twice.
      - serious
      - A waiting link sends a credit request every 1,024 cycles and no cell. The plane sends an
-       absolute word only in answer, the first one loads the counter, and a running link
-       ignores absolute words. The request follows every earlier cell on the link, so the
-       answer is exact.
-     - Reference model tests of requests, stale answers and the reload (``make model-test``).
-       Bench ``credit`` and ``core_reset`` (planned). Murphi protocol model (planned).
+       absolute word only in answer, and a running link ignores absolute words. The request
+       follows every earlier cell on the link, so the answer is exact. The protocol
+       model's counterexample 7 then broke this rule: with the first request at once after
+       a reset, an answer to a request from before a second reset loaded a count that
+       missed a cell sent between the resets. The link now stays silent and ignores every
+       credit field for 1,024 cycles after its reset, and only an absolute word that reaches
+       the pins at least one cycle after its request loads the counter. The plane must
+       answer within 1,024 cycles or never (integration rule).
+     - Distributor unit test (``make distributor-unit``), the counterexample 7 case: two
+       resets within one request round trip against a plane that answers 60 cycles late,
+       no cell sent between them, exactly 4 credits loaded. Murphi runs ``frame_credit``,
+       ``frame_credit_immediate_request`` (counterexample 7) and
+       ``frame_credit_slow_answer`` (counterexample 8) (``make model``). Bench ``credit`` and
+       ``core_reset``. The reference model's credit tests (``make model-test``) follow the
+       earlier rule.
    * - S2
      - A grant empties queue 9 in the same cycle as a new cell for queue 9 is enqueued. The
        enqueue links the cell behind the old tail, whose word the dropped hop never reads,
@@ -145,7 +181,9 @@ land.
      - serious
      - An enqueue in the cycle of an emptying grant is an enqueue to an empty queue. It writes
        head, tail and head descriptor in the table and makes no link write.
-     - Murphi buffer-manager pipeline model (planned). Bench ``one_per_frame`` (planned).
+     - Murphi runs ``buffer_manager`` and ``buffer_manager_no_emptying_enqueue`` (``make
+       model``). Slice unit test, an
+       enqueue in the cycle of a grant that empties the queue. Bench ``one_per_frame``.
    * - S3
      - A queue with 20 cells is granted full in two frames of one slice in a row. The second
        grant starts its chase before the first frame's last hop has written the new head,
@@ -153,8 +191,9 @@ land.
      - serious
      - The hop's pointer and descriptor are forwarded to the second grant, and the first frame's
        head write is cancelled.
-     - Murphi buffer-manager pipeline model (planned). Bench ``one_per_frame`` with back-to-back
-       grants (planned).
+     - Murphi runs ``buffer_manager``, ``buffer_manager_no_head_forward`` and
+       ``buffer_manager_no_s2_s3`` (``make model``). Slice unit test, back-to-back grants of one queue with 9 and with 17 cells.
+       Bench ``one_per_frame``.
    * - S4
      - ``clk`` and ``axi_clk`` reach the pins through separate chip trees. A skew of some tens of
        picoseconds between them uses up the 8 ps hold uncertainty of the hub's 2:1
@@ -162,12 +201,13 @@ land.
      - serious
      - The chip must deliver both clocks within 20 ps at the pins (integration notes), and the
        constraints add 20 ps to the setup and hold uncertainty between the two clocks.
-     - Sign-off timing at SS and FF with the added uncertainty (planned).
+     - The top's functional constraints (constraints/vervain_itm.func.sdc) add the 20 ps
+       between the two clocks. Sign-off timing at SS and FF with it (planned).
    * - S5
      - The slave accepts AW, and a core reset falls before W arrives. The slave holds an address
        with no data, and after the reset the next W is paired with the stale address, or
        the transfer hangs.
      - minor
      - AW and W are accepted only together, in one cycle, with one shared ready.
-     - Top register-path unit test (``make top-unit``). Bench ``axi_reset``, ``core_reset`` and
-       ``regs`` (planned).
+     - Top register-path unit test (``make top-unit``), AW and W in different cycles and
+       each reset with a transfer outstanding. Bench ``axi_reset``, ``core_reset`` and ``regs``.
