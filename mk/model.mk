@@ -29,13 +29,14 @@ endef
 $(eval $(call model_run,buffer_manager,buffer_manager,,$(MODEL_THREADS),))
 $(eval $(call model_run,buffer_manager_three_queues,buffer_manager,$(call model_set,QUEUES,3) $(call model_set,CELLS,5) $(call model_set,FRAME_CELLS,2),$(MODEL_THREADS),))
 
-# Buffer manager with one hazard fix removed, one thread so that the trace is the shortest
+# Buffer manager with one hazard fix removed, or with the link write one slot late, one thread so that the
+# trace is the shortest
 $(eval $(call model_run,buffer_manager_no_dropped_hop,buffer_manager,$(call model_set,FIX_DROP_LAST_HOP,false),1,chase reads a link word that holds no successor))
-$(eval $(call model_run,buffer_manager_no_emptying_enqueue,buffer_manager,$(call model_set,FIX_EMPTYING_ENQUEUE,false),1,queues and free list match the cells))
+$(eval $(call model_run,buffer_manager_no_emptying_enqueue,buffer_manager,$(call model_set,FIX_EMPTYING_ENQUEUE,false),1,queue table holds no head for a nonempty queue))
 $(eval $(call model_run,buffer_manager_no_head_forward,buffer_manager,$(call model_set,FIX_HEAD_FORWARD,false),1,grant starts from a cell that is not the queue))
-$(eval $(call model_run,buffer_manager_no_s2_s3,buffer_manager,$(call model_set,FIX_EMPTYING_ENQUEUE,false) $(call model_set,FIX_HEAD_FORWARD,false),1,queues and free list match the cells))
-$(eval $(call model_run,buffer_manager_no_chase_forward,buffer_manager,$(call model_set,FIX_CHASE_FORWARD,false),1,chase reads a link word that holds no successor))
-$(eval $(call model_run,buffer_manager_no_push_behind_refill,buffer_manager,$(call model_set,FIX_PUSH_BEHIND_REFILL,false),1,recycle FIFO overflow))
+$(eval $(call model_run,buffer_manager_no_s2_s3,buffer_manager,$(call model_set,FIX_EMPTYING_ENQUEUE,false) $(call model_set,FIX_HEAD_FORWARD,false),1,queue table holds no head for a nonempty queue))
+$(eval $(call model_run,buffer_manager_no_return_register,buffer_manager,$(call model_set,FIX_RETURN_REGISTER,false),1,recycle FIFO written when full))
+$(eval $(call model_run,buffer_manager_late_link_write,buffer_manager,$(call model_set,LATE_LINK_WRITE,true),1,the chase never reads a word with a pending link write))
 
 # Frame and credit protocol, one slice on two planes and two slices on one plane
 $(eval $(call model_run,frame_credit,frame_credit,,$(MODEL_THREADS),))

@@ -5,27 +5,29 @@ const
   CELLS: 6;
   FRAME_CELLS: 3;
   RECYCLE_DEPTH: 2;
-  PUSH_LEVEL: RECYCLE_DEPTH;
 
-  -- Each switch turns off one hazard fix, so that make model can show the failure it prevents
+  -- Each switch turns off one hazard fix, or delays the link write, so that make model can show the failure
   FIX_DROP_LAST_HOP: true;
   FIX_EMPTYING_ENQUEUE: true;
   FIX_HEAD_FORWARD: true;
-  FIX_CHASE_FORWARD: true;
-  FIX_PUSH_BEHIND_REFILL: true;
+  FIX_RETURN_REGISTER: true;
+  LATE_LINK_WRITE: false;
 
 type
   cell_t: 0..CELLS-1;
+  fresh_t: 0..CELLS;
   queue_t: 0..QUEUES-1;
   queue_choice_t: 0..QUEUES;
   length_t: 0..CELLS;
   position_t: 0..2*FRAME_CELLS-1;
+  slot_t: 0..FRAME_CELLS-1;
   frame_count_t: 0..FRAME_CELLS;
   recycle_index_t: 0..RECYCLE_DEPTH-1;
   recycle_count_t: 0..RECYCLE_DEPTH;
   order_index_t: 0..CELLS-1;
+  bank_t: 0..1;
 
-  owner_t: enum { FREE, RECYCLED, SPARE, INGRESS, QUEUED, CHASED };
+  owner_t: enum { FRESH, FREE, POPPED, ALLOCATED, QUEUED, CHASED, RECYCLED, RETURNING };
 
   -- The head descriptor is the head cell's number, so a stale descriptor shows as a mismatch
   entry_t: record
@@ -33,6 +35,12 @@ type
     tail: cell_t;
     descriptor: cell_t;
     length: length_t;
+  end;
+
+  link_write_t: record
+    valid: boolean;
+    address: cell_t;
+    next: cell_t;
   end;
 
 var
@@ -44,40 +52,56 @@ var
   -- Link memory, one word per cell in bank c % 2
   link: array[cell_t] of cell_t;
 
-  -- Free list and allocator
+  -- Enqueue link write: taken at the enqueue, registered in the next odd cycle, written in the odd cycle
+  -- after that. The late stage is used only by the variant that writes one slot later.
+  link_pending: link_write_t;
+  link_late: link_write_t;
+  link_register: link_write_t;
+
+  -- Allocation register, never-used cells and popped cell
+  alloc_valid: boolean;
+  alloc_cell: cell_t;
+  fresh_next: fresh_t;
+  popped_valid: boolean;
+  popped_cell: cell_t;
+
+  -- Free list, with the next pointer of a pop in flight
   free_head: cell_t;
   free_count: length_t;
+  pop_data: boolean;
+  pop_next: cell_t;
+
+  -- Recycle FIFO and return register
   recycle: array[recycle_index_t] of cell_t;
   recycle_count: recycle_count_t;
-  spare_valid: boolean;
-  spare: cell_t;
-  pop_busy: boolean;
+  return_valid: boolean;
+  return_cell: cell_t;
 
-  -- Ingress
-  header_valid: boolean;
-  header_cell: cell_t;
-  header_queue: queue_t;
-  data_write_valid: boolean;
-  data_write_cell: cell_t;
+  -- Grant, registered in phase 0 for the chase start in phase 1
+  granted: boolean;
+  granted_queue: queue_t;
+  granted_head: cell_t;
+  granted_count: frame_count_t;
+  granted_more: boolean;
+  forward: boolean;
 
-  -- Enqueue link write, waiting for the next odd cycle
-  link_write_valid: boolean;
-  link_write_address: cell_t;
-  link_write_next: cell_t;
-
-  -- Frame builder chase
-  chase_active: boolean;
+  -- Chase of the frame granted last
   chase_queue: queue_t;
+  chase_left: boolean;
   chase_count: frame_count_t;
-  chase_keep: boolean;
+  hops_left: frame_count_t;
   chase_cell: cell_t;
+  chase_data: boolean;
   chase_next: cell_t;
+  slot: array[slot_t] of cell_t;
 
-  -- Head write from the last hop
+  -- Head write from the last hop, in phase 3
   head_write_valid: boolean;
   head_write_queue: queue_t;
   head_write_cell: cell_t;
-  head_write_descriptor: cell_t;
+
+  -- Output frame, one period behind the chase
+  out_count: frame_count_t;
 
   -- Reference state, not hardware
   owner: array[cell_t] of owner_t;
@@ -119,6 +143,27 @@ end;
 function oldest_is(q: queue_t; c: cell_t): boolean;
 begin
   return order_count[q] > 0 & order[q][0] = c;
+end;
+
+function pending_write_to(w: link_write_t; c: cell_t): boolean;
+begin
+  return w.valid & w.address = c;
+end;
+
+procedure clear_write(var w: link_write_t);
+begin
+  w.valid := false;
+  undefine w.address;
+  undefine w.next;
+end;
+
+function output_left(): frame_count_t;
+begin
+  if out_count > position / 2 then
+    return out_count - position / 2;
+  else
+    return 0;
+  end;
 end;
 
 -- Structure walk, used when no operation is in flight
@@ -184,7 +229,7 @@ begin
     end;
   end;
 
-  -- recycle FIFO and spare register
+  -- recycle FIFO, return register, allocation and popped registers, never-used cells
   for i: recycle_index_t do
     if i < recycle_count then
       if seen[recycle[i]] | owner[recycle[i]] != RECYCLED then
@@ -193,11 +238,31 @@ begin
       seen[recycle[i]] := true;
     end;
   end;
-  if spare_valid then
-    if seen[spare] | owner[spare] != SPARE then
+  if return_valid then
+    if seen[return_cell] | owner[return_cell] != RETURNING then
       return false;
     end;
-    seen[spare] := true;
+    seen[return_cell] := true;
+  end;
+  if alloc_valid then
+    if seen[alloc_cell] | owner[alloc_cell] != ALLOCATED then
+      return false;
+    end;
+    seen[alloc_cell] := true;
+  end;
+  if popped_valid then
+    if seen[popped_cell] | owner[popped_cell] != POPPED then
+      return false;
+    end;
+    seen[popped_cell] := true;
+  end;
+  for i: cell_t do
+    if i >= fresh_next then
+      if seen[i] | owner[i] != FRESH then
+        return false;
+      end;
+      seen[i] := true;
+    end;
   end;
 
   for i: cell_t do
@@ -208,298 +273,366 @@ begin
   return true;
 end;
 
+function in_flight(): boolean;
+begin
+  return granted | hops_left > 0 | chase_data | chase_count > 0 | output_left() > 0 | head_write_valid
+         | link_pending.valid | link_late.valid | link_register.valid | pop_data;
+end;
+
 function cells_held(): length_t;
 var
-  total: 0..3*CELLS;
+  total: 0..4*CELLS;
 begin
-  total := free_count + recycle_count;
+  total := CELLS - fresh_next + free_count + recycle_count + chase_count + output_left();
   for q: queue_t do
     total := total + table[q].length;
   end;
-  if spare_valid then
+  if alloc_valid then
     total := total + 1;
   end;
-  if header_valid then
+  if popped_valid then
     total := total + 1;
   end;
-  if chase_active then
-    total := total + chase_count - position / 2;
+  if return_valid then
+    total := total + 1;
   end;
   return total;
 end;
 
--- One clock cycle. arrive is the queue of a header beat taken this cycle, pick the queue granted
--- at frame start; the value QUEUES means none.
+-- One clock cycle. arrive is the queue of a cell enqueued this cycle, pick the queue granted at frame
+-- start; the value QUEUES means none. Every decision reads the state at the start of the cycle.
 
 procedure cycle(arrive: queue_choice_t; pick: queue_choice_t);
 var
   even: boolean;
-  hop: frame_count_t;
-  granted: boolean;
-  granted_count: frame_count_t;
-  granted_left: length_t;
-  head: cell_t;
-  descriptor: cell_t;
-  cancel_head_write: boolean;
-  chase_bank_read: boolean;
-  chase_bank: 0..1;
+  k: slot_t;
+  chase_read: boolean;
+  chase_bank: bank_t;
+  refill: boolean;
+  take_recycled: boolean;
+  take_fresh: boolean;
+  take_popped: boolean;
+  pop: boolean;
+  recycled_valid: boolean;
+  recycled_cell: cell_t;
+  overflow: boolean;
+  push: boolean;
+  push_cell: cell_t;
+  return_next: boolean;
   link_write_now: boolean;
-  link_write_bank: 0..1;
-  q: queue_t;
+  link_bank: bank_t;
+  first: cell_t;
+  queue_length: length_t;
+  empty_after_grant: boolean;
   x: cell_t;
-  old_length: length_t;
-  old_tail: cell_t;
-  empty_now: boolean;
-  refilled: boolean;
-  arriving_valid: boolean;
-  arriving: cell_t;
-  popped: cell_t;
-  pop_done: boolean;
-  start_recycle_count: recycle_count_t;
 begin
   even := position % 2 = 0;
-  hop := position / 2;
-  granted := false;
-  cancel_head_write := false;
-  chase_bank_read := false;
+  k := position / 2;
+  chase_read := false;
+  pop := false;
+  recycled_valid := false;
+  overflow := false;
+  push := false;
   link_write_now := false;
-  arriving_valid := false;
-  granted_count := 0;
 
-  -- Grant at frame start
-  if pick < QUEUES then
-    assert !chase_active "grant while the previous frame is still chasing";
-    old_length := table[pick].length;
-    if FIX_HEAD_FORWARD & head_write_valid & head_write_queue = pick then
-      head := head_write_cell;
-      descriptor := head_write_descriptor;
-      cancel_head_write := true;
+  -- Chase hop on the read slot of the current cell's bank. The word is taken as the memory holds it,
+  -- since the RTL has no forwarding from a pending link write.
+  if even & hops_left > 0 then
+    chase_read := true;
+    chase_bank := chase_cell % 2;
+    if isundefined(link[chase_cell]) then
+      undefine chase_next;
     else
-      assert !isundefined(table[pick].head) "queue table holds no head for a nonempty queue";
-      head := table[pick].head;
-      descriptor := table[pick].descriptor;
+      chase_next := link[chase_cell];
     end;
-    assert descriptor = head "head descriptor does not belong to the head cell";
-    assert oldest_is(pick, head) "grant starts from a cell that is not the queue's oldest";
-    order_pop(pick);
-    owner[head] := CHASED;
-
-    if old_length < FRAME_CELLS then
-      granted_count := old_length;
-    else
-      granted_count := FRAME_CELLS;
-    end;
-    granted_left := old_length - granted_count;
-    granted := true;
-
-    chase_active := true;
-    chase_queue := pick;
-    chase_count := granted_count;
-    chase_keep := granted_left > 0 | !FIX_DROP_LAST_HOP;
-    chase_cell := head;
+    chase_data := true;
+    hops_left := hops_left - 1;
   end;
 
-  -- Head write from the previous frame's last hop. Hop k reads in cycle 2k of the frame, so this write
-  -- lands in cycle 0 of the next frame, where a grant of the same queue takes the head from it instead.
-  if head_write_valid then
-    if !cancel_head_write then
-      table[head_write_queue].head := head_write_cell;
-      table[head_write_queue].descriptor := head_write_descriptor;
-    end;
-    head_write_valid := false;
-    undefine head_write_queue;
-    undefine head_write_cell;
-    undefine head_write_descriptor;
-  end;
-
-  -- Chase hop, on the read slot of the current cell's bank
-  if chase_active & even then
-    if hop + 1 < chase_count | (hop + 1 = chase_count & chase_keep) then
-      chase_bank_read := true;
-      chase_bank := chase_cell % 2;
-      if FIX_CHASE_FORWARD & link_write_valid & link_write_address = chase_cell then
-        chase_next := link_write_next;
-      else
-        assert !isundefined(link[chase_cell]) "chase reads a link word that holds no successor";
-        chase_next := link[chase_cell];
+  -- Allocator decisions
+  refill := !alloc_valid | arrive < QUEUES;
+  take_recycled := refill & recycle_count > 0;
+  take_fresh := refill & recycle_count = 0 & fresh_next < CELLS;
+  take_popped := refill & recycle_count = 0 & fresh_next = CELLS & popped_valid;
+  if even & recycle_count = 0 & fresh_next = CELLS & (!popped_valid | take_popped) & free_count > 0 then
+    pop := true;
+    if chase_read then
+      if chase_bank = free_head % 2 then
+        pop := false;
       end;
     end;
   end;
 
-  -- Enqueue link write, in the first odd cycle after the enqueue. A hop that reads the same word in the
-  -- even cycle before it takes the data from the write register.
-  if !even & link_write_valid then
-    link_write_now := true;
-    link_write_bank := link_write_address % 2;
-    link[link_write_address] := link_write_next;
-    link_write_valid := false;
-    undefine link_write_address;
-    undefine link_write_next;
+  -- Cell k of the output frame is read and recycled in phase 2k + 1
+  if !even & k < out_count then
+    x := slot[k];
+    assert owner[x] = CHASED "frame reads a cell it does not own";
+    assert written[x] "frame reads a cell whose data was never written";
+    written[x] := false;
+    owner[x] := RECYCLED;
+    undefine link[x];
+    undefine slot[k];
+    recycled_valid := true;
+    recycled_cell := x;
   end;
 
-  -- Cell read and recycle, on the odd read phase of the cell buffer
-  if chase_active & !even then
-    assert owner[chase_cell] = CHASED "frame reads a cell it does not own";
-    assert written[chase_cell] "frame reads a cell whose data was never written";
-    written[chase_cell] := false;
-    owner[chase_cell] := RECYCLED;
-    arriving_valid := true;
-    arriving := chase_cell;
-    undefine link[chase_cell];
-
-    if hop + 1 < chase_count then
-      assert oldest_is(chase_queue, chase_next) "chase finds a cell that is not the queue's next";
-      order_pop(chase_queue);
-      owner[chase_next] := CHASED;
-      chase_cell := chase_next;
-    else
-      if chase_keep then
-        assert oldest_is(chase_queue, chase_next) "last hop finds a head that is not the queue's oldest";
+  -- Chase result, in the odd cycle after its read. The result in phase 1 is the last hop of the
+  -- previous period's frame, and it becomes the queue's new head.
+  if !even & chase_data then
+    assert !isundefined(chase_next) "chase reads a link word that holds no successor";
+    if position = 1 then
+      assert oldest_is(chase_queue, chase_next) "last hop finds a head that is not the queue's oldest";
+      if !forward then
         head_write_valid := true;
         head_write_queue := chase_queue;
         head_write_cell := chase_next;
-        head_write_descriptor := chase_next;
       end;
-      chase_active := false;
-      undefine chase_queue;
-      chase_count := 0;
-      chase_keep := false;
-      undefine chase_cell;
-    end;
-    undefine chase_next;
-  end;
-
-  -- Cell data write held over from an enqueue in an odd cycle
-  if data_write_valid then
-    assert even "cell data write outside the write phase";
-    assert !written[data_write_cell] "cell data overwritten before it was read";
-    written[data_write_cell] := true;
-    data_write_valid := false;
-    undefine data_write_cell;
-  end;
-
-  -- Enqueue of the header taken last cycle, decided on the table as it was at the start of the cycle
-  if header_valid then
-    q := header_queue;
-    x := header_cell;
-    old_length := table[q].length;
-    if FIX_EMPTYING_ENQUEUE & granted & pick = q then
-      empty_now := granted_left = 0;
     else
-      empty_now := old_length = 0;
+      assert oldest_is(chase_queue, chase_next) "chase finds a cell that is not the queue's next";
+      order_pop(chase_queue);
+      owner[chase_next] := CHASED;
+      slot[k] := chase_next;
+      chase_cell := chase_next;
     end;
-    if !empty_now then
-      assert !isundefined(table[q].tail) "enqueue links behind a queue that has no tail";
-      old_tail := table[q].tail;
+    chase_data := false;
+  end;
+
+  -- Chase start in phase 1, from the table's head or from the last hop
+  if position = 1 then
+    if granted then
+      if forward then
+        first := chase_next;
+      else
+        first := granted_head;
+      end;
+      assert oldest_is(granted_queue, first) "grant starts from a cell that is not the queue's oldest";
+      order_pop(granted_queue);
+      owner[first] := CHASED;
+      slot[0] := first;
+      chase_cell := first;
+      chase_queue := granted_queue;
+      chase_left := granted_more;
+      if granted_more then
+        hops_left := FRAME_CELLS;
+      elsif FIX_DROP_LAST_HOP then
+        hops_left := granted_count - 1;
+      else
+        hops_left := granted_count;
+      end;
+    else
+      chase_left := false;
+    end;
+    granted := false;
+    undefine granted_queue;
+    undefine granted_head;
+    granted_count := 0;
+    granted_more := false;
+    forward := false;
+  end;
+  if !even then
+    undefine chase_next;
+    if hops_left = 0 then
+      undefine chase_cell;
+      if !chase_left then
+        undefine chase_queue;
+      end;
+    end;
+  end;
+
+  -- Head write in phase 3
+  if position = 3 & head_write_valid then
+    table[head_write_queue].head := head_write_cell;
+    table[head_write_queue].descriptor := head_write_cell;
+    head_write_valid := false;
+    undefine head_write_queue;
+    undefine head_write_cell;
+  end;
+
+  -- Enqueue link write on a write slot
+  if !even then
+    if link_register.valid then
+      link_write_now := true;
+      link_bank := link_register.address % 2;
+      link[link_register.address] := link_register.next;
+    end;
+    if LATE_LINK_WRITE then
+      link_register := link_late;
+      link_late := link_pending;
+    else
+      link_register := link_pending;
+    end;
+    clear_write(link_pending);
+  end;
+
+  -- Free-list push on a write slot, for a cell that met a full FIFO or waits in the return register.
+  -- The enqueue link write keeps its bank, and the cell then waits in the return register.
+  if !even then
+    overflow := recycled_valid & recycle_count = RECYCLE_DEPTH;
+    if return_valid then
+      push_cell := return_cell;
+    elsif overflow then
+      push_cell := recycled_cell;
+    end;
+    if return_valid | overflow then
+      push := true;
+      if link_write_now then
+        if link_bank = push_cell % 2 then
+          push := false;
+        end;
+      end;
+    end;
+    if FIX_RETURN_REGISTER then
+      assert !(return_valid & overflow & !push) "recycle FIFO written when full";
+    else
+      assert !(overflow & !push) "recycle FIFO written when full";
+    end;
+    assert !(push & pop_data) "free-list push and pop result in one cycle";
+
+    if push then
+      if free_count > 0 then
+        link[push_cell] := free_head;
+      else
+        undefine link[push_cell];
+      end;
+      owner[push_cell] := FREE;
+      free_head := push_cell;
+      free_count := free_count + 1;
+    elsif pop_data then
+      if isundefined(pop_next) then
+        undefine free_head;
+      else
+        free_head := pop_next;
+      end;
+    end;
+    pop_data := false;
+    undefine pop_next;
+
+    if return_valid then
+      return_next := overflow | !push;
+    else
+      return_next := overflow & !push;
+    end;
+    if overflow & (return_valid | !push) then
+      return_cell := recycled_cell;
+      owner[recycled_cell] := RETURNING;
+    end;
+    return_valid := return_next;
+    if !return_valid then
+      undefine return_cell;
+    end;
+  end;
+
+  -- Grant in phase 0, on the table as it is at the start of the cycle
+  if pick < QUEUES then
+    queue_length := table[pick].length;
+    granted := true;
+    granted_queue := pick;
+    if queue_length < FRAME_CELLS then
+      granted_count := queue_length;
+    else
+      granted_count := FRAME_CELLS;
+    end;
+    granted_more := queue_length > FRAME_CELLS;
+    forward := FIX_HEAD_FORWARD & chase_left & chase_queue = pick;
+    if !forward then
+      assert !isundefined(table[pick].head) "queue table holds no head for a nonempty queue";
+      assert table[pick].descriptor = table[pick].head "head descriptor does not belong to the head cell";
+      granted_head := table[pick].head;
+    end;
+    chase_count := granted_count;
+  end;
+
+  -- Enqueue in an even cycle, of the cell in the allocation register. Emptiness is judged on the
+  -- length after this cycle's grant (rule (a)).
+  if arrive < QUEUES then
+    x := alloc_cell;
+    if FIX_EMPTYING_ENQUEUE & pick = arrive then
+      empty_after_grant := table[arrive].length <= FRAME_CELLS;
+    else
+      empty_after_grant := table[arrive].length = 0;
+    end;
+    if !empty_after_grant then
+      assert !isundefined(table[arrive].tail) "enqueue links behind a queue that has no tail";
+      link_pending.valid := true;
+      link_pending.address := table[arrive].tail;
+      link_pending.next := x;
     end;
   end;
 
   -- Table update of a granted queue
-  if granted then
-    table[pick].length := granted_left;
-    if granted_left = 0 then
+  if pick < QUEUES then
+    table[pick].length := table[pick].length - granted_count;
+    if table[pick].length = 0 then
       undefine table[pick].head;
       undefine table[pick].descriptor;
       undefine table[pick].tail;
     end;
   end;
 
-  if header_valid then
-    if empty_now then
-      table[q].head := x;
-      table[q].descriptor := x;
-    else
-      assert !link_write_valid "two enqueue link writes pending";
-      link_write_valid := true;
-      link_write_address := old_tail;
-      link_write_next := x;
-    end;
-    table[q].tail := x;
-    table[q].length := table[q].length + 1;
-
-    assert owner[x] = INGRESS "enqueued cell is not held by ingress";
-    owner[x] := QUEUED;
-    order_push(q, x);
-    if even then
-      assert !written[x] "cell data overwritten before it was read";
-      written[x] := true;
-    else
-      data_write_valid := true;
-      data_write_cell := x;
-    end;
-    header_valid := false;
-    undefine header_queue;
-    undefine header_cell;
-  end;
-
-  -- Allocator: recycled cells first, a free-list pop on a spare read slot only when none is left
-  pop_done := pop_busy;
-  start_recycle_count := recycle_count;
-  refilled := false;
-  if pop_busy then
-    popped := free_head;
-    assert owner[popped] = FREE "free list pop returns a cell that is not free";
-    if free_count > 1 then
-      assert !isundefined(link[popped]) "free list word holds no successor";
-      free_head := link[popped];
-    else
-      undefine free_head;
-    end;
-    free_count := free_count - 1;
-    undefine link[popped];
-    owner[popped] := SPARE;
-    spare_valid := true;
-    spare := popped;
-    pop_busy := false;
-  elsif !spare_valid then
-    if recycle_count > 0 then
-      refilled := true;
-      spare_valid := true;
-      spare := recycle[0];
-      owner[spare] := SPARE;
-      recycle_pop();
-    elsif free_count > 0 & even then
-      if !chase_bank_read | chase_bank != free_head % 2 then
-        pop_busy := true;
-      end;
-    end;
-  end;
-
-  -- Header beat takes the spare cell
   if arrive < QUEUES then
-    assert spare_valid & !refilled & !pop_done "header taken with no spare cell";
-    owner[spare] := INGRESS;
-    header_valid := true;
-    header_cell := spare;
-    header_queue := arrive;
-    spare_valid := false;
-    undefine spare;
+    if empty_after_grant then
+      table[arrive].head := x;
+      table[arrive].descriptor := x;
+    end;
+    table[arrive].tail := x;
+    table[arrive].length := table[arrive].length + 1;
+    assert owner[x] = ALLOCATED "enqueued cell is not held by the allocation register";
+    assert !written[x] "cell data overwritten before it was read";
+    owner[x] := QUEUED;
+    written[x] := true;
+    order_push(arrive, x);
   end;
 
-  -- Free-list push on a spare write slot. When a refill takes the front entry in the same cycle, the push
-  -- takes the entry behind it, because a push left for a later cycle can meet an enqueue link write in its
-  -- bank while a frame cell arrives, and the FIFO then overflows.
-  if !even & start_recycle_count >= PUSH_LEVEL & recycle_count > 0 & !pop_done & (FIX_PUSH_BEHIND_REFILL | !refilled) then
-    if !link_write_now | link_write_bank != recycle[0] % 2 then
-      x := recycle[0];
-      if free_count > 0 then
-        link[x] := free_head;
-      end;
-      free_head := x;
-      free_count := free_count + 1;
-      owner[x] := FREE;
+  -- Allocation register refill: recycled cells first, then never-used cells, then the popped cell
+  if refill then
+    if take_recycled then
+      alloc_valid := true;
+      alloc_cell := recycle[0];
       recycle_pop();
+    elsif take_fresh then
+      alloc_valid := true;
+      alloc_cell := fresh_next;
+      fresh_next := fresh_next + 1;
+    elsif take_popped then
+      alloc_valid := true;
+      alloc_cell := popped_cell;
+      popped_valid := false;
+      undefine popped_cell;
+    else
+      alloc_valid := false;
+      undefine alloc_cell;
+    end;
+    if alloc_valid then
+      owner[alloc_cell] := ALLOCATED;
     end;
   end;
 
-  -- Recycled cell from the frame
-  if arriving_valid then
-    assert recycle_count < RECYCLE_DEPTH "recycle FIFO overflow";
-    recycle[recycle_count] := arriving;
+  -- Free-list pop on a read slot, when the FIFO is empty and every cell has been used once
+  if pop then
+    x := free_head;
+    assert owner[x] = FREE "free list pop returns a cell that is not free";
+    if free_count > 1 then
+      assert !isundefined(link[x]) "free list word holds no successor";
+      pop_next := link[x];
+    end;
+    undefine link[x];
+    free_count := free_count - 1;
+    pop_data := true;
+    popped_valid := true;
+    popped_cell := x;
+    owner[x] := POPPED;
+  end;
+
+  -- Recycled cell into the FIFO, unless it was full at the start of the cycle
+  if recycled_valid & !overflow then
+    recycle[recycle_count] := recycled_cell;
     recycle_count := recycle_count + 1;
   end;
 
+  -- Frame end: the chase's cells pass to the output frame
   if position = 2*FRAME_CELLS - 1 then
+    out_count := chase_count;
+    chase_count := 0;
     position := 0;
   else
     position := position + 1;
@@ -511,7 +644,7 @@ end;
 ruleset arrive: queue_choice_t do
   ruleset pick: queue_choice_t do
     rule "cycle"
-      (arrive = QUEUES | (spare_valid & !header_valid)) &
+      (arrive = QUEUES | (position % 2 = 0 & alloc_valid)) &
       (pick = QUEUES | (position = 0 & table[pick].length > 0))
     ==>
     begin
@@ -535,46 +668,53 @@ begin
   end;
 
   for c: cell_t do
-    if c + 1 < CELLS then
-      link[c] := c + 1;
-    else
-      undefine link[c];
-    end;
-    owner[c] := FREE;
+    undefine link[c];
+    owner[c] := FRESH;
     written[c] := false;
   end;
-  free_head := 0;
-  free_count := CELLS;
+  clear_write(link_pending);
+  clear_write(link_late);
+  clear_write(link_register);
 
+  alloc_valid := false;
+  undefine alloc_cell;
+  fresh_next := 0;
+  popped_valid := false;
+  undefine popped_cell;
+  undefine free_head;
+  free_count := 0;
+  pop_data := false;
+  undefine pop_next;
   for i: recycle_index_t do
     undefine recycle[i];
   end;
   recycle_count := 0;
-  spare_valid := false;
-  undefine spare;
-  pop_busy := false;
+  return_valid := false;
+  undefine return_cell;
 
-  header_valid := false;
-  undefine header_cell;
-  undefine header_queue;
-  data_write_valid := false;
-  undefine data_write_cell;
+  granted := false;
+  undefine granted_queue;
+  undefine granted_head;
+  granted_count := 0;
+  granted_more := false;
+  forward := false;
 
-  link_write_valid := false;
-  undefine link_write_address;
-  undefine link_write_next;
-
-  chase_active := false;
   undefine chase_queue;
+  chase_left := false;
   chase_count := 0;
-  chase_keep := false;
+  hops_left := 0;
   undefine chase_cell;
+  chase_data := false;
   undefine chase_next;
+  for s: slot_t do
+    undefine slot[s];
+  end;
 
   head_write_valid := false;
   undefine head_write_queue;
   undefine head_write_cell;
-  undefine head_write_descriptor;
+
+  out_count := 0;
 end;
 
 -- Properties
@@ -583,8 +723,15 @@ invariant "every cell is held in exactly one place"
   cells_held() = CELLS;
 
 invariant "queues and free list match the cells' owners when the pipeline is idle"
-  (chase_active | header_valid | data_write_valid | link_write_valid | head_write_valid | pop_busy)
-  | structures_match();
+  in_flight() | structures_match();
+
+-- A read in cycle t leaves chase_data set, chase_cell on the word read, the enqueue of cycle t in
+-- link_pending and the enqueue of cycle t - 2 in link_register, so every write still to come is seen.
+invariant "the chase never reads a word with a pending link write"
+  !chase_data
+  | (!pending_write_to(link_pending, chase_cell) & !pending_write_to(link_late, chase_cell)
+     & !pending_write_to(link_register, chase_cell));
 
 liveness "the slice can always drain"
-  forall c: cell_t do owner[c] = FREE | owner[c] = RECYCLED | owner[c] = SPARE end;
+  forall c: cell_t do owner[c] = FRESH | owner[c] = FREE | owner[c] = POPPED | owner[c] = ALLOCATED
+    | owner[c] = RECYCLED | owner[c] = RETURNING end;
