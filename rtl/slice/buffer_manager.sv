@@ -211,6 +211,9 @@ module buffer_manager
     pop_bank <= free_head[0];
   end
 
+  free_list_pop_filled: assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> free_count != '0);
+
   // recycling and free-list push, write slots
   // A cell that meets a full FIFO waits in the return register for a write slot in its bank.
   // The enqueue link can take that slot once, but never twice in a row while the FIFO stays full.
@@ -267,6 +270,15 @@ module buffer_manager
       end
     end
   end
+
+  // recycle FIFO checks
+  // The FIFO itself is never written when full, because such a cell goes to the push path instead.
+  // It is lost only if the return register still holds a cell that cannot be pushed in this slot.
+  recycle_write_room: assert property (@(posedge clk) disable iff (!rst_n)
+    recycle_valid && recycle_full |-> !even_cycle && (!return_valid || push));
+
+  recycle_read_filled: assert property (@(posedge clk) disable iff (!rst_n)
+    take_recycled |-> !recycle_empty);
 
   // free-list head and length
   logic [WORD_W-1:0] link_rdata [2];

@@ -322,6 +322,8 @@ module tb;
   int hit_push = 0;
   int hit_return = 0;
   int hit_chase_after_link = 0;
+  int hit_recycle_full = 0;
+  int hit_return_full = 0;
   int link_written [CELL_DEPTH];
 
   initial begin
@@ -355,6 +357,12 @@ module tb;
       end
       if (dut.u_buffer_manager.link_valid && !dut.u_buffer_manager.even_cycle) begin
         link_written[dut.u_buffer_manager.link_addr] = cycle;
+      end
+      if (dut.u_buffer_manager.recycle_valid && dut.u_buffer_manager.recycle_full) begin
+        hit_recycle_full++;
+        if (dut.u_buffer_manager.return_valid) begin
+          hit_return_full++;
+        end
       end
       if (dut.chase_read && link_written[dut.chase_cell] == cycle - 1) begin
         hit_chase_after_link++;
@@ -519,6 +527,26 @@ module tb;
     drain();
     $display("directed queue cases done at cycle %0d", cycle);
 
+    // ingress pauses for one or two frames while frames drain, so the recycle FIFO fills, and then
+    // resumes with short gaps while the frames go on
+    for (int pause = 1; pause <= 2; pause++) begin
+      go_setting = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        send_cell(64 + i % 4, 0);
+      end
+      go_setting = 1'b1;
+      idle(pause * FRAME_CYCLES);
+      for (int i = 0; i < 96; i++) begin
+        send_cell(68 + $urandom % 8, ($urandom % 3 == 0) ? 1 : 0);
+      end
+      drain();
+    end
+    if (hit_recycle_full == 0 || hit_return_full == 0) begin
+      fail($sformatf("recycle FIFO full %0d times, %0d of them with the return register busy", hit_recycle_full,
+                     hit_return_full));
+    end
+    $display("ingress pause cases done at cycle %0d", cycle);
+
     // fill one queue with all 512 cells, twice
     for (int round = 0; round < 2; round++) begin
       go_setting = 1'b0;
@@ -578,6 +606,8 @@ module tb;
              hit_emptying_grant, hit_forward);
     $display("free-list pops %0d, pushes %0d, returns waiting %0d", hit_pop, hit_push, hit_return);
     $display("chase reads in the cycle after their link write %0d", hit_chase_after_link);
+    $display("recycled cells meeting a full FIFO %0d, of which with the return register busy %0d", hit_recycle_full,
+             hit_return_full);
     if (errors == 0 && cells_in == cells_out) begin
       $display("itm_slice unit: pass");
     end else begin
