@@ -212,6 +212,7 @@ class Link:
         self.bitmap = 0
         self.promised = 0
         self.waiting_since = 0
+        self.first_request = None
         self.cells_sent = 0
 
     def status(self, status):
@@ -220,11 +221,13 @@ class Link:
         mask = 0xFFFF << (16 * status.segment)
         self.bitmap = (self.bitmap & ~mask) | (status.backlog << (16 * status.segment))
 
-    def credit_update(self, status):
+    def credit_update(self, status, arrival):
         if not status.valid:
             return
         if not self.running:
-            if status.absolute_flag:
+            # only an answer to a request sent since the reset loads the counter
+            answer = self.first_request is not None and arrival > self.first_request
+            if status.absolute_flag and answer:
                 self.credit = status.absolute
                 self.running = True
             return
@@ -277,7 +280,7 @@ class Subsystem:
     def status(self, plane, word):
         status = Status.from_word(word)
         self.links[plane].status(status)
-        self.credit_events.append((self.cycle + CREDIT_DELAY, plane, status))
+        self.credit_events.append((self.cycle + CREDIT_DELAY, plane, status, self.cycle))
         self.backlog_events.append((self.cycle + BACKLOG_DELAY, self.backlog()))
 
     def core_reset(self):
@@ -287,6 +290,7 @@ class Subsystem:
         link = self.links[plane]
         if on and not link.enabled:
             link.waiting_since = self.cycle
+            link.first_request = None
         link.enabled = on
 
     def step(self):
@@ -294,8 +298,8 @@ class Subsystem:
 
         # delayed status effects
         while self.credit_events and self.credit_events[0][0] <= cycle:
-            _, plane, status = self.credit_events.popleft()
-            self.links[plane].credit_update(status)
+            _, plane, status, arrival = self.credit_events.popleft()
+            self.links[plane].credit_update(status, arrival)
         while self.backlog_events and self.backlog_events[0][0] <= cycle:
             _, self.slice_backlog = self.backlog_events.popleft()
 
@@ -310,7 +314,7 @@ class Subsystem:
             cell = replace(cell, source=slice_number)
             self.slice_cells.append((cycle, slice_number, cell))
             self.links[cell.slot].fifo.append((cycle + LINK_LATENCY, cell))
-        while self.releases and self.releases[0][0] == cycle:
+        while self.releases and self.releases[0][0] <= cycle:
             _, plane = self.releases.popleft()
             self.links[plane].promised -= 1
 
@@ -326,7 +330,8 @@ class Subsystem:
             return
         for plane in range(PLANES):
             self.links[plane].promised += 1
-            self.releases.append((cycle + FRAME_LATENCY + 2 * plane + 2, plane))
+            self.releases.append((cycle + FRAME_LATENCY + 2 * plane, plane))
+        self.releases = deque(sorted(self.releases, key=lambda entry: entry[0]))
         choice = self.slices[slice_number].select(self.slice_backlog)
         if choice is None:
             return
@@ -335,14 +340,17 @@ class Subsystem:
             arrival = cycle + FRAME_LATENCY + 2 * cell.slot
             self.arrivals.append((arrival, slice_number, cell))
         self.arrivals = deque(sorted(self.arrivals, key=lambda entry: entry[0]))
-        self.releases = deque(sorted(self.releases, key=lambda entry: entry[0]))
 
     def link_cycle(self, plane, link, cycle):
         if not link.enabled:
             return
         if not link.running:
-            if (cycle - link.waiting_since) % REQUEST_INTERVAL == 0:
+            # silent for the first interval after a reset, then a request each interval
+            waited = cycle - link.waiting_since
+            if waited > 0 and waited % REQUEST_INTERVAL == 0:
                 self.requests.append((cycle, plane))
+                if link.first_request is None:
+                    link.first_request = cycle
             return
         if not link.fifo or link.fifo[0][0] > cycle or link.credit == 0:
             return

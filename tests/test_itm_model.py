@@ -219,6 +219,7 @@ def test_rotation_slot_k_goes_to_plane_k_in_slice_turn():
 
 def test_credit_stall_and_resume():
     subsystem = m.Subsystem()
+    subsystem.run(m.REQUEST_INTERVAL + 1)
     fill(subsystem.slices[0], 3, 32)
     for plane in range(m.PLANES):
         subsystem.status(plane, m.Status(absolute_flag=True, absolute=2).word())
@@ -248,8 +249,11 @@ def test_frame_go_stops_slices_when_fifos_fill():
 
 def test_credit_requests_while_waiting_and_stale_answer_ignored():
     subsystem = m.Subsystem()
-    subsystem.run(2100)
-    assert [cycle for cycle, plane in subsystem.requests if plane == 0] == [0, 1024, 2048]
+    subsystem.run(500)
+    subsystem.status(0, m.Status(absolute_flag=True, absolute=127).word())
+    subsystem.run(1600)
+    assert [cycle for cycle, plane in subsystem.requests if plane == 0] == [1024, 2048]
+    assert not subsystem.links[0].running
 
     subsystem.status(0, m.Status(absolute_flag=True, absolute=10, returned=5).word())
     subsystem.run(3)
@@ -261,6 +265,7 @@ def test_credit_requests_while_waiting_and_stale_answer_ignored():
 
 def test_credit_saturates_and_flags_error():
     subsystem = m.Subsystem()
+    subsystem.run(m.REQUEST_INTERVAL + 1)
     subsystem.status(0, m.Status(absolute_flag=True, absolute=120).word())
     subsystem.status(0, m.Status(returned=15).word())
     subsystem.run(4)
