@@ -11,6 +11,9 @@ package itm_bench_pkg;
   longint unsigned cycle;
   int errors;
 
+  // set while a core reset holds the design's ports quiet
+  bit core_held;
+
   function automatic void fail(input string text);
     errors++;
     if (errors <= ERRORS_SHOWN) begin
@@ -412,6 +415,7 @@ package itm_bench_pkg;
   bit          line_trains [SLICES];
   int          line_gap_percent [SLICES];
   int          line_train_max [SLICES];
+  int          line_pause_percent [SLICES];
   logic [6:0]  line_ports [SLICES][$];
   line_item    line_items [SLICES][$];
   int unsigned line_orphans [SLICES];
@@ -427,6 +431,9 @@ package itm_bench_pkg;
   logic [127:0] plane_backlog [PLANES];
   int           plane_bogus_return [PLANES];
   int           plane_bogus_absolute [PLANES];
+  int           plane_status_delay [PLANES];
+  longint       plane_answer_after [PLANES];
+  bit           plane_waiting [PLANES];
   int           plane_occupancy [PLANES];
   int           plane_requests [PLANES];
   int           plane_answers [PLANES];
@@ -466,6 +473,8 @@ package itm_bench_pkg;
       plane_backlog[p] = '0;
       plane_bogus_return[p] = 0;
       plane_bogus_absolute[p] = -1;
+      plane_status_delay[p] = 0;
+      plane_answer_after[p] = 0;
     end
   endfunction
 
@@ -474,6 +483,7 @@ package itm_bench_pkg;
       line_trains[s] = 0;
       line_gap_percent[s] = 0;
       line_train_max[s] = 24;
+      line_pause_percent[s] = 0;
       line_ports[s].delete();
       line_items[s].delete();
     end

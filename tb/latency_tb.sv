@@ -155,6 +155,7 @@ module latency_tb;
 
   always @(posedge clk) begin
     cycle++;
+    core_held = rst_n !== 1'b1;
   end
 
   // probes: each slice's output register and backlog port register
@@ -297,6 +298,10 @@ module latency_tb;
     axi_rst_n = 1'b1;
     repeat (10) @(posedge clk);
     reset_window = 1'b0;
+    while (plane_waiting[0] || plane_waiting[1] || plane_waiting[2] || plane_waiting[3]
+           || plane_waiting[4] || plane_waiting[5] || plane_waiting[6] || plane_waiting[7]) begin
+      @(posedge clk);
+    end
     repeat (100) @(posedge clk);
 
     // One cell at a time per line, far apart, so every plane FIFO is empty and every
@@ -359,7 +364,7 @@ module latency_tb;
   end
 
   initial begin
-    #(200us);
+    #(400us);
     fail("watchdog");
     $display("LATENCY FAIL: %0d errors", errors);
     $finish;

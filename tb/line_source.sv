@@ -23,6 +23,7 @@ module line_source #(
   logic [511:0] beat_cell;
   int           header_epoch;
   int           train_left;
+  int           pause_left;
   logic [6:0]   train_port;
 
   initial begin
@@ -31,6 +32,7 @@ module line_source #(
     data = '0;
     beat_kind = BEAT_NONE;
     train_left = 0;
+    pause_left = 0;
     train_port = '0;
     line_orphans[SLICE] = 0;
     line_busy[SLICE] = 0;
@@ -93,7 +95,16 @@ module line_source #(
         end
       endcase
     end else if (line_trains[SLICE]) begin
+      if (pause_left > 0) begin
+        pause_left--;
+        return;
+      end
       if ($urandom_range(99) < line_gap_percent[SLICE]) begin
+        return;
+      end
+      // a pause of one to two frames between trains
+      if (train_left == 0 && $urandom_range(99) < line_pause_percent[SLICE]) begin
+        pause_left = 15 + $urandom_range(16);
         return;
       end
       if (train_left == 0) begin

@@ -13,7 +13,10 @@ module plane_model #(
   import itm_bench_pkg::*;
 
   int           pending_return;
-  int           answer_timer;
+  longint       answer_due [$];
+  logic [31:0]  channel [$];
+  bit           channel_answer [$];
+  bit           request_since_reset;
   int           beat;
   logic [127:0] beats [4];
   logic [2:0]   segment;
@@ -21,7 +24,7 @@ module plane_model #(
   initial begin
     status = '0;
     pending_return = 0;
-    answer_timer = 0;
+    request_since_reset = 0;
     beat = 0;
     segment = '0;
     plane_occupancy[PLANE] = 0;
@@ -29,6 +32,7 @@ module plane_model #(
     plane_answers[PLANE] = 0;
     plane_cuts[PLANE] = 0;
     plane_request_open[PLANE] = 0;
+    plane_waiting[PLANE] = 1;
     plane_last_request[PLANE] = 0;
     plane_request_gap[PLANE] = 0;
   end
@@ -55,14 +59,21 @@ module plane_model #(
   endtask
 
   // link side
+  // After a core reset the link may load only an answer that reaches the pins after its own
+  // first request, so the plane counts the link as waiting until it has sent one.
   always @(posedge clk) begin
+    if (core_held) begin
+      plane_waiting[PLANE] = 1;
+      request_since_reset = 0;
+    end
+
     if (link_valid === 1'b1) begin
       if (link_first === 1'b1) begin
         if (beat != 0) begin
           cut("a new cell started");
         end
-        if (plane_request_open[PLANE]) begin
-          fail($sformatf("plane %0d: cell sent before the absolute credit answer", PLANE));
+        if (plane_waiting[PLANE]) begin
+          fail($sformatf("plane %0d: cell sent after a core reset before an answer to the link's request reached it", PLANE));
         end
         if (plane_occupancy[PLANE] >= plane_capacity[PLANE]) begin
           fail($sformatf("plane %0d: buffer overflow (%0d cells held, room for %0d)",
@@ -92,15 +103,17 @@ module plane_model #(
         plane_requests[PLANE]++;
         plane_request_gap[PLANE] = longint'(cycle) - plane_last_request[PLANE];
         plane_last_request[PLANE] = longint'(cycle);
+        request_since_reset = 1;
         if (link_data !== '0) begin
           fail($sformatf("plane %0d: credit request with data %h", PLANE, link_data));
         end
         if (plane_skip_requests[PLANE] > 0) begin
           plane_skip_requests[PLANE]--;
-        end else if (!plane_request_open[PLANE]) begin
-          plane_request_open[PLANE] = 1;
-          answer_timer = plane_answer_delay[PLANE];
+        end else begin
+          answer_due.push_back(longint'(cycle) + plane_answer_delay[PLANE] > plane_answer_after[PLANE]
+                               ? longint'(cycle) + plane_answer_delay[PLANE] : plane_answer_after[PLANE]);
         end
+        plane_request_open[PLANE] = answer_due.size() > 0;
       end
     end
 
@@ -111,41 +124,58 @@ module plane_model #(
   end
 
   // status side
+  // Every request gets its own answer, in order. A nonzero status delay passes every word
+  // through a delay line, as a long status channel would.
   always @(posedge clk) begin
-    logic [3:0] returned;
-    bit         answer;
-    answer = 0;
-    if (plane_request_open[PLANE]) begin
-      if (answer_timer > 0) begin
-        answer_timer--;
+    logic [3:0]  returned;
+    logic [31:0] word;
+    bit          answer;
+    bit          out_answer;
+    if (channel.size() > plane_status_delay[PLANE]) begin
+      // the delay was shortened: catch up before making new words
+      status <= channel.pop_front();
+      out_answer = channel_answer.pop_front();
+    end else begin
+      answer = answer_due.size() > 0 && answer_due[0] <= longint'(cycle);
+      returned = (pending_return > 15) ? 4'd15 : 4'(pending_return);
+      if (answer) begin
+        // The answer leaves out credit still owed, which later words return as usual.
+        word = status_word(4'd0, 1'b1, 7'(plane_capacity[PLANE] - plane_occupancy[PLANE] - pending_return));
+        void'(answer_due.pop_front());
+        plane_request_open[PLANE] = answer_due.size() > 0;
+        plane_answers[PLANE]++;
+        segment = segment + 3'd1;
+      end else if (plane_bogus_absolute[PLANE] >= 0) begin
+        // a running link ignores the absolute field but takes the returned one
+        pending_return -= int'(returned);
+        word = status_word(returned, 1'b1, 7'(plane_bogus_absolute[PLANE]));
+        plane_bogus_absolute[PLANE] = -1;
+        segment = segment + 3'd1;
+      end else if (plane_bogus_return[PLANE] > 0) begin
+        word = status_word(4'(plane_bogus_return[PLANE]), 1'b0, 7'($urandom));
+        plane_bogus_return[PLANE] = 0;
+        segment = segment + 3'd1;
+      end else if ($urandom_range(99) < plane_invalid_percent[PLANE]) begin
+        // invalid words carry random bits, which must be ignored
+        word = {1'b0, 31'($urandom)};
       end else begin
-        answer = 1;
+        pending_return -= int'(returned);
+        word = status_word(returned, 1'b0, 7'($urandom));
+        segment = segment + 3'd1;
+      end
+      channel.push_back(word);
+      channel_answer.push_back(answer);
+      if (channel.size() > plane_status_delay[PLANE]) begin
+        status <= channel.pop_front();
+        out_answer = channel_answer.pop_front();
+      end else begin
+        status <= '0;
+        out_answer = 0;
       end
     end
-    returned = (pending_return > 15) ? 4'd15 : 4'(pending_return);
-    if (answer) begin
-      // The answer leaves out credit still owed, which later words return as usual.
-      status <= status_word(4'd0, 1'b1, 7'(plane_capacity[PLANE] - plane_occupancy[PLANE] - pending_return));
-      plane_request_open[PLANE] = 0;
-      plane_answers[PLANE]++;
-      segment = segment + 3'd1;
-    end else if (plane_bogus_absolute[PLANE] >= 0) begin
-      // a running link ignores the absolute field but takes the returned one
-      pending_return -= int'(returned);
-      status <= status_word(returned, 1'b1, 7'(plane_bogus_absolute[PLANE]));
-      plane_bogus_absolute[PLANE] = -1;
-      segment = segment + 3'd1;
-    end else if (plane_bogus_return[PLANE] > 0) begin
-      status <= status_word(4'(plane_bogus_return[PLANE]), 1'b0, 7'($urandom));
-      plane_bogus_return[PLANE] = 0;
-      segment = segment + 3'd1;
-    end else if ($urandom_range(99) < plane_invalid_percent[PLANE]) begin
-      // invalid words carry random bits, which must be ignored
-      status <= {1'b0, 31'($urandom)};
-    end else begin
-      pending_return -= int'(returned);
-      status <= status_word(returned, 1'b0, 7'($urandom));
-      segment = segment + 3'd1;
+    // a request on the link in this same cycle counts as earlier than the word now leaving
+    if (out_answer && (request_since_reset || (link_first === 1'b1 && link_valid === 1'b0))) begin
+      plane_waiting[PLANE] = 0;
     end
   end
 

@@ -6,6 +6,10 @@ module vervain_itm_tb;
   // The core reset reaches the ports through the synchronizer, the reset stations and the
   // port registers, so the port checks start this many cycles after the pin falls.
   localparam int RESET_SETTLE = 10;
+
+  // A link stays silent for 1,024 cycles after a core reset, so that every answer to a
+  // request from before the reset has arrived, and then sends its first credit request.
+  localparam int REQUEST_FIRST = 1024;
   localparam logic [15:0] TOP_BASE = 16'h0000;
   localparam logic [15:0] DIST_BASE = 16'h5000;
   localparam logic [31:0] ID_VALUE = 32'h5649_5431;
@@ -240,6 +244,7 @@ module vervain_itm_tb;
   always @(posedge clk) begin
     cycle++;
     core_reset_age = (rst_n === 1'b1) ? 0 : core_reset_age + 1;
+    core_held = core_reset_age >= RESET_SETTLE;
     if (settle_left > 0) begin
       settle_left--;
       if (settle_left == 0) begin
@@ -461,6 +466,24 @@ module vervain_itm_tb;
     end
   endtask
 
+  task automatic wait_links_running(input int limit);
+    int waited;
+    bit waiting;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      waiting = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        waiting |= plane_waiting[p];
+      end
+    end while (waiting && waited < limit);
+    if (waiting) begin
+      fail($sformatf("links still waiting for credit %0d cycles after the reset", limit));
+    end
+    cycles(20);
+  endtask
+
   // true when no plane link has started a cell for the given number of cycles
   task automatic wait_links_quiet(input int quiet, input int limit);
     int still;
@@ -555,7 +578,16 @@ module vervain_itm_tb;
       plane_drain_percent[p] = 20 + 10 * p;
     end
     start_trains(92, 3);
-    cycles(4000);
+    cycles(3000);
+
+    // trains at line rate with pauses of one to two frames between them
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 12);
+      line_gap_percent[s] = 0;
+      line_train_max[s] = 12;
+      line_pause_percent[s] = 50;
+    end
+    cycles(2000);
     stop_trains();
     wait_drained(3000);
     pads = 0;
@@ -693,6 +725,7 @@ module vervain_itm_tb;
 
     // clearing the bit releases queue 20
     plane_backlog[2][20] = 1'b0;
+    plane_backlog[5][40] = 1'b0;
     wait_grants(0, base + 6, 1000);
     order = '{7'd20};
     expect_grants(0, base + 5, order, "backlog cleared");
@@ -722,6 +755,7 @@ module vervain_itm_tb;
   // credit stall in mid-traffic and recovery
   task automatic run_credit();
     logic [31:0] value;
+    int          requests_before;
     for (int s = 0; s < SLICES; s++) begin
       pick_ports(s, 32);
     end
@@ -747,8 +781,33 @@ module vervain_itm_tb;
       plane_drain_percent[p] = (p % 2 == 0) ? 100 : 30;
     end
     cycles(1200);
+
+    // An answer slower than the repeat interval. The status channel takes 1,100 cycles, so
+    // each link repeats its request before the first answer comes. After the first answer
+    // loads, the core is reset while the answer to the repeat is still on its way.
+    set_drain(0);
+    for (int p = 0; p < PLANES; p++) begin
+      plane_status_delay[p] = 1100;
+      plane_answer_delay[p] = 0;
+    end
+    requests_before = plane_requests[0];
+    core_reset_start();
+    cycles(20);
+    core_reset_end();
+    while (plane_requests[0] < requests_before + 2) begin
+      @(posedge clk);
+    end
+    cycles(170);
+    core_reset_start();
+    cycles(20);
+    core_reset_end();
+    cycles(1300);
+    for (int p = 0; p < PLANES; p++) begin
+      plane_status_delay[p] = 0;
+    end
+    set_drain(1, 100);
     stop_trains();
-    wait_drained(6000);
+    wait_drained(8000);
     reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h0, 32'hff);
     check_counters();
   endtask
@@ -784,11 +843,14 @@ module vervain_itm_tb;
       pick_ports(s, 32);
     end
     for (int p = 0; p < PLANES; p++) begin
-      plane_capacity[p] = 48;
       plane_drain_percent[p] = 30;
     end
     start_trains(30, 16);
-    cycles(900);
+    cycles(700);
+
+    // The planes stop draining and fill, so after the reset each answers with no credit.
+    set_drain(0);
+    cycles(300);
     reg_read(TOP_BASE + TOP_CORE_RESETS, resets_before);
     reg_write(TOP_BASE + TOP_SCRATCH, 32'h5eed_0001);
     reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'h3c);
@@ -844,7 +906,9 @@ module vervain_itm_tb;
 
     // Every link asks once, soon after the reset. Plane 6 ignores the first request, so
     // its link asks again 1,024 cycles later.
-    cycles(1300);
+    cycles(300);
+    set_drain(1, 30);
+    cycles(1850);
     for (int p = 0; p < PLANES; p++) begin
       if (plane_requests[p] - requests_before[p] != ((p == 6) ? 2 : 1)) begin
         fail($sformatf("plane %0d saw %0d credit requests after the reset", p, plane_requests[p] - requests_before[p]));
@@ -852,7 +916,8 @@ module vervain_itm_tb;
       reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100, 32'h100);
     end
     for (int p = 0; p < PLANES; p++) begin
-      if (p != 6 && plane_last_request[p] - longint'(released) > 32) begin
+      if (p != 6 && (plane_last_request[p] - longint'(released) < REQUEST_FIRST
+                     || plane_last_request[p] - longint'(released) > REQUEST_FIRST + 40)) begin
         fail($sformatf("plane %0d: first credit request %0d cycles after rst_n rose", p,
                        plane_last_request[p] - longint'(released)));
       end
@@ -908,10 +973,39 @@ module vervain_itm_tb;
                        axi.ar_cycle - longint'(fallen), background_resp, axi.r_first_cycle - longint'(fallen)));
       end
     end
+
+    // Resets closer together than a request round trip. With a 60-cycle status channel the
+    // answer to the request made after one reset is still on its way at the next, and the
+    // planes hold their cells, so a stale answer that is loaded shows as an overflow.
+    for (int p = 0; p < PLANES; p++) begin
+      plane_status_delay[p] = 60;
+      plane_answer_delay[p] = 0;
+    end
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      set_drain(1, 100);
+      cycles(400);
+      set_drain(0);
+      core_reset_start();
+      cycles(16);
+      core_reset_end();
+      cycles(12 + 8 * attempt);
+      core_reset_start();
+      cycles(16);
+      core_reset_end();
+      cycles(30 + 6 * attempt);
+      core_reset_start();
+      cycles(16);
+      core_reset_end();
+      cycles(300);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      plane_status_delay[p] = 0;
+    end
+    set_drain(1, 100);
     cycles(600);
     stop_trains();
     wait_drained(6000);
-    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + 7);
+    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + 7 + 3 * 4);
     check_counters();
     note($sformatf("cells lost to the resets %0d, link cells cut %0d", board.forgiven,
                    plane_cuts[0] + plane_cuts[1] + plane_cuts[2] + plane_cuts[3] +
@@ -1241,13 +1335,24 @@ module vervain_itm_tb;
     end
     wait_drained(6000);
 
-    // eight cells, then one more after a growing gap
+    // Eight cells, then one more after a gap that grows by one cycle, because the parity
+    // of the enqueue cycle decides whether it can meet the grant that empties the queue.
     for (int s = 0; s < SLICES; s++) begin
-      for (int gap = 0; gap < 24; gap += 2) begin
+      for (int gap = 0; gap < 24; gap++) begin
         push_idle(s, 40);
         push_cells(s, 7'(60 + s), 8);
         push_idle(s, gap);
         push_cells(s, 7'(60 + s), 1);
+      end
+    end
+    wait_drained(8000);
+
+    // Two-cell trains to one queue, each started one cycle later in the frame than the last
+    // (61 idle cycles and 4 busy ones make 65, one more than four frames).
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < 17; t++) begin
+        push_idle(s, 61);
+        push_cells(s, 7'(70 + s), 2);
       end
     end
     wait_drained(6000);
@@ -1321,7 +1426,7 @@ module vervain_itm_tb;
     case (test)
       "workload", "spread128": begin
         for (int p = 0; p < PLANES; p++) begin
-          plane_answer_delay[p] = 900;
+          plane_answer_after[p] = 950;
         end
       end
       "backlog": begin
@@ -1332,6 +1437,11 @@ module vervain_itm_tb;
       "bad_status": begin
         for (int p = 0; p < PLANES; p++) begin
           plane_capacity[p] = 127;
+        end
+      end
+      "core_reset": begin
+        for (int p = 0; p < PLANES; p++) begin
+          plane_capacity[p] = 48;
         end
       end
       "fill512": begin
@@ -1350,6 +1460,11 @@ module vervain_itm_tb;
     axi_rst_n = 1'b1;
     settle_left = RESET_SETTLE;
     repeat (40) @(posedge clk);
+
+    // Every run but the two load runs starts once every link has its credit.
+    if (test != "workload" && test != "spread128") begin
+      wait_links_running(3000);
+    end
 
     case (test)
       "workload": run_load(0);
