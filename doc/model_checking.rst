@@ -9,8 +9,9 @@ model/murphi and run with the model checker rumur (Debian package ``rumur``) und
 ``make model``, which is not part of CI. The make fragment generates each verifier,
 compiles it with ``-O2 -mcx16`` and runs it with 4 threads, in build/model.
 
-Each model holds a switch for every hazard fix that it checks. ``make model`` runs the
-models as specified, which must pass, and then runs them again with one fix switched off.
+Each model holds a switch for every hazard fix that it checks, and the buffer manager
+model one more that delays its link write by one slot. ``make model`` runs the models as
+the design has them, which must pass, and then runs them again with one switch changed.
 Each of those runs must fail with a named error, so every check is seen to fail once.
 These runs use one thread, so the trace is the shortest one and is the same on every run.
 A run's log (build/model/NAME.log) begins with the constants it was run with.
@@ -19,38 +20,45 @@ A run's log (build/model/NAME.log) begins with the constants it was run with.
 Buffer manager model
 --------------------
 
-The model is buffer_manager.m. One rule firing is one clock cycle, and all the slice's
-tables are in it: the queue table (head, tail, length and head descriptor for each queue),
-the link memory with one word per cell in bank c % 2, the free list chained through the
-link words, the recycle FIFO, the allocator's spare cell register, and the frame builder's
-chase. The head descriptor is abstracted to the head cell's number, so a descriptor that
-does not travel with its pointer shows up as a mismatch. Cell data is reduced to a
-written flag per cell.
+The model is buffer_manager.m. One rule firing is one clock cycle, and it follows the slice
+RTL cycle by cycle. It holds the queue table (head, tail, length and head descriptor for
+each queue), the link memory with one word per cell in bank c % 2, the enqueue link-write
+pipeline, the frame builder's chase and its slot registers, the output frame that reads
+and recycles the cells one period later, and the whole allocator: the allocation
+register, the counter of never-used cells, the free list chained through the link words,
+the popped-cell register, the recycle FIFO and the return register. The head descriptor
+is abstracted to the head cell's number, so a descriptor that does not travel with its
+pointer shows up as a mismatch. Cell data is reduced to a written flag per cell.
 
-In each cycle the environment chooses whether a header beat arrives and for which queue,
-and at frame start which nonempty queue is granted, or none. So every select order and
-every arrival pattern at one cell per two cycles is covered. A frame is scaled down to
-``FRAME_CELLS`` cells in 2 x ``FRAME_CELLS`` cycles, which keeps the real timing of one hop
-per two cycles.
+In each cycle the environment chooses whether a cell is enqueued and for which queue (in
+an even cycle, when the allocation register holds a cell), and at frame start which
+nonempty queue is granted, or none. So every select order and every arrival pattern at
+one cell per two cycles is covered. A frame is scaled down to ``FRAME_CELLS`` cells in
+2 x ``FRAME_CELLS`` cycles, which keeps the real timing of one hop per two cycles.
 
-Timing as modelled
-~~~~~~~~~~~~~~~~~~
+Timing
+~~~~~~
 
-==================================  ==========================================================
-Event                               Cycle
-==================================  ==========================================================
-grant                               frame cycle 0, from the queue table or the last-hop register
-chase hop k (reads cell k's word)   frame cycle 2k (even, read slot), data in cycle 2k + 1
-cell k data read and recycle        frame cycle 2k + 1 (odd, cell buffer read phase)
-last hop (only if cells are left)   frame cycle 2n - 2, result registered in cycle 2n - 1
-head write from the last hop        frame cycle 0 of the next frame
-header beat                         any cycle with a spare cell, at most one per two cycles
-enqueue                             the cycle after the header beat, of either parity
-cell data write                     the enqueue cycle if even, otherwise the next cycle
-enqueue link write                  the first odd cycle after the enqueue
-free-list pop                       issued in an even cycle, next pointer taken one cycle later
-free-list push                      an odd cycle (write slot)
-==================================  ==========================================================
+The table gives the cycles at full size, as phases of the 16-cycle frame period (phase 0
+is the cycle in which the frame builder sees ``frame_start``). The model uses the same phases with 2 x ``FRAME_CELLS``
+cycles to the period.
+
+======================================  ====================================================
+Event                                   Cycle
+======================================  ====================================================
+grant                                   phase 0, which reads the table and reduces the length
+chase start                             phase 1, from the table's head or the last hop's result
+chase hop h                             read in phase 2h + 2, result in phase 2h + 3
+last hop of a grant that leaves cells   read in phase 0 of the next period, result in phase 1
+head write from the last hop            phase 3 of the next period
+cell k read and recycled                phase 2k + 1 of the period after its chase
+enqueue and cell data write             an even cycle t
+enqueue link write                      cycle t + 3
+allocation register refill              any cycle in which it is empty or taken
+free-list pop                           an even cycle, with the next pointer one cycle later
+free-list push                          the odd cycle in which the cell is recycled, or the
+                                        next odd cycle from the return register
+======================================  ====================================================
 
 Checks
 ~~~~~~
@@ -58,71 +66,88 @@ Checks
 ========================================  ====================================================
 Property                                  How it is checked
 ========================================  ====================================================
-every cell is held in exactly one place   invariant: free list, recycle FIFO, spare register,
-                                          header register, queue lengths and cells still in
-                                          the chase add up to the number of cells
+every cell is held in exactly one place   invariant: never-used cells, free list, recycle FIFO,
+                                          return, allocation and popped registers, queue
+                                          lengths and the cells of the chase and output frames
+                                          add up to the number of cells
 queues and free list are well formed      invariant whenever no operation is in flight: each
                                           queue's chain from its head matches the order its
                                           cells were enqueued, its tail and descriptor match,
                                           and the free list holds exactly the free cells
+the chase never reads a word with a       invariant: after every chase read, neither the
+pending link write                        enqueue of that cycle nor the one two cycles earlier
+                                          has its link write pending to the word just read
 data is not overwritten before it is      assertion at every cell data write that the cell's
 read                                      last data has been read, and at every read that it
                                           has been written
-per-queue order                           assertion at the grant, at every hop and at the last
-                                          hop that the cell found is the queue's oldest
+per-queue order                           assertion at the chase start, at every hop and at the
+                                          last hop that the cell found is the queue's oldest
 no stale pointer is followed              a word with no successor, and every idle field, is
                                           left undefined, and reading one is an error
-no overflow                               assertion on the recycle FIFO
+no recycled cell is lost                  assertion that a cell meeting a full FIFO is pushed
+                                          or finds the return register free or being pushed,
+                                          and that a push never meets a pop's next pointer
 no deadlock                               liveness: from every state a state is reachable in
-                                          which every cell is free, recycled or spare
+                                          which no cell is queued or in a frame
 ========================================  ====================================================
 
-Decisions the specification should state
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The FIFO count and the free-list length have range types, so a read of an empty FIFO or
+a pop of an empty free list is a range error in the model. The link-write invariant is
+the model's form of the RTL assertion ``chase_clear_of_links``, which compares the same
+pairs of reads and writes. The RTL also asserts the allocator's limits:
+``recycle_write_room`` (the loss check above), ``recycle_read_filled`` and
+``free_list_pop_filled``.
 
-The specification leaves several cycle-level choices open, and the model had to take them. The
-RTL must take the same ones, or the model no longer covers it.
+Decisions
+~~~~~~~~~
 
-1. The chase fills the frame exactly. Hop k reads in cycle 2k, hop 0 in the grant cycle,
-   so the last hop's result is registered in the frame's last cycle and its head write
-   lands in cycle 0 of the next frame. That is the cycle in which the next grant reads
-   the table, so a grant of the same queue takes the head and head descriptor from the
-   last-hop register, and the pending write is cancelled (second-review rule (b)).
-2. An enqueue link write lands in the first odd cycle after its enqueue. The only chase
-   read that can meet a pending write is hop 0 of a grant in the even cycle right after an
-   enqueue in an odd cycle, to a queue that held one cell. The chase compares its read
-   address with the pending write's address and takes the write data on a match
-   (rule (c)). A later link write would need the same forwarding for more hops.
+The specification leaves several cycle-level choices open. The RTL takes the ones below,
+and the model follows it, so a change to any of them must be made in both.
+
+1. The chase starts in phase 1 and hop h reads in phase 2h + 2. When the grant leaves
+   cells behind, the chase makes 8 hops and the last one reads in phase 0 of the next
+   period, after the next grant has read the table. A grant of the same queue then takes
+   the head and head descriptor from the last hop's result, and that hop's head write
+   is dropped (second-review rule (b)). Otherwise the head write lands in phase 3, an odd
+   cycle, because enqueues use the table's head lines in even cycles.
+2. Enqueues come only in even cycles, and the link write of an enqueue in cycle t lands in
+   cycle t + 3. A grant counts only cells enqueued before its own cycle, and its first hop
+   reads two cycles after the grant, so a chase read that needs the word comes in cycle
+   t + 4 or later. The chase therefore has no forwarding path from a
+   pending link write. Rule (c) asks for one, but with this timing no read can meet a
+   pending write, which the model proves with the invariant above.
 3. An enqueue in the cycle of a grant of the same queue judges emptiness on the length
    after the grant (rule (a)).
 4. Head and head descriptor are always written together and forwarded together.
-5. A cell goes to the recycle FIFO in the cycle in which its data is read, never earlier.
-6. The spare cell register is refilled from the front of the recycle FIFO whenever it is
-   empty. A free-list pop is issued only when both the FIFO and the spare register are
-   empty, in an even cycle whose chase read is on the other bank (the chase has priority).
-7. A push to the free list happens in an odd cycle when the FIFO was full at the start of
-   the cycle. The enqueue link write has priority on its bank, so the push waits when
-   both need the same bank. When a refill takes the front entry in the same cycle, the
-   push takes the entry behind it, so the FIFO needs a second read port (entry 1). Without
-   this the FIFO overflows (counterexample 5 below). The specification says only that the
-   allocator pushes when the FIFO is full.
-
-With the recycle FIFO at least two entries deep, a pop (FIFO empty) and a push (FIFO full)
-are never in flight together, so the free-list head has one writer at a time.
+5. A cell is read and recycled in phase 2k + 1 of the period after its chase, never
+   earlier.
+6. The allocation register is refilled in every cycle in which it is empty or taken, from
+   the front of the recycle FIFO, else from the counter of never-used cells, else from the
+   popped-cell register. A free-list pop is issued in an even cycle only when the FIFO is
+   empty, every cell has been used once, the popped register is empty or is being taken,
+   and the chase does not read the free-list head's bank in that cycle.
+7. A recycled cell that finds the FIFO full at the start of its cycle is pushed to the
+   free list in that cycle, unless the enqueue link write uses its bank. It then waits in
+   the return register and is pushed in the next odd cycle. One register is enough: a full
+   FIFO in cycle r means that no cell was taken in cycle r - 1, so no enqueue came in
+   r - 1 and no link write comes in r + 2. The same reasoning keeps the return register
+   empty whenever the FIFO is, so a push never meets a pop's next pointer. It depends on
+   the link write of decision 2 and fails if that write comes later.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The select policy, the backlog and ``frame_go`` are replaced by a free choice of any
 nonempty queue at each frame start, and the 12-cycle select pipeline by a grant that
-reads the table in its own cycle. Ingress is reduced to a header beat that takes the
-spare cell, so orphan beats, ``in_ready`` timing and beat 1 are not modelled. Cell data,
-the cell buffer's groups and rows, the descriptor bits, the full flag, the registers and
-reset are not modelled. The sizes are scaled down: 2 or 3 queues, 5 or 6 cells, frames of
-2 or 3 cells and a recycle FIFO of 2 entries instead of 128 queues, 512 cells, 8-cell
-frames and 8 entries. The size with 3 queues, 6 cells and 2-cell frames also passes
-(8,861,793 states in 197 s) but is not part of ``make model``, because it runs too close
-to the five-minute limit.
+reads the table in its own cycle. Ingress is reduced to an enqueue in an even cycle of
+the cell in the allocation register, so the ready count, ``in_ready`` and orphan beats
+are not modelled (the slice unit test fails if a cell is ever written without an
+allocated cell). Cell data, the cell buffer's groups and rows, the descriptor bits, the
+full flag, the registers and reset are not modelled. The sizes are scaled down: 2 or
+3 queues, 5 or 6 cells, frames of 2 or 3 cells and a recycle FIFO of 2 entries instead of
+128 queues, 512 cells, 8-cell frames and 8 entries. A size with 7 cells and a 3-entry FIFO
+explored about 67 million states in 214 s without an error, but its liveness check had
+not finished when the run was stopped at 400 s, so it is not part of ``make model``.
 
 
 Frame and credit model
@@ -168,22 +193,24 @@ no deadlock                               liveness: from every state a state is 
                                           nothing is in flight
 ========================================  ====================================================
 
-Decisions the specification should state
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Decisions
+~~~~~~~~~
 
 1. A frame's promise counts from ``frame_go`` until that frame's slot for the plane has
    passed, whether the slice granted or idled, since the distributor learns only from
    ``cell_valid`` whether the frame was granted.
 2. The returned field of the word that loads the counter is ignored. The plane's answer
    is its free space less the credits it owes, and the owed credits follow in later words.
-3. After a core reset the link must not send its first credit request until every answer
-   to an earlier request has had time to arrive, and it must ignore any absolute word that
-   arrives before its own request. This needs a bound on the plane's answer time: the
-   plane answers a request within 1,024 cycles, the repeat interval, or never. A simple
-   way to meet it is to send the first request 1,024 cycles after the reset. This differs
-   from the rule in Vervain-ITM interface, section "Credit rule" (first request within
-   8 cycles, first absolute word loads), which fails when a second core reset falls within one request round trip
-   of the first (counterexample 7 below).
+3. After a core reset a link sends nothing and ignores the credit fields of every status
+   word for 1,024 cycles, and then sends its first credit request. Only an absolute word
+   that arrives after that request loads the counter. This relies on a bound on the
+   plane's answer time: a plane answers a request within 1,024 cycles, the repeat
+   interval, or never. Every answer to a request from before the reset has then arrived
+   before the link asks. The design has adopted this rule and the bound (Vervain-ITM
+   interface, section "Credit rule"). The rule that it replaces, with the first request
+   within 8 cycles of the reset and the first absolute word loading the counter, fails
+   when a second core reset falls within one request round trip of the first
+   (counterexample 7 below).
 4. The same bound makes the repeated request safe. Without it, the answer to a repeated
    request can arrive after a later reset and load a stale count (counterexample 8).
 5. With rules 3 and 4 only one answer can arrive in a waiting period, so the rule that a
@@ -216,75 +243,96 @@ Results
 The runs below are the ones ``make model`` makes, with the verifiers built by rumur
 2025.02.02 and GCC 12.4 on this project's build machine (15 cores, 4 threads per run).
 Times are the verifier's own checking time. The whole of ``make model``, with generation
-and compilation, took 3 min 24 s.
+and compilation, took 3 min 36 s.
 
 =====================================  ==========================  ===========  ==========  ======  =====================
 Run                                    Size                        States       Rules       Time    Result
 =====================================  ==========================  ===========  ==========  ======  =====================
-buffer_manager                         2 queues, 6 cells, 3-cell   2,403,538    5,293,056   36 s    pass
-                                       frames
-buffer_manager_three_queues            3 queues, 5 cells, 2-cell   640,401      1,848,576   12 s    pass
-                                       frames
-frame_credit                           1 slice, 2 planes           5,313,481    38,981,192  105 s   pass
-frame_credit_two_slices                2 slices, 1 plane           149,788      833,556     1 s     pass
+buffer_manager                         2 queues, 6 cells, 3-cell   4,659,283    7,638,017   48 s    pass
+                                       frames, 2-entry FIFO
+buffer_manager_three_queues            3 queues, 5 cells, 2-cell   571,591      1,050,199   8 s     pass
+                                       frames, 2-entry FIFO
+frame_credit                           1 slice, 2 planes           5,313,481    38,981,192  101 s   pass
+frame_credit_two_slices                2 slices, 1 plane           149,788      833,556     2 s     pass
 =====================================  ==========================  ===========  ==========  ======  =====================
 
-Runs with one fix switched off, each failing as expected:
+Runs with one fix switched off, or with the link write one slot late, each failing as
+expected:
 
-=====================================  ===============================================  ========
-Run                                    Error                                            States
-=====================================  ===============================================  ========
-buffer_manager_no_dropped_hop          chase reads a link word that holds no successor  23
-buffer_manager_no_emptying_enqueue     queues and free list do not match the owners     309
-buffer_manager_no_head_forward         grant starts from a cell that is not the oldest  17,016
-buffer_manager_no_s2_s3                queues and free list do not match the owners     309
-buffer_manager_no_chase_forward        chase reads a link word that holds no successor  196
-buffer_manager_no_push_behind_refill   recycle FIFO overflow                            28,484
-frame_credit_reset_value               plane buffer overflow                            722
-frame_credit_immediate_request         credit doubled after the load                    1,194
-frame_credit_slow_answer               credit doubled after the load                    1,430
-=====================================  ===============================================  ========
+=====================================  ========================================================  ========
+Run                                    Error                                                     States
+=====================================  ========================================================  ========
+buffer_manager_no_dropped_hop          chase reads a link word that holds no successor           210
+buffer_manager_no_emptying_enqueue     queue table holds no head for a nonempty queue            759
+buffer_manager_no_head_forward         grant starts from a cell that is not the queue's oldest   28,853
+buffer_manager_no_s2_s3                queue table holds no head for a nonempty queue            759
+buffer_manager_no_return_register      recycle FIFO written when full                            56,932
+buffer_manager_late_link_write         the chase never reads a word with a pending link write    96
+frame_credit_reset_value               plane buffer overflow                                     722
+frame_credit_immediate_request         credit doubled after the load                             1,194
+frame_credit_slow_answer               credit doubled after the load                             1,430
+=====================================  ========================================================  ========
 
-Before the checks were relied on, two deliberate faults were tried by hand and were
-caught: a free-list push that does not write its link word (caught by the structure
-invariant) and a grant that never picks queue 1 (caught by the liveness check).
+Two deliberate faults were also tried by hand on the buffer manager model and were caught:
+a free-list push that does not write its link word (caught by the structure invariant)
+and a grant that never picks queue 1 (caught by the liveness check). Invariants added by
+hand showed that the model reaches a cell waiting in the return register, a free-list pop,
+two cells on the free list, a popped cell waiting behind a full allocation register, a
+forwarded last hop and a head write. A return register holding a cell while the FIFO is
+empty was not reached.
 
 
 Counterexamples
 ---------------
 
 Each trace is the shortest one, and each is written here at full size (8-cell frames)
-where the scaled model allows. A testbench case that replays it is named beside it.
+where the scaled model allows. The testbench case that replays it is named beside it.
+The slice unit test is ``make slice-unit``, and bench runs are named by their test name.
 
 1. **Last hop of an emptying grant (R1).** A queue holds one cell and is granted. Without
-   the R1 fix the chase follows the hop after the frame's last cell, reads that cell's
-   link word, which holds no successor, and makes it the queue's new head. Bench: ``one_per_frame`` (one
-   cell per queue per frame).
-2. **Enqueue in the cycle of an emptying grant (S2).** A queue holds one cell. The next
-   cell for the same queue is enqueued in the grant cycle that empties the queue. Without
-   rule (a) the enqueue sees a nonempty queue, links the new cell behind the cell now in
-   flight and writes no head, so the queue has length 1 and a head that was already sent.
-   The same trace is the first failure when rules (a) and (b) are both removed. Bench:
-   ``one_per_frame``, eight cells and then one more after a growing gap. The gap must step
-   by one cycle, not two, because the enqueue cycle's parity decides whether it can meet
-   the grant.
-3. **Back-to-back grants of one queue (S3).** A queue holds at least 9 cells (4 in the
-   model with 3-cell frames) and is granted in two frames in a row. The first frame's last
-   hop writes the new head in cycle 0 of the second frame, the cycle in which the second
-   grant reads the table, so without rule (b) the second frame starts from the first
-   frame's first cell. Bench: ``one_per_frame``, single-queue trains of 9 to 17 cells.
-4. **Link write met by the chase (rule (c)).** A queue holds one cell, and a second cell
-   for it is enqueued in the odd cycle just before the frame start at which the queue is
-   granted. Its link write lands one cycle after hop 0 reads the same word, so without
-   forwarding the chase reads a word with no successor. Bench: ``one_per_frame`` should
-   add two-cell trains to one queue started at every cycle of the frame (one cycle steps).
-5. **Recycle FIFO full when ingress resumes.** A 3-cell frame fills the 2-entry recycle
-   FIFO while ingress takes only one cell. In the frame's last odd cycle a spare refill
-   takes the FIFO's front, so no push happens, and the frame's last cell fills the FIFO
-   again. In the first odd cycle of the next frame the push meets an enqueue link write in
-   its own bank while the new frame's first cell arrives, so the FIFO overflows. Cell addresses cannot be steered from the
-   ports, so this needs an RTL assertion that the recycle FIFO is never written when full,
-   run in ``workload`` and ``light`` with ingress pauses of one to two frames.
+   the R1 fix the chase makes a hop after the frame's last cell, reads that cell's link
+   word, which holds no successor, and would make it the queue's new head. Slice unit
+   test: a queue of exactly 8 cells with a cell right after the grant, and one cell per
+   queue per frame. Bench: ``one_per_frame``.
+2. **Enqueue in the cycle of an emptying grant (S2).** A queue holds at most 8 cells (2 in
+   the model) and is granted, and the next cell for it is enqueued in the grant cycle.
+   Without rule (a) the enqueue sees a nonempty queue, writes a link behind the last cell
+   in flight and writes no head, so the queue has length 1 and no head, and its next
+   grant has nothing to start from. The same trace is the first failure when rules (a)
+   and (b) are both removed. Slice unit test: 5 to 8 cells followed by one whose data beat
+   arrives just before frame start (it fails unless the case is reached). Bench:
+   ``one_per_frame``, eight cells and then one more after a gap that grows by one cycle,
+   because the enqueue cycle's parity decides whether it can meet the grant.
+3. **Back-to-back grants of one queue (S3).** A queue holds at least 9 cells (5 in the
+   model's trace) and is granted in two frames in a row. The first frame's last hop reads in
+   phase 0 of the second frame, after the second grant has read the table, so without
+   rule (b) the second frame starts from the first frame's first cell. Slice unit test:
+   single-queue trains of 9 and 17 cells (it fails unless the hop is forwarded at least 3
+   times). Bench: ``one_per_frame``.
+4. **Link write one slot late.** A queue receives two cells, the second enqueued two
+   cycles before the frame start at which the queue is granted. Hop 0 reads the first
+   cell's word four cycles after the second enqueue. With the link write in cycle t + 3
+   it has landed one cycle before, but a write one slot later (t + 5) is still pending, so
+   the invariant fails, and the chase would read a word with no successor. Slice unit
+   test: a second cell enqueued three and four cycles ahead of the frame start, which
+   gives a chase read in the cycle after its link write (it fails unless one is seen),
+   under the RTL assertion ``chase_clear_of_links``. A copy of the RTL with the link
+   write one slot late fires that assertion in the four-state simulator. Bench:
+   ``one_per_frame``, two-cell trains to one queue started at every cycle of the frame.
+5. **Recycled cell meets a full FIFO and a link write (no return register).** The recycle
+   FIFO is full when a frame's cell is recycled in the odd cycle in which an enqueue link
+   write uses the cell's bank, so the push cannot take place. Without the return register
+   the cell is lost. With it the cell is pushed two cycles later (decision 7). Slice unit
+   test: ingress pauses of one and two frames while frames drain, then cells at line rate
+   with short gaps, under the RTL assertion ``recycle_write_room``. The test counts the
+   recycled cells that meet a full FIFO and those that meet it while the return register
+   holds a cell, and fails unless both occur. In the last run, Verilator counted 1,490
+   and 32 and the four-state simulator 1,489 and 22. Before the pause case was added
+   the second count was 1. A copy of the RTL whose return register is not freed by its
+   push fires the assertion in both simulators, and so does the copy with the link write
+   one slot late, which confirms that decision 7 depends on decision 2. The three
+   allocator assertions each fired in both simulators on a copy with the guard removed
+   or broken, and none fires in the unit test as written.
 6. **Counter restarts at its reset value (R4, S1).** A plane's buffer is full and the plane
    is not draining. The core is reset, the link restarts with credit equal to the buffer
    size, sends a cell, and the plane's buffer overflows. Bench: ``core_reset`` against the
