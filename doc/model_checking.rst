@@ -332,7 +332,9 @@ The slice unit test is ``make slice-unit``, and bench runs are named by their te
    push fires the assertion in both simulators, and so does the copy with the link write
    one slot late, which confirms that decision 7 depends on decision 2. The three
    allocator assertions each fired in both simulators on a copy with the guard removed
-   or broken, and none fires in the unit test as written.
+   or broken, and none fires in the unit test as written. Bench: ``light``, trains at line
+   rate with pauses of one to two frames between them, where the same assertions are
+   compiled in.
 6. **Counter restarts at its reset value (R4, S1).** A plane's buffer is full and the plane
    is not draining. The core is reset, the link restarts with credit equal to the buffer
    size, sends a cell, and the plane's buffer overflows. Bench: ``core_reset`` against the
