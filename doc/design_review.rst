@@ -119,8 +119,9 @@ commit, which its make target reports.
      - The allocator takes recycled cells first, pops the free list only when the recycle FIFO is
        empty, and pushes only when it is full.
      - Bench ``workload``. Murphi runs ``buffer_manager``, ``buffer_manager_three_queues`` and
-       ``buffer_manager_no_push_behind_refill`` (``make model``). Slice unit test, which
-       fails unless the free list is both popped and pushed.
+       ``buffer_manager_no_return_register`` (``make model``). Slice unit test, which
+       fails unless the free list is both popped and pushed, with the assertions
+       ``recycle_write_room``, ``recycle_read_filled`` and ``free_list_pop_filled``.
    * - R9
      - With a port register in front of the status decode, the backlog path takes 4 edges,
        exactly its bound.
