@@ -55,16 +55,53 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -max_skew 20 -max_slew 60
 set_propagated_clock [all_clocks]
 
-# Each held pin joins the leaf whose driver stands nearest to it
+# Each held pin joins the leaf whose driver stands nearest to it. Only leaves that
+# reach the root through buffers alone qualify: a leaf behind a clock gate would
+# stop the SRAM's clock whenever that gate closes.
+proc clock_leaf_ungated {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match CKINV* [$master getName]]} {
+      return 0
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && $net ne $root} {
+  if {$net ne "NULL" && $net ne $root && ![dict exists $leaves [$net getName]] && [clock_leaf_ungated $net $root]} {
     dict set leaves [$net getName] $net
   }
+}
+if {[dict size $leaves] == 0} {
+  error "clock tree: no ungated register leaf to hang the SRAMs on"
 }
 foreach iterm $held {
   set box [$iterm getBBox]
@@ -108,17 +145,21 @@ foreach port [all_inputs -no_clocks] {
   insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
 }
 
-# Slew and load, scan_en too: held by case analysis in this mode, it would else
-# keep all its loads on one driver
+# Slew and load. Case analysis leaves the scan enable and test mode nets without
+# slews, so they are repaired with it lifted, and a margin for the routes to come.
+# Timing repair sees no use in their repeaters, so it may take out no buffers.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -slew_margin 20 -cap_margin 10
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 
 # Setup and hold at both corners. The hold margin covers what flat timing across
 # the levels reads worse than the partition alone.
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup_margin 10 -hold_margin 12
+repair_timing -setup_margin 10 -hold_margin 12 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
