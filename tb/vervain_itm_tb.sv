@@ -974,11 +974,13 @@ module vervain_itm_tb;
       end
     end
 
-    // Resets closer together than a request round trip. With a 60-cycle status channel the
-    // answer to the request made after one reset is still on its way at the next, and the
-    // planes hold their cells, so a stale answer that is loaded shows as an overflow.
+    // Three resets closer together than a request round trip, over a 150-cycle status
+    // channel. An answer to a request from before the second reset can load the counter
+    // once cells flow, and the answer to the request after it then arrives just after the
+    // third reset, stale by the cells sent in between. The planes hold their cells, so a
+    // stale count that is loaded shows as an overflow.
     for (int p = 0; p < PLANES; p++) begin
-      plane_status_delay[p] = 60;
+      plane_status_delay[p] = 150;
       plane_answer_delay[p] = 0;
     end
     for (int attempt = 0; attempt < 4; attempt++) begin
@@ -988,15 +990,15 @@ module vervain_itm_tb;
       core_reset_start();
       cycles(16);
       core_reset_end();
-      cycles(12 + 8 * attempt);
+      cycles(20);
       core_reset_start();
       cycles(16);
       core_reset_end();
-      cycles(30 + 6 * attempt);
+      cycles(125 + 10 * attempt);
       core_reset_start();
       cycles(16);
       core_reset_end();
-      cycles(300);
+      cycles(400);
     end
     for (int p = 0; p < PLANES; p++) begin
       plane_status_delay[p] = 0;
