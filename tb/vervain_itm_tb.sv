@@ -928,6 +928,18 @@ module vervain_itm_tb;
     note($sformatf("first credit request of plane 0 came %0d cycles after rst_n rose",
                    plane_last_request[0] - longint'(released)));
 
+    // Second reset. The planes send backlog bits and then only invalid words, and plane 7
+    // is disabled, so the bitmaps and the distributor's registers must show their reset values.
+    for (int p = 0; p < PLANES; p++) begin
+      plane_backlog[p] = {4{32'h0101_0101 << p}};
+    end
+    cycles(30);
+    reg_expect(dist_address(DIST_BITMAP + 12'(16*3)), 32'h0101_0101 << 3);
+    for (int p = 0; p < PLANES; p++) begin
+      plane_invalid_percent[p] = 100;
+    end
+    reg_write(dist_address(DIST_CTRL), 32'h7f);
+
     // second reset, with a write as the first access
     core_reset_start();
     cycles(30);
@@ -940,6 +952,14 @@ module vervain_itm_tb;
     end
     check_ready_deadline("core reset");
     reg_expect(slice_address(2, SLICE_QUEUE_INDEX), 32'h2a, 32'h7f);
+    reg_expect(dist_address(DIST_CTRL), 32'hff, 32'hff);
+    for (int p = 0; p < PLANES; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_expect(dist_address(DIST_BITMAP + 12'(16*p + 4*w)), 32'h0);
+      end
+      plane_backlog[p] = '0;
+      plane_invalid_percent[p] = 10;
+    end
 
     // Reads offered just after the reset pin falls. A response given before the reset
     // takes effect, two cycles after the fall, may be OKAY; any later one must be SLVERR.
@@ -1483,6 +1503,12 @@ module vervain_itm_tb;
       "fill512": run_fill512();
       default: fail($sformatf("unknown run %s", test));
     endcase
+
+    // With the planes drained, every credit has come back: no credit lost or doubled.
+    cycles(100);
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100 | 32'(plane_capacity[p]), 32'h003f_017f);
+    end
 
     // every SLVERR and DECERR is counted
     reg_expect(TOP_BASE + TOP_AXI_ERRORS, axi.error_count);
