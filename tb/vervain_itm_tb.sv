@@ -1219,19 +1219,26 @@ module vervain_itm_tb;
     reg_write(dist_address(DIST_CTRL), 32'hfe);
     cycles(300);
 
-    // ingress disabled while line 1 is sending: the cell in progress completes, then ready falls
-    reg_write(slice_address(1, SLICE_CTRL), 32'h0);
-    cycles(8);
-    quiet = 0;
-    repeat (100) begin
-      @(posedge clk);
-      if (line_ready[1] !== 1'b0) begin
-        quiet++;
+    // Ingress disabled while line 1 is sending: the cell in progress completes, then ready
+    // falls. An idle cycle between tries moves the write to the other beat of a cell.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_write(slice_address(1, SLICE_CTRL), 32'h0);
+      cycles(8);
+      quiet = 0;
+      repeat (60) begin
+        @(posedge clk);
+        if (line_ready[1] !== 1'b0) begin
+          quiet++;
+        end
       end
+      if (quiet != 0) begin
+        fail($sformatf("line1_ready high in %0d cycles with ingress disabled", quiet));
+      end
+      reg_write(slice_address(1, SLICE_CTRL), 32'h1);
+      push_idle(1, 1);
+      cycles(20 + attempt);
     end
-    if (quiet != 0) begin
-      fail($sformatf("line1_ready high in %0d cycles with ingress disabled", quiet));
-    end
+    reg_write(slice_address(1, SLICE_CTRL), 32'h0);
     stop_trains();
     cycles(100);
     reg_expect(dist_address(DIST_PLANE_STATUS), 32'(32) << 16, 32'h003f_0000);
