@@ -1216,6 +1216,16 @@ module vervain_itm_tb;
       line_trains[s] = 1;
     end
     cycles(150);
+
+    // Plane 3 disabled and enabled again at shifted times: a link cell in progress is
+    // always finished, which the plane model checks.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_write(dist_address(DIST_CTRL), 32'hf7);
+      cycles(30 + 2 * attempt);
+      reg_write(dist_address(DIST_CTRL), 32'hff);
+      cycles(40 + 2 * attempt);
+    end
+
     reg_write(dist_address(DIST_CTRL), 32'hfe);
     cycles(300);
 
