@@ -31,6 +31,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x34"
 
+# The slice is tested where it stands, in the top's bench, which also holds the distributor's SRAMs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

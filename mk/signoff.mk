@@ -1,0 +1,50 @@
+# Sign-off of every level from a clean checkout: each level to GDS with its views, the
+# sign-off command on the partitions and then the top, and the project's own checks of
+# what that command does not measure. It runs outside CI and takes about two hours.
+SIGNOFF_LEVELS := itm_slice itm_distributor vervain_itm
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OWN := signoff-floorplan bus-table-layout scan-shift scan-shift-top x-after-reset latency \
+	flat-timing signoff-thresholds model-test
+
+.PHONY: signoff signoff-layouts signoff-levels signoff-own signoff-floorplan signoff-thresholds $(SIGNOFF_LEVELS:%=signoff-%)
+
+signoff: signoff-layouts
+	@status=0; \
+	for target in signoff-levels signoff-own; do \
+	  $(MAKE) --no-print-directory -k $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-layouts: gds timing-views clock-report
+
+# partitions first: the top's levels check reads their reports
+signoff-levels:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	exit $$status
+
+$(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+signoff-own:
+	$(MAKE) --no-print-directory -k BUS_TABLE_REQUIRE=1 $(SIGNOFF_OWN)
+
+# floorplan and scan rules on the routed databases, chains required
+signoff-floorplan:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory floorplan-check LEVEL=$$level \
+	    FLOORPLAN_CHECK_FLAGS="--def $(BUILD)/$$level/final.def --require-chains" || status=1; \
+	done; \
+	exit $$status
+
+# SLVT share of each final netlist, under the specification's 25%
+signoff-thresholds:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(PYTHON) flow/cells.py $(BUILD)/$$level/final.v | tee $(BUILD)/$$level/final_cells.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
