@@ -107,9 +107,10 @@ package itm_bench_pkg;
     // retired frames per slice, for tests that check the grant order
     grant_record grants [SLICES][$];
 
-    // throughput window
+    // throughput window; at full load every plane also sees the slices strictly in turn
     bit          window_open;
     int unsigned window_real [SLICES];
+    int          last_source [PLANES];
 
     function new();
       for (int s = 0; s < SLICES; s++) begin
@@ -123,6 +124,9 @@ package itm_bench_pkg;
       outstanding = 0;
       forgiven = 0;
       window_open = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        last_source[p] = -1;
+      end
       clear_counts();
     endfunction
 
@@ -215,6 +219,14 @@ package itm_bench_pkg;
       if (pad != (slot >= n)) begin
         fail($sformatf("plane %0d slice %0d frame %0d: pad = %0d in slot %0d with n = %0d",
                        plane, slice, frame, pad, slot, n));
+      end
+
+      if (window_open) begin
+        if (last_source[plane] >= 0 && slice != (last_source[plane] + 1) % SLICES) begin
+          fail($sformatf("plane %0d: a cell of slice %0d follows one of slice %0d at full load",
+                         plane, slice, last_source[plane]));
+        end
+        last_source[plane] = slice;
       end
 
       // frame numbers per slice and plane

@@ -1522,7 +1522,11 @@ module vervain_itm_tb;
     endcase
 
     // With the planes drained, every credit has come back: no credit lost or doubled.
+    // Every slice has all its cells free again.
     cycles(100);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(slice_address(s, SLICE_FREE_CELLS), 32'd512, 32'h3ff);
+    end
     for (int p = 0; p < PLANES; p++) begin
       reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100 | 32'(plane_capacity[p]), 32'h003f_017f);
     end
