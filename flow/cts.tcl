@@ -146,20 +146,42 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # Slew and load. Case analysis leaves the scan enable and test mode nets without
-# slews, so they are repaired with it lifted, and a margin for the routes to come.
-# Timing repair sees no use in their repeaters, so it may take out no buffers.
+# slews, so they are repaired with it lifted, with a margin and a bound on wire
+# length for the routes to come.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 60
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+
+# Timing repair sees no use in the repeaters of these held nets and would take
+# them out again, so they are kept as they stand
+set nets {}
+foreach port {scan_en test_mode} {
+  lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+}
 
 # Setup and hold at both corners. The hold margin covers what flat timing across
 # the levels reads worse than the partition alone.
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup_margin 10 -hold_margin 12 -skip_buffer_removal
+repair_timing -setup_margin 10 -hold_margin 12
 detailed_placement
 check_placement -verbose
 

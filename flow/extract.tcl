@@ -46,3 +46,7 @@ report_tns -min -digits 1 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1 > $out/final_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew input_pins} -digits 1 >> $out/final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
+
+# Limits on the nets that case analysis holds constant, as in the other mode
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators >> $out/final_electrical.rpt

@@ -57,7 +57,7 @@ proc worst {pins delay corner} {
   if {![llength $ends]} {
     return "-"
   }
-  return [format %.1f [[lindex $ends 0] slack]]
+  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
 # Paths into and out of each partition instance
@@ -87,7 +87,7 @@ set row {}
 foreach corner {slow fast} {
   foreach delay {max min} {
     set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-    lappend row [format %.1f [[lindex $ends 0] slack]]
+    lappend row [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
   }
 }
 puts $report [format "%-14s %-4s %10s %10s %10s %10s" all all {*}$row]

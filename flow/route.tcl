@@ -48,6 +48,12 @@ foreach corner {slow fast} {
 }
 
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 5
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_timing -setup_margin 10 -hold_margin 12
 detailed_placement
 check_placement -verbose
