@@ -41,3 +41,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded; the writable registers hold at most 7 bits (QUEUE_INDEX), and a write to a counter clears it whatever its data"
