@@ -56,6 +56,7 @@ module vervain_itm_tb;
   logic            axi_rst_n;
   logic            reset_window;
   int              core_epoch;
+  int              core_resets;
   int              core_reset_age;
   int              settle_left;
 
@@ -503,6 +504,7 @@ module vervain_itm_tb;
   // Core reset pin low for a number of cycles, set and released away from the clock edges.
   task automatic core_reset_start();
     @(negedge clk);
+    core_resets++;
     rst_n = 1'b0;
     reset_window = 1'b1;
     settle_left = 0;
@@ -961,15 +963,23 @@ module vervain_itm_tb;
       plane_invalid_percent[p] = 10;
     end
 
-    // Reads offered just after the reset pin falls. A response given before the reset
-    // takes effect, two cycles after the fall, may be OKAY; any later one must be SLVERR.
-    // A read that waits through the reset for its ready completes normally after it.
-    for (int offset = 0; offset < 5; offset++) begin
+    // Reads offered from three axi_clk cycles before the reset pin falls to four after it.
+    // A response given before the reset takes effect, two cycles after the fall, may be
+    // OKAY; any later one must be SLVERR. A read that waits through the reset for its
+    // ready completes normally after it.
+    for (int offset = -3; offset < 5; offset++) begin
       cycles(150);
-      core_reset_start();
-      fallen = cycle;
-      repeat (offset) @(posedge axi_clk);
-      background_read(slice_address(offset % SLICES, SLICE_CTRL));
+      if (offset < 0) begin
+        background_read(slice_address((offset + 4) % SLICES, SLICE_CTRL));
+        repeat (-offset) @(posedge axi_clk);
+        core_reset_start();
+        fallen = cycle;
+      end else begin
+        core_reset_start();
+        fallen = cycle;
+        repeat (offset) @(posedge axi_clk);
+        background_read(slice_address(offset % SLICES, SLICE_CTRL));
+      end
       cycles(30);
       @(posedge axi_clk);
       #(half_period / 2);
@@ -980,16 +990,16 @@ module vervain_itm_tb;
         waited++;
       end
       if (!background_over || !background_done) begin
-        fail($sformatf("read offered %0d cycles after the reset fell never completed", 2 * offset));
+        fail($sformatf("read offered %0d axi_clk cycles from the reset's fall never completed", offset));
       end else if (axi.ar_cycle > longint'(fallen) + 40) begin
         if (background_resp !== OKAY || background_data !== 32'h1) begin
           fail($sformatf("read held through the reset: response %b data %h", background_resp, background_data));
         end
       end else if (axi.r_first_cycle > longint'(fallen) + 4 && background_resp !== SLVERR) begin
-        fail($sformatf("read taken %0d cycles after the reset fell, answered %0d cycles after it: response %b, expected SLVERR",
+        fail($sformatf("read taken at cycle %0d from the reset's fall, answered at %0d: response %b, expected SLVERR",
                        axi.ar_cycle - longint'(fallen), axi.r_first_cycle - longint'(fallen), background_resp));
       end else begin
-        note($sformatf("read taken %0d cycles after the reset fell: response %b after %0d cycles",
+        note($sformatf("read taken at cycle %0d from the reset's fall: response %b at %0d",
                        axi.ar_cycle - longint'(fallen), background_resp, axi.r_first_cycle - longint'(fallen)));
       end
     end
@@ -1027,7 +1037,7 @@ module vervain_itm_tb;
     cycles(600);
     stop_trains();
     wait_drained(6000);
-    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + 7 + 3 * 4);
+    reg_expect(TOP_BASE + TOP_CORE_RESETS, resets_before + core_resets);
     check_counters();
     note($sformatf("cells lost to the resets %0d, link cells cut %0d", board.forgiven,
                    plane_cuts[0] + plane_cuts[1] + plane_cuts[2] + plane_cuts[3] +
@@ -1440,6 +1450,7 @@ module vervain_itm_tb;
     reset_window = 1'b1;
     settle_left = 0;
     core_epoch = 0;
+    core_resets = 0;
     core_reset_age = 0;
     mid_cell = '0;
     since_release = 0;
