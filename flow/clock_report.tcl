@@ -49,14 +49,27 @@ proc pin_latency {pin corner} {
   return ""
 }
 
-# Registers, clock gates and macros by kind
-set groups {registers {} gates {} macros {}}
+# Registers, clock gates and macros by kind; port registers are those that an
+# input reaches or an output is reached from
+set ports {}
+set ends [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
+  [get_fanin -to [all_outputs] -startpoints_only]]
+foreach pin $ends {
+  set name [get_full_name $pin]
+  if {[string first / $name] > 0} {
+    dict set ports [string range $name 0 [string last / $name]-1] 1
+  }
+}
+set groups {registers {} ports {} gates {} macros {}}
 foreach pin [get_pins -hierarchical */CLK] {
   set master [get_property [get_property $pin instance] ref_name]
   if {[string match ICG* $master]} {
     dict lappend groups gates $pin
   } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
     dict lappend groups registers $pin
+    if {[dict exists $ports [get_full_name [get_property $pin instance]]]} {
+      dict lappend groups ports $pin
+    }
   }
 }
 foreach inst [get_cells -hierarchical *] {
@@ -88,6 +101,10 @@ foreach corner {slow fast} {
     }
     puts $report [format "%-6s %-10s %6d %8.1f %8.1f %8.1f" $corner $kind [llength $times] \
       [tcl::mathfunc::min {*}$times] $average [tcl::mathfunc::max {*}$times]]
+    if {$kind eq "ports"} {
+      set worst [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+      puts $report [format "%-6s port registers lie within %.1f ps of the registers' mean" $corner $worst]
+    }
   }
 
   # Each macro's clock pin against the registers' mean
