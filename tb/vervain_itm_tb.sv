@@ -441,16 +441,17 @@ module vervain_itm_tb;
   endtask
 
   task automatic clear_counters();
+    // any write clears a counter, whatever its data
     for (int s = 0; s < SLICES; s++) begin
-      reg_write(slice_address(s, SLICE_CELLS_IN), 32'h0);
-      reg_write(slice_address(s, SLICE_CELLS_OUT), 32'h0);
-      reg_write(slice_address(s, SLICE_PADS_OUT), 32'h0);
-      reg_write(slice_address(s, SLICE_ORPHANS), 32'h0);
-      reg_write(slice_address(s, SLICE_FRAMES), 32'h0);
+      reg_write(slice_address(s, SLICE_CELLS_IN), $urandom);
+      reg_write(slice_address(s, SLICE_CELLS_OUT), $urandom);
+      reg_write(slice_address(s, SLICE_PADS_OUT), $urandom);
+      reg_write(slice_address(s, SLICE_ORPHANS), $urandom);
+      reg_write(slice_address(s, SLICE_FRAMES), $urandom);
       line_orphans[s] = 0;
     end
     for (int p = 0; p < PLANES; p++) begin
-      reg_write(dist_address(DIST_CELLS_SENT + 12'(4*p)), 32'h0);
+      reg_write(dist_address(DIST_CELLS_SENT + 12'(4*p)), $urandom);
     end
     board.clear_counts();
     for (int s = 0; s < SLICES; s++) begin
@@ -1188,6 +1189,14 @@ module vervain_itm_tb;
       fail($sformatf("read offered with a write returned %h, expected the written 44", value));
     end
 
+    // writes to read-only registers change nothing
+    reg_write(TOP_BASE + TOP_ID, 32'h0);
+    reg_expect(TOP_BASE + TOP_ID, ID_VALUE);
+    reg_write(slice_address(2, SLICE_FREE_CELLS), 32'h0);
+    reg_write(dist_address(DIST_PLANE_STATUS + 12'd8), 32'h0);
+    reg_write(dist_address(DIST_BITMAP), 32'hffff_ffff);
+    reg_expect(dist_address(DIST_BITMAP), 32'h0);
+
     // every slice at rest
     for (int s = 0; s < SLICES; s++) begin
       reg_expect(slice_address(s, SLICE_CTRL), 32'h1, 32'h1);
@@ -1338,6 +1347,8 @@ module vervain_itm_tb;
     reg_expect(dist_address(DIST_PLANE_STATUS + 12'd12), 32'h100 | 32'd127, 32'h17f);
     reg_expect(dist_address(DIST_PLANE_STATUS + 12'd20), 32'h100 | 32'd127, 32'h17f);
     reg_expect(dist_address(DIST_PLANE_STATUS + 12'd24), 32'h100 | 32'd127, 32'h17f);
+    reg_write(dist_address(DIST_CREDIT_ERRORS), 32'hffff_ff00);
+    reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h48, 32'hff);
     reg_write(dist_address(DIST_CREDIT_ERRORS), 32'h08);
     reg_expect(dist_address(DIST_CREDIT_ERRORS), 32'h40, 32'hff);
     reg_write(dist_address(DIST_CREDIT_ERRORS), 32'h40);
