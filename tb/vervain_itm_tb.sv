@@ -310,7 +310,7 @@ module vervain_itm_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
-  // helpers
+  // common tasks
 
   task automatic finish_run();
     if (errors == 0) begin
@@ -527,8 +527,9 @@ module vervain_itm_tb;
   // ---------------------------------------------------------------------------------------------
   // runs
 
-  // Full load. The planes answer the first credit request late, so the slices fill past
-  // 7 x 32 cells before any frame leaves; from then on every grant finds a full queue.
+  // Full load. No link has credit for about the first thousand cycles (the links wait after
+  // reset and the planes answer no earlier than cycle 950), so each slice fills past 7 x 32
+  // cells before its frames leave, and from then on every grant finds a full queue.
   task automatic run_load(input bit spread);
     int window;
     int unsigned lowest;
