@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS, TNS and hold are at SS for setup
+and FF for hold once a tree is built (ideal clocks before), in ps. Area is the standard-cell
+area. The records beside this file give the reports, the diagnosis and the fix of each run
+that decided something.
+
+================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
+Commit           Level           Stage        WNS     TNS   Hold   Overflow  DRC   Area um2    Record
+================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
+a24c68c          all             synthesis    --      --    --     --        --    see record  first_synthesis.rst
+666c9ac          itm_distributor global route --      --    --     29,625    --    --          distributor_track_budget.rst
+b387ec7          itm_distributor global route +110.9  0     --     0         --    --          distributor_track_budget.rst
+485d109          itm_slice       placement    +72.9   0     -5.3   0         --    --          first_placement.rst
+485d109          itm_distributor placement    +110.9  0     -5.3   0         --    --          first_placement.rst
+485d109          vervain_itm     placement    +167.3  0     -3.7   0         --    --          first_placement.rst
+810e429          itm_slice       sign-off     +55.4   0     +9.5   0         1     6,280       slice_first_signoff.rst
+================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
