@@ -15,7 +15,7 @@ module latency_tb;
   logic         reset_window;
   int           core_epoch;
 
-  logic [39:0]  scan_out;
+  logic [48:0]  scan_out;
   logic [3:0]   line_valid;
   logic [3:0]   line_first;
   logic [255:0] line_data [4];
@@ -40,7 +40,7 @@ module latency_tb;
     .axi_rst_n     (axi_rst_n),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (40'd0),
+    .scan_in       (49'd0),
     .scan_out      (scan_out),
     .line0_valid   (line_valid[0]),
     .line0_first   (line_first[0]),

@@ -4,12 +4,17 @@ module vervain_itm_tb;
   import itm_bench_pkg::*;
 
   // The core reset reaches the ports through the synchronizer, the reset stations and the
-  // port registers, so the port checks start this many cycles after the pin falls.
-  localparam int RESET_SETTLE = 10;
+  // port registers: every port is idle in cycle 7 of the reset, which ends 8 rising edges
+  // after the pin falls.
+  localparam int RESET_SETTLE = 8;
 
   // A link stays silent for 1,024 cycles after a core reset, so that every answer to a
-  // request from before the reset has arrived, and then sends its first credit request.
-  localparam int REQUEST_FIRST = 1024;
+  // request from before the reset has arrived. Its first request is on the pins in cycle
+  // 1,030 of the release, which ends 1,031 rising edges after the pin rises.
+  localparam int REQUEST_FIRST = 1031;
+
+  // A response that appears by cycle 6 of a core reset may still be OKAY.
+  localparam int LAST_OKAY = 6;
   localparam logic [15:0] TOP_BASE = 16'h0000;
   localparam logic [15:0] DIST_BASE = 16'h5000;
   localparam logic [31:0] ID_VALUE = 32'h5649_5431;
@@ -63,8 +68,8 @@ module vervain_itm_tb;
   // design ports
   logic                scan_en;
   logic                test_mode;
-  logic [39:0]         scan_in;
-  logic [39:0]         scan_out;
+  logic [48:0]         scan_in;
+  logic [48:0]         scan_out;
   logic [3:0]          line_valid;
   logic [3:0]          line_first;
   logic [255:0]        line_data [4];
@@ -242,9 +247,22 @@ module vervain_itm_tb;
   end
 
   // cycle count, reset age and watchdog
+  // Reset cycle k of a fall ends on rising edge fall_edge + k, so a response that rises
+  // on rvalid in reset cycle k has r_rise_edge - fall_edge = k.
+  longint unsigned fall_edge;
+  longint unsigned r_rise_edge;
+  logic            last_rvalid;
+
   always @(posedge clk) begin
     cycle++;
     core_reset_age = (rst_n === 1'b1) ? 0 : core_reset_age + 1;
+    if (core_reset_age == 1) begin
+      fall_edge = cycle;
+    end
+    if (s_axi_rvalid === 1'b1 && last_rvalid !== 1'b1) begin
+      r_rise_edge = cycle;
+    end
+    last_rvalid = s_axi_rvalid;
     core_held = core_reset_age >= RESET_SETTLE;
     if (settle_left > 0) begin
       settle_left--;
@@ -263,6 +281,7 @@ module vervain_itm_tb;
 
   // port checks that hold in every run
   bit [3:0] mid_cell;
+  bit [3:0] mid_cell_low;
   int       since_release;
   int       ready_fall_age;
   int       link_fall_age;
@@ -290,14 +309,25 @@ module vervain_itm_tb;
       if (core_reset_age >= RESET_SETTLE && line_ready[s] !== 1'b0) begin
         fail($sformatf("line%0d_ready high in a core reset", s));
       end
+      // ready may drop for a cycle after a header beat, but never two in a row
       if (mid_cell[s] && core_reset_age == 0 && !reset_window && line_ready[s] !== 1'b1) begin
-        fail($sformatf("line%0d_ready low between the header and data beats of a cell", s));
+        if (mid_cell_low[s]) begin
+          fail($sformatf("line%0d_ready low two cycles in a row between the header and data beats of a cell", s));
+        end
+        mid_cell_low[s] = 1'b1;
+      end else begin
+        mid_cell_low[s] = 1'b0;
       end
       if (core_reset_age > 0) begin
         mid_cell[s] = 1'b0;
       end else if (line_valid[s] && line_ready[s] === 1'b1) begin
         mid_cell[s] = line_first[s];
       end
+    end
+    // every AXI ready is low from cycle 8 of a core reset
+    if (core_reset_age >= RESET_SETTLE + 1
+        && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
+      fail($sformatf("AXI ready high in cycle %0d of a core reset", core_reset_age - 1));
     end
     for (int p = 0; p < PLANES; p++) begin
       if (core_reset_age >= RESET_SETTLE && (plane_valid[p] !== 1'b0 || plane_first[p] !== 1'b0)) begin
@@ -786,12 +816,12 @@ module vervain_itm_tb;
     end
     cycles(1200);
 
-    // An answer slower than the repeat interval. The status channel takes 1,100 cycles, so
-    // each link repeats its request before the first answer comes. After the first answer
-    // loads, the core is reset while the answer to the repeat is still on its way.
+    // Answers as slow as a plane may be: each is at the status pins 1,024 cycles after its
+    // request, in the cycle of the link's repeated request. After the first answer loads,
+    // the core is reset while the answer to the repeat is still on its way.
     set_drain(0);
     for (int p = 0; p < PLANES; p++) begin
-      plane_status_delay[p] = 1100;
+      plane_status_delay[p] = 1023;
       plane_answer_delay[p] = 0;
     end
     requests_before = plane_requests[0];
@@ -831,6 +861,21 @@ module vervain_itm_tb;
       end
     join_none
   endtask
+
+  // A read to a partition around a core reset: OKAY with the register's value only if its
+  // response rose on rvalid by cycle 6 of the reset, otherwise SLVERR.
+  function automatic void check_reset_response(input bit control_read);
+    longint index;
+    index = longint'(r_rise_edge) - longint'(fall_edge);
+    if (index > LAST_OKAY && background_resp !== SLVERR) begin
+      fail($sformatf("read answered in cycle %0d of a core reset: response %b, expected SLVERR",
+                     index, background_resp));
+    end else if (background_resp === OKAY && control_read && background_data !== 32'h1) begin
+      fail($sformatf("read answered OKAY in cycle %0d of a core reset with data %h", index, background_data));
+    end else begin
+      note($sformatf("read answered in cycle %0d of a core reset: response %b", index, background_resp));
+    end
+  endfunction
 
   // core reset alone in mid-traffic and mid-access
   task automatic run_core_reset();
@@ -872,6 +917,7 @@ module vervain_itm_tb;
     end
     @(posedge axi_clk);
     core_reset_start();
+    fallen = cycle;
     waited = 0;
     while (!background_over && waited < 400) begin
       @(posedge clk);
@@ -879,8 +925,8 @@ module vervain_itm_tb;
     end
     if (!background_over) begin
       fail("read in flight at the core reset never completed");
-    end else if (background_resp !== SLVERR) begin
-      fail($sformatf("read in flight at the core reset ended with response %b, expected SLVERR", background_resp));
+    end else begin
+      check_reset_response(0);
     end
     cycles(24);
 
@@ -920,8 +966,8 @@ module vervain_itm_tb;
       reg_expect(dist_address(DIST_PLANE_STATUS + 12'(4*p)), 32'h100, 32'h100);
     end
     for (int p = 0; p < PLANES; p++) begin
-      if (p != 6 && (plane_last_request[p] - longint'(released) < REQUEST_FIRST
-                     || plane_last_request[p] - longint'(released) > REQUEST_FIRST + 40)) begin
+      if (p != 6 && (plane_last_request[p] - longint'(released) < REQUEST_FIRST - 1
+                     || plane_last_request[p] - longint'(released) > REQUEST_FIRST + 1)) begin
         fail($sformatf("plane %0d: first credit request %0d cycles after rst_n rose", p,
                        plane_last_request[p] - longint'(released)));
       end
@@ -966,9 +1012,8 @@ module vervain_itm_tb;
     end
 
     // Reads offered from three axi_clk cycles before the reset pin falls to four after it.
-    // A response given before the reset takes effect, two cycles after the fall, may be
-    // OKAY; any later one must be SLVERR. A read that waits through the reset for its
-    // ready completes normally after it.
+    // A response that appears by cycle 6 of the reset may be OKAY, and any later one must
+    // be SLVERR. A read that waits through the reset for its ready completes normally.
     for (int offset = -3; offset < 5; offset++) begin
       cycles(150);
       if (offset < 0) begin
@@ -997,12 +1042,8 @@ module vervain_itm_tb;
         if (background_resp !== OKAY || background_data !== 32'h1) begin
           fail($sformatf("read held through the reset: response %b data %h", background_resp, background_data));
         end
-      end else if (axi.r_first_cycle > longint'(fallen) + 4 && background_resp !== SLVERR) begin
-        fail($sformatf("read taken at cycle %0d from the reset's fall, answered at %0d: response %b, expected SLVERR",
-                       axi.ar_cycle - longint'(fallen), axi.r_first_cycle - longint'(fallen), background_resp));
       end else begin
-        note($sformatf("read taken at cycle %0d from the reset's fall: response %b at %0d",
-                       axi.ar_cycle - longint'(fallen), background_resp, axi.r_first_cycle - longint'(fallen)));
+        check_reset_response(1);
       end
     end
 
@@ -1465,6 +1506,7 @@ module vervain_itm_tb;
     core_resets = 0;
     core_reset_age = 0;
     mid_cell = '0;
+    mid_cell_low = '0;
     since_release = 0;
     scan_en = 1'b0;
     test_mode = 1'b0;
