@@ -5,7 +5,7 @@
 
 BACKEND_LEVELS := itm_slice itm_distributor vervain_itm
 BACKEND_PARTITIONS := itm_slice itm_distributor
-BACKEND_THREADS ?= 6
+BACKEND_THREADS ?= 8
 PYTHON_EXE ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
@@ -73,9 +73,9 @@ endef
 $(foreach l,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(l))))
 
 # One timing view a corner, each in a session of its own; the SS session also
-# writes the abstract LEF
+# writes the abstract LEF, which the top's floorplan and sign-off read
 define corner_view_rules
-$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1).spef flow/timing_views.tcl $$(VIEWS_$(1))
+$(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(BUILD)/$(1)/$(1).spef flow/timing_views.tcl $$(VIEWS_$(1))
 	cd $(ROOT) && FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(BACKEND_THREADS) FLOW_CORNER=$(2) $(BLOCKS_$(1)) \
 	  $$(LAYPNR) -exit flow/timing_views.tcl > $(BUILD)/$(1)/timing_views_$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/timing_views_$(2).log; exit 1; }

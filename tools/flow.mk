@@ -26,7 +26,10 @@ RTL_vervain_itm ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv rtl/distributo
 BOXES_vervain_itm := itm_slice itm_distributor
 
 SHARED_SDC := constraints/derates.sdc constraints/electrical.sdc constraints/partition_ports.sdc
-FLOORPLAN_TCL := flow/floorplan.tcl flow/common.tcl flow/pins.tcl flow/power_partition.tcl flow/power_top.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl flow/common.tcl flow/pins.tcl
+POWER_TCL_itm_slice := flow/power_partition.tcl
+POWER_TCL_itm_distributor := flow/power_partition.tcl
+POWER_TCL_vervain_itm := flow/power_top.tcl
 SIZES := $(BUILD)/flow/sizes.tcl
 
 # A stage of the router: flow/STAGE.tcl on LEVEL, log in build/LEVEL/STAGE.log.
@@ -41,24 +44,23 @@ define layout_stage
 	  echo "$(1) $(2): a constraint names an object that does not exist"; exit 1; fi
 endef
 
-# The top reads the placed partitions as blocks. Its check_setup only reports: the
-# partitions' scan outputs have no arcs until the chains are stitched, and the
-# asynchronous reset pins have a setup bound and no hold check.
+# The top reads the routed partitions as blocks: their abstracts and SS views from
+# the timing-views rule of tools/backend.mk. Its check_setup only reports, because
+# the asynchronous reset pins have a setup bound and no hold check.
 TOP_BLOCKS := FLOW_BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)" \
-	FLOW_BLOCK_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lib)" FLOW_CHECK_SETUP=report
-TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p).lib)
+	FLOW_BLOCK_LIBS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_SS.lib)" FLOW_CHECK_SETUP=report
+TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_SS.lib)
 
 comma := ,
 space := $(subst x,,x x)
 
-.PHONY: synth floorplan place groute pictures views ci-flow ci-equivalence
+.PHONY: synth floorplan place groute pictures ci-flow ci-equivalence
 
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/floorplan.odb)
 place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place.odb)
 groute: $(foreach l,$(LEVELS),$(BUILD)/$(l)/groute.odb)
 pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place.png)
-views: $(TOP_VIEWS)
 
 # Rules of one level
 define level_rules
@@ -71,24 +73,19 @@ $(BUILD)/$(1)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(SHARED_SDC) $
 	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth.log || true
 	$(PYTHON) flow/cells.py $$@ | tee $(BUILD)/$(1)/synth_cells.txt
 
-$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(SIZES) $(FLOORPLAN_TCL) flow/$(1).tcl $(if $(filter vervain_itm,$(1)),$(TOP_VIEWS))
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(SIZES) $(FLOORPLAN_TCL) $(POWER_TCL_$(1)) flow/$(1).tcl $(if $(filter vervain_itm,$(1)),$(TOP_VIEWS))
 	$$(call layout_stage,$(1),floorplan,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/floorplan.odb flow/scan_swap.tcl
 	$$(call layout_stage,$(1),scan_swap,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl flow/scan_stitch.tcl
 	$$(call layout_stage,$(1),place,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 	head -3 $(BUILD)/$(1)/place_timing.rpt
 	$(PYTHON) flow/cells.py $(BUILD)/$(1)/place.v | tee $(BUILD)/$(1)/place_cells.txt
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/place.odb flow/groute.tcl
 	$$(call layout_stage,$(1),groute,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
-
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/place.odb flow/views.tcl
-	$$(call layout_stage,$(1),views)
-
-$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/$(1).lef
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 	cd $(ROOT) && $(if $(filter vervain_itm,$(1)),FLOW_BLOCK_LEFS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)") \
@@ -98,10 +95,21 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-$(SIZES): flow/sizes.py flow/cells.py tools/flow.mk $(BUILD)/itm_slice/synth.v $(BUILD)/itm_distributor/synth.v
+# The utilization is kept in a file that changes only with its value, so that an
+# edit elsewhere in this file rebuilds no layout
+SIZES_SETTING := $(BUILD)/flow/distributor_utilization
+
+$(SIZES_SETTING): FORCE
+	@mkdir -p $(@D)
+	@echo $(DISTRIBUTOR_UTILIZATION) | cmp -s - $@ || echo $(DISTRIBUTOR_UTILIZATION) > $@
+
+$(SIZES): flow/sizes.py flow/cells.py $(SIZES_SETTING) $(BUILD)/itm_slice/synth.v $(BUILD)/itm_distributor/synth.v
 	@mkdir -p $(@D)
 	$(PYTHON) flow/sizes.py --slice $(BUILD)/itm_slice/synth.v --distributor $(BUILD)/itm_distributor/synth.v \
-	  --distributor-utilization $(DISTRIBUTOR_UTILIZATION) -o $@
+	  --distributor-utilization $$(cat $(SIZES_SETTING)) -o $@
+
+.PHONY: FORCE
+FORCE:
 
 # Check for every landing: the slice through placement, then its placed netlist
 # proved equal to the RTL. eqcheck refuses paths through links and inputs in its
