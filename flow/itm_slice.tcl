@@ -7,11 +7,15 @@ set band_y [expr {ceil($core_y / 0.048 - 1e-6) * 0.048}]
 
 # SRAM band. Quarter i of both cell groups forms a face-to-face pair (MY then R0)
 # around a 14 um channel that holds that quarter's write fan-out and read mux.
-# The two link SRAMs stand one above the other at the band's east end, pins east.
+# The two link SRAMs stand one above the other at the band's east end, pins east,
+# four M4 tracks apart: abutted, the lower one's top VDD rail and the upper one's
+# bottom VSS rail, both 0.096 um wide, stand 0.048 um apart against the 0.072 um that
+# wide M4 needs.
 set ingress_width 50.0
 set pair_channel 14.0
 set cell_width 16.72
 set link_height 42.0
+set link_gap 0.192
 
 set cell_srams [instances_of fakeram_256x128]
 set link_srams [instances_of fakeram7_256x34]
@@ -29,7 +33,7 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
 set y $band_y
 foreach name $link_srams {
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
-  set y [expr {$y + $link_height}]
+  set y [expr {$y + $link_height + $link_gap}]
 }
 
 # Pins: line side west, plane side and frame control east with the register bus,
