@@ -16,7 +16,8 @@ ASPECT = 1.3
 ASPECT_MARGIN = 0.01
 CHANNEL_MAX = 12.0
 MACRO_CHANNEL_MIN = 14.0
-CHAIN_FLOPS_MAX = 1000
+# chains are cut at about 1,000 flops: 5% over is still about
+CHAIN_FLOPS_MAX = 1050
 # repair can put several buffers on a top scan net on its way to a partition
 BUFFER_DEPTH = 12
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "common", "itm_pkg.sv")

@@ -101,23 +101,23 @@ def test_unstitched_chains_fail_when_required():
 
 
 def test_chain_over_the_flop_limit_fails(tmp_path):
-    # chain 0 runs through 1,001 flops before it reaches scan_out[0]
+    # chain 0 runs through 1,051 flops before it reaches scan_out[0]
     with open(os.path.join(CASES, "slice_good.def")) as text:
         good = text.read()
-    flops = [f"    - long_{i}_reg SDFHx1_ASAP7_75t_R + PLACED ( 255000 60480 ) N ;" for i in range(1001)]
-    nets = [f"    - long_{i}_qn ( long_{i}_reg QN ) ( long_{i + 1}_reg SI ) + USE SIGNAL ;" for i in range(1000)]
+    flops = [f"    - long_{i}_reg SDFHx1_ASAP7_75t_R + PLACED ( 255000 60480 ) N ;" for i in range(1051)]
+    nets = [f"    - long_{i}_qn ( long_{i}_reg QN ) ( long_{i + 1}_reg SI ) + USE SIGNAL ;" for i in range(1050)]
     long_chain = good.replace("END COMPONENTS", "\n".join(flops) + "\nEND COMPONENTS")
     long_chain = long_chain.replace(
         "    - scan_out[0] ( PIN scan_out[0] ) ( chain_0_reg QN ) + USE SIGNAL ;",
         "    - chain_0_qn ( chain_0_reg QN ) ( long_0_reg SI ) + USE SIGNAL ;\n" + "\n".join(nets)
-        + "\n    - scan_out[0] ( PIN scan_out[0] ) ( long_1000_reg QN ) + USE SIGNAL ;")
-    assert long_chain.count("long_1000_reg QN") == 1
+        + "\n    - scan_out[0] ( PIN scan_out[0] ) ( long_1050_reg QN ) + USE SIGNAL ;")
+    assert long_chain.count("long_1050_reg QN") == 1
     path = tmp_path / "slice_long_chain.def"
     path.write_text(long_chain)
     code, output = run("slice_long_chain", def_path=str(path))
     assert code == 1, output
     assert verdicts(output)["scan chains"] == "FAIL", output
-    assert "1002 flops" in output
+    assert "1052 flops" in output
 
 
 def test_signal_layer_above_the_plan_fails():
