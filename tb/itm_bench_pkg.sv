@@ -169,6 +169,28 @@ package itm_bench_pkg;
       return expect_q[slice*PORTS + port].size();
     endfunction
 
+    // cells still queued in the slice: a frame that has shown any slot on a plane has left it
+    function int held(input int slice, input int port);
+      int total;
+      int key;
+      total = expect_q[slice*PORTS + port].size();
+      if (frames[slice].first(key)) begin
+        do begin
+          if (frames[slice][key].port == port) begin
+            total -= frames[slice][key].n;
+          end
+        end while (frames[slice].next(key));
+      end
+      return total;
+    endfunction
+
+    // the oldest cell still queued in the slice
+    function int unsigned held_head(input int slice, input int port);
+      int skip;
+      skip = expect_q[slice*PORTS + port].size() - held(slice, port);
+      return expect_q[slice*PORTS + port][skip];
+    endfunction
+
     function int slice_outstanding(input int slice);
       int total;
       total = 0;
@@ -428,6 +450,7 @@ package itm_bench_pkg;
   int          line_gap_percent [SLICES];
   int          line_train_max [SLICES];
   int          line_pause_percent [SLICES];
+  int          line_split_percent [SLICES];
   logic [6:0]  line_ports [SLICES][$];
   line_item    line_items [SLICES][$];
   int unsigned line_orphans [SLICES];
@@ -446,6 +469,7 @@ package itm_bench_pkg;
   int           plane_status_delay [PLANES];
   longint       plane_answer_after [PLANES];
   bit           plane_waiting [PLANES];
+  longint       plane_disabled_at [PLANES];
   int           plane_occupancy [PLANES];
   int           plane_requests [PLANES];
   int           plane_answers [PLANES];
@@ -487,6 +511,7 @@ package itm_bench_pkg;
       plane_bogus_absolute[p] = -1;
       plane_status_delay[p] = 0;
       plane_answer_after[p] = 0;
+      plane_disabled_at[p] = -1;
     end
   endfunction
 
@@ -496,6 +521,7 @@ package itm_bench_pkg;
       line_gap_percent[s] = 0;
       line_train_max[s] = 24;
       line_pause_percent[s] = 0;
+      line_split_percent[s] = 0;
       line_ports[s].delete();
       line_items[s].delete();
     end

@@ -24,6 +24,7 @@ module line_source #(
   int           header_epoch;
   int           train_left;
   int           pause_left;
+  int           split_left;
   logic [6:0]   train_port;
 
   initial begin
@@ -33,6 +34,7 @@ module line_source #(
     beat_kind = BEAT_NONE;
     train_left = 0;
     pause_left = 0;
+    split_left = 0;
     train_port = '0;
     line_orphans[SLICE] = 0;
     line_busy[SLICE] = 0;
@@ -49,6 +51,15 @@ module line_source #(
     logic [255:0] beat;
     int unsigned  seq;
 
+    // the data beat may follow its header after a few idle cycles
+    if (beat_kind == BEAT_HEADER && split_left == 0 && valid && $urandom_range(99) < line_split_percent[SLICE]) begin
+      split_left = 1 + $urandom_range(2);
+    end
+    if (beat_kind == BEAT_HEADER && split_left > 0) begin
+      split_left--;
+      valid <= 1'b0;
+      return;
+    end
     if (beat_kind == BEAT_HEADER) begin
       beat_kind = BEAT_DATA;
       valid <= 1'b1;

@@ -72,6 +72,10 @@ module plane_model #(
         if (beat != 0) begin
           cut("a new cell started");
         end
+        if (plane_disabled_at[PLANE] >= 0 && longint'(cycle) > plane_disabled_at[PLANE] + 4) begin
+          fail($sformatf("plane %0d: cell started %0d cycles after the plane was disabled", PLANE,
+                         longint'(cycle) - plane_disabled_at[PLANE]));
+        end
         if (plane_waiting[PLANE]) begin
           fail($sformatf("plane %0d: cell sent after a core reset before an answer to the link's request reached it", PLANE));
         end

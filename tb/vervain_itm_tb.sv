@@ -888,8 +888,10 @@ module vervain_itm_tb;
     longint unsigned released;
     longint unsigned fallen;
 
+    // traffic to every port, so that every queue holds cells when the resets fall
     for (int s = 0; s < SLICES; s++) begin
-      pick_ports(s, 32);
+      all_ports(s);
+      line_split_percent[s] = 10;
     end
     for (int p = 0; p < PLANES; p++) begin
       plane_drain_percent[p] = 30;
@@ -1281,13 +1283,18 @@ module vervain_itm_tb;
     // Plane 3 disabled and enabled again at shifted times: a link cell in progress is
     // always finished, which the plane model checks.
     for (int attempt = 0; attempt < 4; attempt++) begin
-      reg_write(dist_address(DIST_CTRL), 32'hf7);
-      cycles(30 + 2 * attempt);
-      reg_write(dist_address(DIST_CTRL), 32'hff);
+      disable_plane(3, 30 + 2 * attempt);
       cycles(40 + 2 * attempt);
     end
 
+    // every plane in turn stops once disabled
+    for (int p = 0; p < PLANES; p++) begin
+      disable_plane(p, 24);
+      cycles(16);
+    end
+
     reg_write(dist_address(DIST_CTRL), 32'hfe);
+    plane_disabled_at[0] = longint'(cycle);
     cycles(300);
 
     // Ingress disabled while line 1 is sending: the cell in progress completes, then ready
@@ -1313,11 +1320,11 @@ module vervain_itm_tb;
     stop_trains();
     cycles(100);
     reg_expect(dist_address(DIST_PLANE_STATUS), 32'(32) << 16, 32'h003f_0000);
-    push_cells(0, 7'd9, 20);
+    push_cells(0, 7'd9, 150);
     push_cells(0, 7'd70, 3);
-    cycles(100);
+    cycles(340);
     reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd9);
-    reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h1_0014, 32'h1_03ff);
+    reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h1_0096, 32'h1_03ff);
     first_seq = board.expect_q[9][0];
     reg_expect(slice_address(0, SLICE_QUEUE_DESCRIPTOR), 32'(board.desc_of[0][first_seq]), 32'hff_ffff);
     reg_read(slice_address(0, SLICE_QUEUE_POINTERS), value);
@@ -1326,14 +1333,41 @@ module vervain_itm_tb;
     end
     reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd70);
     reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h0_0003, 32'h1_03ff);
-    reg_expect(slice_address(0, SLICE_FREE_CELLS), 32'd489, 32'h3ff);
+    reg_expect(slice_address(0, SLICE_FREE_CELLS), 32'd359, 32'h3ff);
+
+    // every other slice's longest held queue, as the bench counts it
+    for (int s = 1; s < SLICES; s++) begin
+      int longest;
+      longest = 0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (board.held(s, q) > board.held(s, longest)) begin
+          longest = q;
+        end
+      end
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'(longest));
+      reg_expect(slice_address(s, SLICE_QUEUE_LENGTH),
+                 32'(board.held(s, longest)) | ((board.held(s, longest) >= 8) ? 32'h1_0000 : 32'h0), 32'h1_03ff);
+      if (board.held(s, longest) > 0) begin
+        reg_expect(slice_address(s, SLICE_QUEUE_DESCRIPTOR),
+                   32'(board.desc_of[s][board.held_head(s, longest)]), 32'hff_ffff);
+      end
+    end
 
     reg_write(slice_address(1, SLICE_CTRL), 32'h1);
 
+    plane_disabled_at[0] = -1;
     reg_write(dist_address(DIST_CTRL), 32'hff);
     wait_drained(4000);
     check_counters();
     clear_counters();
+  endtask
+
+  task automatic disable_plane(input int plane, input int hold);
+    reg_write(dist_address(DIST_CTRL), 32'hff & ~(32'h1 << plane));
+    plane_disabled_at[plane] = longint'(cycle);
+    cycles(hold);
+    plane_disabled_at[plane] = -1;
+    reg_write(dist_address(DIST_CTRL), 32'hff);
   endtask
 
   // orphan beats are dropped and counted, and the cells around them arrive whole
@@ -1362,8 +1396,10 @@ module vervain_itm_tb;
         fail($sformatf("line %0d sent %0d orphan beats, expected 9", s, line_orphans[s]));
       end
     end
+    // cells whose data beat follows the header after idle cycles are not orphans
     for (int s = 0; s < SLICES; s++) begin
       pick_ports(s, 20);
+      line_split_percent[s] = 30;
     end
     start_trains(20, 10);
     cycles(1000);
@@ -1420,7 +1456,7 @@ module vervain_itm_tb;
     // one cell per queue per frame
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < 400; i++) begin
-        push_cells(s, 7'(5 * s + 3 * (i % ports_per_slice[s])), 1);
+        push_cells(s, 7'((37 * s + 11 * (i % ports_per_slice[s])) % PORTS), 1);
         if (i % 37 == 36) begin
           push_idle(s, 1);
         end
@@ -1432,7 +1468,7 @@ module vervain_itm_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int t = 0; t < 16; t++) begin
         push_idle(s, 48 + t);
-        push_cells(s, 7'(100 + (t % 3)), lengths[t % 5]);
+        push_cells(s, 7'((17 * (t / 2) + 40 * s) % PORTS), lengths[t % 5]);
       end
     end
     wait_drained(6000);
@@ -1442,9 +1478,9 @@ module vervain_itm_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int gap = 0; gap < 24; gap++) begin
         push_idle(s, 40);
-        push_cells(s, 7'(60 + s), 8);
+        push_cells(s, 7'((29 * gap + 5 * s + 1) % PORTS), 8);
         push_idle(s, gap);
-        push_cells(s, 7'(60 + s), 1);
+        push_cells(s, 7'((29 * gap + 5 * s + 1) % PORTS), 1);
       end
     end
     wait_drained(8000);
@@ -1454,7 +1490,7 @@ module vervain_itm_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int t = 0; t < 17; t++) begin
         push_idle(s, 61);
-        push_cells(s, 7'(70 + s), 2);
+        push_cells(s, 7'((13 * t + 3 * s + 7) % PORTS), 2);
       end
     end
     wait_drained(6000);
