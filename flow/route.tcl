@@ -59,6 +59,22 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Nets that the repair changed are routed again at the end of each round, and in a
+# crowded region (the distributor's crossbar) they can come out far longer than the
+# repair assumed. Up to three more rounds follow while setup or hold fails.
+for {set round 0} {$round < 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup_margin 10 -hold_margin 12
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $report
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report
