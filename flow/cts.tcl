@@ -49,10 +49,12 @@ foreach iterm [$root getITerms] {
 }
 
 # Tree of RVT buffers up to BUFx12. A slew of 60 ps at SS stays near 40 ps at TT,
-# under the sign-off limit of 60 ps there.
+# under the sign-off limit of 60 ps there. Clusters span at most 40 um: in the slice's
+# 14 um SRAM channels the builder had strung 22 registers along 85 um of one leaf,
+# whose far pins saw 83 ps at TT.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 20 -max_slew 60
+  -max_skew 20 -max_slew 60 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 
 # Each held pin joins the leaf whose driver stands nearest to it. Only leaves that
