@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-function ci-model ci-flow ci-equivalence ci-floorplan ci-early
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_STEPS) ci-early-slice ci-early-distributor ci-early-top
 
