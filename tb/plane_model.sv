@@ -17,6 +17,7 @@ module plane_model #(
   logic [31:0]  channel [$];
   bit           channel_answer [$];
   bit           request_since_reset;
+  bit           powered_up;
   int           beat;
   logic [127:0] beats [4];
   logic [2:0]   segment;
@@ -25,6 +26,7 @@ module plane_model #(
     status = '0;
     pending_return = 0;
     request_since_reset = 0;
+    powered_up = 0;
     beat = 0;
     segment = '0;
     plane_occupancy[PLANE] = 0;
@@ -65,65 +67,70 @@ module plane_model #(
     if (core_held) begin
       plane_waiting[PLANE] = 1;
       request_since_reset = 0;
+      powered_up = 1;
     end
 
-    if (link_valid === 1'b1) begin
-      if (link_first === 1'b1) begin
-        if (beat != 0) begin
-          cut("a new cell started");
-        end
-        if (plane_disabled_at[PLANE] >= 0 && longint'(cycle) > plane_disabled_at[PLANE] + 4) begin
-          fail($sformatf("plane %0d: cell started %0d cycles after the plane was disabled", PLANE,
-                         longint'(cycle) - plane_disabled_at[PLANE]));
-        end
-        if (plane_waiting[PLANE]) begin
-          fail($sformatf("plane %0d: cell sent after a core reset before an answer to the link's request reached it", PLANE));
-        end
-        if (plane_occupancy[PLANE] >= plane_capacity[PLANE]) begin
-          fail($sformatf("plane %0d: buffer overflow (%0d cells held, room for %0d)",
-                         PLANE, plane_occupancy[PLANE], plane_capacity[PLANE]));
-        end
-        beats[0] = link_data;
-        beat = 1;
-      end else if (beat == 0) begin
-        fail($sformatf("plane %0d: link beat without a first beat", PLANE));
-      end else begin
-        beats[beat] = link_data;
-        beat++;
-        if (beat == 4) begin
-          beat = 0;
-          plane_occupancy[PLANE]++;
-          board.cell_arrived(PLANE, {beats[1], beats[0]}, {beats[3], beats[2]});
-        end
-      end
-    end else begin
-      if ((link_valid !== 1'b0 || $isunknown(link_first)) && !reset_window) begin
-        fail($sformatf("plane %0d: link control unknown (valid %b first %b)", PLANE, link_valid, link_first));
-      end
-      if (beat != 0) begin
-        cut("valid fell");
-      end
-      if (link_first === 1'b1) begin
-        plane_requests[PLANE]++;
-        plane_request_gap[PLANE] = longint'(cycle) - plane_last_request[PLANE];
-        plane_last_request[PLANE] = longint'(cycle);
-        request_since_reset = 1;
-        if (link_data !== '0) begin
-          fail($sformatf("plane %0d: credit request with data %h", PLANE, link_data));
-        end
-        if (plane_skip_requests[PLANE] > 0) begin
-          plane_skip_requests[PLANE]--;
+    // Until the first reset has settled the link pins hold whatever state the design
+    // powered up in, so nothing is judged there.
+    if (powered_up) begin
+      if (link_valid === 1'b1) begin
+        if (link_first === 1'b1) begin
+          if (beat != 0) begin
+            cut("a new cell started");
+          end
+          if (plane_disabled_at[PLANE] >= 0 && longint'(cycle) > plane_disabled_at[PLANE] + 4) begin
+            fail($sformatf("plane %0d: cell started %0d cycles after the plane was disabled", PLANE,
+                           longint'(cycle) - plane_disabled_at[PLANE]));
+          end
+          if (plane_waiting[PLANE]) begin
+            fail($sformatf("plane %0d: cell sent after a core reset before an answer to the link's request reached it", PLANE));
+          end
+          if (plane_occupancy[PLANE] >= plane_capacity[PLANE]) begin
+            fail($sformatf("plane %0d: buffer overflow (%0d cells held, room for %0d)",
+                           PLANE, plane_occupancy[PLANE], plane_capacity[PLANE]));
+          end
+          beats[0] = link_data;
+          beat = 1;
+        end else if (beat == 0) begin
+          fail($sformatf("plane %0d: link beat without a first beat", PLANE));
         end else begin
-          answer_due.push_back(longint'(cycle) + plane_answer_delay[PLANE] > plane_answer_after[PLANE]
-                               ? longint'(cycle) + plane_answer_delay[PLANE] : plane_answer_after[PLANE]);
+          beats[beat] = link_data;
+          beat++;
+          if (beat == 4) begin
+            beat = 0;
+            plane_occupancy[PLANE]++;
+            board.cell_arrived(PLANE, {beats[1], beats[0]}, {beats[3], beats[2]});
+          end
         end
-        plane_request_open[PLANE] = answer_due.size() > 0;
+      end else begin
+        if ((link_valid !== 1'b0 || $isunknown(link_first)) && !reset_window) begin
+          fail($sformatf("plane %0d: link control unknown (valid %b first %b)", PLANE, link_valid, link_first));
+        end
+        if (beat != 0) begin
+          cut("valid fell");
+        end
+        if (link_first === 1'b1) begin
+          plane_requests[PLANE]++;
+          plane_request_gap[PLANE] = longint'(cycle) - plane_last_request[PLANE];
+          plane_last_request[PLANE] = longint'(cycle);
+          request_since_reset = 1;
+          if (link_data !== '0) begin
+            fail($sformatf("plane %0d: credit request with data %h", PLANE, link_data));
+          end
+          if (plane_skip_requests[PLANE] > 0) begin
+            plane_skip_requests[PLANE]--;
+          end else begin
+            answer_due.push_back(longint'(cycle) + plane_answer_delay[PLANE] > plane_answer_after[PLANE]
+                                 ? longint'(cycle) + plane_answer_delay[PLANE] : plane_answer_after[PLANE]);
+          end
+          plane_request_open[PLANE] = answer_due.size() > 0;
+        end
       end
-    end
 
-    if (plane_drain[PLANE] && plane_occupancy[PLANE] > 0 && $urandom_range(99) < plane_drain_percent[PLANE]) begin
-      plane_occupancy[PLANE]--;
-      pending_return++;
+      if (plane_drain[PLANE] && plane_occupancy[PLANE] > 0 && $urandom_range(99) < plane_drain_percent[PLANE]) begin
+        plane_occupancy[PLANE]--;
+        pending_return++;
+      end
     end
   end
 
