@@ -63,7 +63,9 @@
   "spec": "doc/specification.rst",
   "model": "model/itm_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x34"
   ],
   "platform": "asap7",
   "flow": {

@@ -64,7 +64,8 @@
   "model": "model/itm_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {
