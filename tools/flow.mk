@@ -95,21 +95,16 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# The utilization is kept in a file that changes only with its value, so that an
-# edit elsewhere in this file rebuilds no layout
+# The utilization is kept in a file, rewritten as the make files are read and only
+# when its value changes, so that an edit elsewhere in this file rebuilds no layout
 SIZES_SETTING := $(BUILD)/flow/distributor_utilization
-
-$(SIZES_SETTING): FORCE
-	@mkdir -p $(@D)
-	@echo $(DISTRIBUTOR_UTILIZATION) | cmp -s - $@ || echo $(DISTRIBUTOR_UTILIZATION) > $@
+$(shell mkdir -p $(BUILD)/flow && { echo $(DISTRIBUTOR_UTILIZATION) | cmp -s - $(SIZES_SETTING) || \
+  echo $(DISTRIBUTOR_UTILIZATION) > $(SIZES_SETTING); })
 
 $(SIZES): flow/sizes.py flow/cells.py $(SIZES_SETTING) $(BUILD)/itm_slice/synth.v $(BUILD)/itm_distributor/synth.v
 	@mkdir -p $(@D)
 	$(PYTHON) flow/sizes.py --slice $(BUILD)/itm_slice/synth.v --distributor $(BUILD)/itm_distributor/synth.v \
 	  --distributor-utilization $$(cat $(SIZES_SETTING)) -o $@
-
-.PHONY: FORCE
-FORCE:
 
 # Check for every landing: the slice through placement, then its placed netlist
 # proved equal to the RTL. eqcheck refuses paths through links and inputs in its
