@@ -49,17 +49,18 @@ foreach iterm [$root getITerms] {
 }
 
 # Tree of RVT buffers up to BUFx12. A slew of 60 ps at SS stays near 40 ps at TT,
-# under the sign-off limit of 60 ps there. Clusters span at most 40 um: in the slice's
-# 14 um SRAM channels the builder had strung 22 registers along 85 um of one leaf,
-# whose far pins saw 83 ps at TT.
+# under the sign-off limit of 60 ps there.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 20 -max_slew 60 -sink_clustering_max_diameter 40
+  -max_skew 20 -max_slew 60
 set_propagated_clock [all_clocks]
 
 # Each held pin joins the leaf whose driver stands nearest to it. Only leaves that
 # reach the root through buffers alone qualify: a leaf behind a clock gate would
-# stop the SRAM's clock whenever that gate closes.
+# stop the SRAM's clock whenever that gate closes. An SRAM clock pin loads its leaf
+# with 25 fF, as much as 40 register pins, so a leaf takes one SRAM at most and its
+# driver goes to the largest tree buffer. Two SRAMs on one BUFx6f leaf had left its
+# registers at 126 ps of slew at TT.
 proc clock_leaf_ungated {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $root} {
@@ -102,14 +103,16 @@ foreach inst [$block getInsts] {
     dict set leaves [$net getName] $net
   }
 }
-if {[dict size $leaves] == 0} {
+if {[llength $held] > 0 && [dict size $leaves] == 0} {
   error "clock tree: no ungated register leaf to hang the SRAMs on"
 }
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach iterm $held {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
+  set best_driver ""
   set best_distance 1e12
   dict for {name net} $leaves {
     foreach driver [$net getITerms] {
@@ -120,11 +123,14 @@ foreach iterm $held {
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance < $best_distance} {
         set best $net
+        set best_driver [$driver getInst]
         set best_distance $distance
       }
     }
   }
   $iterm connect $best
+  $best_driver swapMaster $leaf_master
+  set leaves [dict remove $leaves [$best getName]]
   puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
