@@ -31,9 +31,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 supply pins take vias from the M7 straps above them
+# Partitions: their M6 supply pins take vias from the M7 straps above them. The
+# top's own straps stop 1 um short of them: ending 0.19 um away, the M6 straps left
+# no room for wires to reach the slices' M6 pins at the west edge.
 define_pdn_grid -name partitions -macro -cells {itm_slice itm_distributor} -voltage_domains CORE \
-  -grid_over_boundary
+  -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -72,8 +72,10 @@ set north [concat s_axi_awvalid s_axi_awready [port_bits s_axi_awaddr] [port_bit
   s_axi_arvalid s_axi_arready [port_bits s_axi_araddr] [port_bits s_axi_arprot] \
   s_axi_rvalid s_axi_rready [port_bits s_axi_rdata] [port_bits s_axi_rresp] axi_clk axi_rst_n]
 set south [concat clk rst_n scan_en test_mode [port_bits scan_in] [port_bits scan_out]]
+# These pins take M3, which carries no supply strap: on M5 their wires ended beside
+# the ends of the M5 straps and broke the spacing there.
 set pin_step 0.4
 set half [expr {[llength $north] * $pin_step / 2.0}]
-place_pins_along [spread $north [expr {$channel_middle - $half}] [expr {$channel_middle + $half}]] top {M5 M7}
+place_pins_along [spread $north [expr {$channel_middle - $half}] [expr {$channel_middle + $half}]] top M3
 set half [expr {[llength $south] * $pin_step / 2.0}]
-place_pins_along [spread $south [expr {$channel_middle - $half}] [expr {$channel_middle + $half}]] bottom {M5 M7}
+place_pins_along [spread $south [expr {$channel_middle - $half}] [expr {$channel_middle + $half}]] bottom M3
