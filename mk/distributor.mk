@@ -6,7 +6,7 @@ DISTRIBUTOR_RTL := rtl/distributor/frame_scheduler.sv rtl/distributor/plane_cros
   rtl/distributor/plane_fifo.sv rtl/distributor/link_sender.sv rtl/distributor/status_receiver.sv \
   rtl/distributor/backlog_merge.sv rtl/distributor/distributor_regs.sv rtl/distributor/itm_distributor.sv
 DISTRIBUTOR_UNIT_FILES := rtl/common/itm_pkg.sv rtl/common/sram_64x256.sv rtl/common/clock_gate.sv \
-  rtl/models/fakeram7_64x256.sv tests/unit/distributor_icg_model.sv $(DISTRIBUTOR_RTL) \
+  rtl/models/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv $(DISTRIBUTOR_RTL) \
   tests/unit/itm_distributor_tb.sv
 
 .PHONY: distributor-unit distributor-lint distributor-verilator distributor-sim
@@ -20,7 +20,7 @@ $(DISTRIBUTOR_UNIT)/files.f: $(DISTRIBUTOR_UNIT_FILES) mk/distributor.mk
 distributor-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module itm_distributor \
 	  rtl/common/itm_pkg.sv rtl/common/sram_64x256.sv rtl/common/clock_gate.sv \
-	  rtl/models/fakeram7_64x256.sv tests/unit/distributor_icg_model.sv $(DISTRIBUTOR_RTL) \
+	  rtl/models/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_R.sv $(DISTRIBUTOR_RTL) \
 	  -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
 
 distributor-verilator: $(DISTRIBUTOR_UNIT)/files.f

@@ -3,8 +3,10 @@
 SCAN_OUT := $(BUILD)/scan
 # Folder holding the stitched levels as LEVEL/place.v and LEVEL/scan_chains.tsv
 SCAN_FROM ?= $(BUILD)
-SCAN_PREPARE := scripts/scan_shift_sim.py tests/scan/icg_model.sv
-X_PREPARE := scripts/x_after_reset.py scripts/scan_shift_sim.py tests/scan/icg_model.sv tests/scan/x_after_reset_tb.sv
+SCAN_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x128.sv tb/cells/fakeram7_256x34.sv \
+  rtl/models/fakeram7_64x256.sv
+SCAN_PREPARE := scripts/scan_shift_sim.py $(SCAN_MODELS)
+X_PREPARE := scripts/x_after_reset.py $(SCAN_PREPARE) tests/scan/x_after_reset_tb.sv
 
 .PHONY: scan scan-shift scan-shift-top x-after-reset
 

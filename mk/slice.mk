@@ -1,4 +1,4 @@
-# Slice unit test: itm_slice alone with the unit tests' macro and clock-gate models, run in Verilator and
+# Slice unit test: itm_slice alone with the macro and clock-gate models of tb/cells, run in Verilator and
 # in the project's four-state simulator (the make function `simulate` from the tools' make include,
 # called with the top module, a file list and a work folder)
 SLICE_UNIT := $(BUILD)/slice_unit
@@ -15,9 +15,9 @@ SLICE_UNIT_FILES := \
   rtl/slice/frame_builder.sv \
   rtl/slice/slice_regs.sv \
   rtl/slice/itm_slice.sv \
-  tests/unit/slice_icg_model.sv \
-  tests/unit/fakeram_256x128_model.sv \
-  tests/unit/fakeram7_256x34_model.sv \
+  tb/cells/ICGx1_ASAP7_75t_R.sv \
+  tb/cells/fakeram_256x128.sv \
+  tb/cells/fakeram7_256x34.sv \
   tests/unit/itm_slice_tb.sv
 
 .PHONY: slice-unit slice-unit-verilator slice-unit-sim

@@ -20,7 +20,7 @@ TOP_UNIT_DISTRIBUTOR_FILES := $(TOP_UNIT_RTL) \
   rtl/common/clock_gate.sv \
   rtl/common/sram_64x256.sv \
   rtl/models/fakeram7_64x256.sv \
-  tests/unit/distributor_icg_model.sv \
+  tb/cells/ICGx1_ASAP7_75t_R.sv \
   $(sort $(wildcard rtl/distributor/*.sv)) \
   tests/unit/vervain_itm_regs_tb.sv
 

@@ -18,9 +18,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Models written by hand: the clock gate, and the macros, whose Liberty has no function
 HAND_MODELS = {
-    "ICGx1_ASAP7_75t_R": "tests/scan/icg_model.sv",
-    "fakeram_256x128": "tests/unit/fakeram_256x128_model.sv",
-    "fakeram7_256x34": "tests/unit/fakeram7_256x34_model.sv",
+    "ICGx1_ASAP7_75t_R": "tb/cells/ICGx1_ASAP7_75t_R.sv",
+    "fakeram_256x128": "tb/cells/fakeram_256x128.sv",
+    "fakeram7_256x34": "tb/cells/fakeram7_256x34.sv",
     "fakeram7_64x256": "rtl/models/fakeram7_64x256.sv",
 }
 

@@ -1,4 +1,4 @@
-// Behavioural clock gate for simulation: latch open while CLK is low, then AND
+// Kit clock gate, whose Liberty gives a state table but no function
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -8,6 +8,7 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latched;
 
+  // enable latched while the clock is low
   always_latch begin
     if (!CLK) begin
       enable_latched = ENA | SE;

@@ -1,4 +1,4 @@
-// Simulation model of the 256x34 macro: read-first single port, plain writes
+// Model of the 256x34 macro with plain writes, since the kit's model ORs a write into the old word
 module fakeram7_256x34 (
   output logic [33:0] rd_out,
   input  logic [7:0]  addr_in,

@@ -1,4 +1,4 @@
-// Simulation model of the 256x128 macro: read-first single port, plain writes
+// Model of the 256x128 macro with plain writes, since the kit's model ORs a write into the old word
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
