@@ -16,4 +16,10 @@ b387ec7          itm_distributor global route +110.9  0     --     0         -- 
 485d109          itm_distributor placement    +110.9  0     -5.3   0         --    --          first_placement.rst
 485d109          vervain_itm     placement    +167.3  0     -3.7   0         --    --          first_placement.rst
 810e429          itm_slice       sign-off     +55.4   0     +9.5   0         1     6,280       slice_first_signoff.rst
+768184e          itm_slice       route        +52.8   0     +8.4   0         0     6,823       slice_link_seam.rst
+4b568b7          itm_slice       sign-off     +76.3   0     +4.7   0         0     6,853       slice_link_seam.rst
+cd2e898          itm_distributor route        -307    --    --     135       205k  --          distributor_read_side.rst
+3479e75          itm_distributor global route -211.4  --    +8.5   0         --    --          distributor_read_side.rst
+7678b3f          itm_distributor route        +30.0   0     +7.8   0         23k   5,222       distributor_read_side.rst
+737d170          vervain_itm     route        --      --    --     0         0     --          top_grid_and_pins.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
