@@ -1182,6 +1182,16 @@ module vervain_itm_tb;
 
     reg_expect(TOP_BASE + TOP_ID, ID_VALUE);
     reg_expect(TOP_BASE + TOP_SCRATCH, 32'h0);
+
+    // every queue index at its reset value, then each bit written both ways
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(slice_address(s, SLICE_QUEUE_INDEX), 32'h0);
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'h55);
+      reg_expect(slice_address(s, SLICE_QUEUE_INDEX), 32'h55);
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'h2a);
+      reg_expect(slice_address(s, SLICE_QUEUE_INDEX), 32'h2a);
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'h0);
+    end
     reg_read(TOP_BASE + TOP_AXI_ERRORS, errors_before);
     reg_write(TOP_BASE + TOP_SCRATCH, 32'ha5a5_1234);
     reg_expect(TOP_BASE + TOP_SCRATCH, 32'ha5a5_1234);
