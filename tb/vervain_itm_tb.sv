@@ -1174,6 +1174,7 @@ module vervain_itm_tb;
   // register map, responses and the AW and W timing
   task automatic run_regs();
     logic [31:0] value;
+    logic [6:0]  single [SLICES][$];
     logic [31:0] errors_before;
     logic [1:0]  resp;
     bit          done;
@@ -1364,6 +1365,37 @@ module vervain_itm_tb;
     end
 
     reg_write(slice_address(1, SLICE_CTRL), 32'h1);
+
+    // A queue of one cell has that cell as both head and tail. Two such queues of a slice
+    // hold different cells, so a head field that stays at one value shows.
+    for (int s = 0; s < SLICES; s++) begin
+      single[s].delete();
+      for (int q = PORTS - 1; q >= 0 && single[s].size() < 2; q--) begin
+        if (board.queued(s, q) == 0) begin
+          single[s].push_back(7'(q));
+          push_cells(s, 7'(q), 1);
+        end
+      end
+    end
+    cycles(60);
+    for (int s = 0; s < SLICES; s++) begin
+      logic [8:0] tail [2];
+      for (int i = 0; i < 2; i++) begin
+        reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'(single[s][i]));
+        reg_expect(slice_address(s, SLICE_QUEUE_LENGTH), 32'h1, 32'h1_03ff);
+        reg_expect(slice_address(s, SLICE_QUEUE_DESCRIPTOR),
+                   32'(board.desc_of[s][board.expect_q[s * PORTS + single[s][i]][0]]), 32'hff_ffff);
+        reg_read(slice_address(s, SLICE_QUEUE_POINTERS), value);
+        if (value[8:0] !== value[24:16]) begin
+          fail($sformatf("slice %0d: queue %0d holds one cell but reads head %0d and tail %0d",
+                         s, single[s][i], value[8:0], value[24:16]));
+        end
+        tail[i] = value[24:16];
+      end
+      if (tail[0] == tail[1]) begin
+        fail($sformatf("slice %0d: queues %0d and %0d both hold cell %0d", s, single[s][0], single[s][1], tail[0]));
+      end
+    end
 
     plane_disabled_at[0] = -1;
     reg_write(dist_address(DIST_CTRL), 32'hff);
