@@ -1536,6 +1536,17 @@ module vervain_itm_tb;
       end
     end
     wait_drained(6000);
+
+    // A 16-cell train at line rate to every queue in turn. The slice holds no other cell when
+    // a train begins, so its queue is granted by the cycle of its last enqueue, and every queue
+    // of every slice meets a grant and an enqueue in one cycle.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        push_cells(s, 7'(i + 32 * s), 16);
+        push_idle(s, 18);
+      end
+    end
+    wait_drained(8000);
     check_counters();
   endtask
 
