@@ -676,9 +676,9 @@ sends as many cells as arrive. The reference model checks the bound directly and
 at line rate with 256 and 512 cells.
 
 The ``workload`` run measures the figure in steady state, after a warm-up. The links send
-nothing for the first 1,024 cycles after reset (see the credit rule in doc/interface.rst), and
-the bench's planes answer a credit request no earlier than cycle 950 after it, so every slice
-holds well over 224 cells before the first cell leaves. Random trains alone would take more
+nothing until their first credit request has been answered, more than 1,024 cycles after
+reset (see the credit rule in doc/interface.rst), so every slice holds well over 224 cells
+before the first cell leaves. Random trains alone would take more
 than 40,000 cycles to build that backlog, which is too long for a bench run.
 
 Traffic spread over all 128 ports is different. It can leave a 7-cell remainder in every
