@@ -114,27 +114,46 @@ repeaters and hold buffers, while the western half of the crossbar region stood 
 
 Two further tries did not help:
 
-=============================================== ============ ==================
-Try                                             Die >100%    Router after 12 rounds
-=============================================== ============ ==================
-as above (read side east, 45%)                  29.0%        23,438 (stopped)
-plus a 40% density cap on the crossbar region   26.8%        27,745
-same as above at 40% utilization (100.0 um)     22.4%        not routed
-=============================================== ============ ==================
+=============================================== ============ =======================
+Try                                             Die >100%    Router markers
+=============================================== ============ =======================
+as above (read side east, 45%)                  29.0%        23,438, router stopped
+plus a 40% density cap on the crossbar region   26.8%        27,745 after 12 rounds
+read side east at 40% utilization (100.0 um)    22.4%        59,170 after 8 rounds
+read side east, SRAM clock leaves of their own  30.9%        2,749, router rests
+=============================================== ============ =======================
+
+The clock-tree change that gives each SRAM clock pin a leaf of its own (made for the
+slice's clock slew) also changed the distributor, whose eight FIFO clock pins had shared
+leaves. On the same floorplan the detailed router then fell from 58,888 to 1,241 markers
+in ten rounds and rested at 2,749 after 24::
+
+    [WARNING DRT-9976] 3 start(s) in a row left 2749 violations or more, and the router rests.
+
+Timing on that route's extracted wires is met, +14.5 ps setup at SS and +12.2 ps hold at
+FF, on 17,689 um2 (cells 5,240 um2 and macros, 50% of the core). Most of what is left lies
+at mid-height in front of the FIFO faces (x = 20 to 50 um,
+y = 175 to 225 um), where the register bus, clock, reset and scan pins enter the west edge
+and the register slave, the scheduler and the crossbar selects gather, and most of it is
+end-of-line keep-out on M2 to M5 and shorts on M6.
 
 The density cap spread the crossbar cells evenly (10 to 21% in every column) but added
 wire, and the count did not fall faster. It was taken back. At 40% utilization the
-distributor is 100.0 x 404.4 um and the die 559.5 x 430.3 um; its global route was clearly
-better, but it missed timing at the routing stage's first round in the same way, and there
-was no time left to route it in detail.
+distributor is 100.0 x 404.4 um and the die 559.5 x 430.3 um. Its global route was better
+and met timing after the repair rounds (+19.5 ps setup, +12.3 ps hold), but its detailed
+routing fell no faster than at 45%, with the markers in the same place in front of the
+faces. It was stopped after 8 rounds. It ran with the earlier clock tree, so it compares
+with the first row, not the last, and a wider crossbar region alone did not make the
+distributor route there.
 
 What is still open
 ------------------
 
-Every layer of the crossbar region west of the FIFOs is about 70% used, mostly by the
-1,024 bits of the four slice buses, which reach all eight planes and so run the full
-height. The plan puts them on M3 there and on M5 across the whole width, but every plane
-multiplexer takes all 1,024 bits, so they cannot move over the FIFO column without 1,024 M6
-taps a plane. The distributor does not route clean at 45%. A wider crossbar region (the
-40% run above gives the figures) or a register stage on the buses per half of the column
-are the two ways left, and both change the plan.
+The distributor does not route clean yet, so it has no extracted views and the top could
+not be routed on them. Every layer of the crossbar region west of the FIFOs is about 70%
+used, mostly by the 1,024 bits of the four slice buses, which reach all eight planes and
+so run the full height, and the multiplexers that take them sit in front of the pin faces.
+The last markers gather at mid-height, where the control logic joins that crowd. The next
+steps are to keep the register slave, the scheduler and the crossbar selects out of the
+10 um in front of the faces at mid-height, and, failing that, a register stage on the
+slice buses per half of the column, which changes the RTL and the plan's latency count.
