@@ -1550,10 +1550,18 @@ module vervain_itm_tb;
     check_counters();
   endtask
 
+  function automatic int fill_port(input int slice);
+    return (19 + 40 * slice) % PORTS;
+  endfunction
+
   // all 512 cells into one queue
   task automatic run_fill512();
+    logic [31:0] value;
+    logic [31:0] sent;
+    logic [31:0] length;
     int low;
     int waited;
+    int level;
     set_drain(0);
     push_cells(0, 7'd77, 900);
     low = 0;
@@ -1569,6 +1577,49 @@ module vervain_itm_tb;
     reg_expect(slice_address(0, SLICE_FREE_CELLS), 32'd0, 32'h3ff);
     reg_write(slice_address(0, SLICE_QUEUE_INDEX), 32'd77);
     reg_expect(slice_address(0, SLICE_QUEUE_LENGTH), 32'h1_0200, 32'h1_03ff);
+
+    // Each other slice fills one queue too, and frames leave until every plane FIFO holds 32
+    // cells. Nothing moves after that, so each queue's length is its cells in less the cells
+    // its slice sent. With 500 cells in and a few frames out, the length sets bits 6 to 8.
+    for (int s = 1; s < SLICES; s++) begin
+      push_cells(s, 7'(fill_port(s)), 500);
+    end
+    cycles(1000);
+    waited = 0;
+    do begin
+      cycles(16);
+      waited++;
+      level = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        reg_read(dist_address(DIST_PLANE_STATUS + 12'(4*p)), value);
+        level += int'(value[21:16]);
+      end
+    end while (level != 32 * PLANES && waited < 20);
+    if (level != 32 * PLANES) begin
+      fail($sformatf("plane FIFOs hold %0d cells in all with every slice full, expected %0d", level, 32 * PLANES));
+    end
+    cycles(40);
+    for (int s = 1; s < SLICES; s++) begin
+      if (!line_idle(s) || board.entered_count[s] != 500) begin
+        fail($sformatf("line %0d took %0d of its 500 cells", s, board.entered_count[s]));
+      end
+      reg_read(slice_address(s, SLICE_CELLS_OUT), sent);
+      length = board.entered_count[s] - sent;
+      note($sformatf("slice %0d holds %0d cells in queue %0d", s, length, fill_port(s)));
+      if (length < 448 || length > 500) begin
+        fail($sformatf("slice %0d sent %0d cells with the plane links stalled, expected at most 52", s, sent));
+      end
+      reg_expect(slice_address(s, SLICE_FREE_CELLS), 32'd512 - length, 32'h3ff);
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'(fill_port(s)));
+      reg_expect(slice_address(s, SLICE_QUEUE_LENGTH), 32'h1_0000 | length, 32'h1_03ff);
+      reg_expect(slice_address(s, SLICE_QUEUE_DESCRIPTOR),
+                 32'(board.desc_of[s][board.expect_q[s * PORTS + fill_port(s)][sent]]), 32'hff_ffff);
+      reg_read(slice_address(s, SLICE_QUEUE_POINTERS), value);
+      if (value[8:0] == value[24:16]) begin
+        fail($sformatf("slice %0d: queue %0d holds %0d cells but head and tail are both %0d",
+                       s, fill_port(s), length, value[8:0]));
+      end
+    end
     set_drain(1);
     wait_drained(6000);
 
