@@ -121,6 +121,7 @@ as above (read side east, 45%)                  29.0%        23,438, router stop
 plus a 40% density cap on the crossbar region   26.8%        27,745 after 12 rounds
 read side east at 40% utilization (100.0 um)    22.4%        59,170 after 8 rounds
 read side east, SRAM clock leaves of their own  30.9%        2,749, router rests
+as the last, cells 12 um clear at mid-height    --           65,961 after 9 rounds
 =============================================== ============ =======================
 
 The clock-tree change that gives each SRAM clock pin a leaf of its own (made for the
@@ -153,7 +154,9 @@ The distributor does not route clean yet, so it has no extracted views and the t
 not be routed on them. Every layer of the crossbar region west of the FIFOs is about 70%
 used, mostly by the 1,024 bits of the four slice buses, which reach all eight planes and
 so run the full height, and the multiplexers that take them sit in front of the pin faces.
-The last markers gather at mid-height, where the control logic joins that crowd. The next
-steps are to keep the register slave, the scheduler and the crossbar selects out of the
-10 um in front of the faces at mid-height, and, failing that, a register stage on the
-slice buses per half of the column, which changes the RTL and the plan's latency count.
+The last markers gather at mid-height, where the control logic joins that crowd. Keeping cells
+12 um clear of the faces over the middle 60 um of height (last row of the table) only
+moved them into the neighbouring rows, and the router fell more slowly than without it, so
+it was stopped and taken back. What is left is a register stage on the slice buses per
+half of the column, which changes the RTL and adds one edge to the cell latency (6 of
+the bound of 8), and is for the plan to decide.
