@@ -155,8 +155,8 @@ not be routed on them. Every layer of the crossbar region west of the FIFOs is a
 used, mostly by the 1,024 bits of the four slice buses, which reach all eight planes and
 so run the full height, and the multiplexers that take them sit in front of the pin faces.
 The last markers gather at mid-height, where the control logic joins that crowd. Keeping cells
-12 um clear of the faces over the middle 60 um of height (last row of the table) only
-moved them into the neighbouring rows, and the router fell more slowly than without it, so
-it was stopped and taken back. What is left is a register stage on the slice buses per
+12 um clear of the faces over the middle 60 um of height (last row of the table) did not
+help: the router's count fell more slowly than without it, so the run was stopped and the
+blockage taken back. What is left is a register stage on the slice buses per
 half of the column, which changes the RTL and adds one edge to the cell latency (6 of
 the bound of 8), and is for the plan to decide.
