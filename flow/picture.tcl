@@ -24,4 +24,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1600 $::env(FLOW_IMAGE)
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+save_image -width $width $::env(FLOW_IMAGE)
