@@ -57,7 +57,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=spread128",
+      "+test=light",
+      "+test=backlog",
+      "+test=credit",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=regs",
+      "+test=orphan",
+      "+test=bad_status",
+      "+test=one_per_frame",
+      "+test=fill512"
     ]
   },
   "spec": "doc/specification.rst",
