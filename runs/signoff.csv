@@ -1,5 +1,6 @@
 name,figure,value
 itm_slice,bench_slice_cells_per_kcycle,500
+itm_slice,bench_spread_cells_per_kcycle,500
 itm_slice,cell_area_um2,6714.89
 itm_slice,core_area_um2,33330.5
 itm_slice,die_area_um2,33828.8
