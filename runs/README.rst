@@ -23,4 +23,5 @@ cd2e898          itm_distributor route        -307    --    --     135       205
 7678b3f          itm_distributor route        +30.0   0     +7.8   0         23k   5,222       distributor_read_side.rst
 737d170          vervain_itm     route        --      --    --     0         0     --          top_grid_and_pins.rst
 4b568b7          itm_distributor route        +14.5   0     +12.2  0         2,749 5,240       distributor_read_side.rst
+4b568b7          itm_slice       sign-off     +76.3   0     +4.7   0         0     6,715       slice_whole_signoff.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
