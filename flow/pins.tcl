@@ -59,7 +59,7 @@ proc place_pins_along {pins edge {layers {M4 M6}}} {
 # East edge of a slice, north to south: plane side, then the register bus, clock,
 # reset and scan in the middle, then frame control and backlog, as {port offset}
 # with offsets from the slice's south edge. The distributor's west edge mirrors the
-# plane and frame groups, so their places are fixed by the contract's widths alone,
+# plane and frame groups, so their places are fixed by the port widths alone,
 # and the middle group spreads over a share of 100 places whatever its width.
 proc slice_plane_pins {} {
   return [concat cell_valid cell_first cell_pad [bus_bits cell_data 256]]
