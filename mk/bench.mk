@@ -1,4 +1,4 @@
-# Top-level testbench: every run in Verilator (bench) and in the four-state simulator (bench-poppy),
+# Top-level testbench: every run in Verilator (bench) and in the four-state simulator (bench-four-state),
 # and the latency simulation (latency). The four-state simulator's command is the function
 # `simulate` of the tools' make include.
 BENCH_OUT := $(BUILD)/bench
@@ -36,7 +36,7 @@ LATENCY_TB := \
 
 VERILATOR_BENCH_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: bench bench-poppy latency latency-verilator latency-poppy
+.PHONY: bench bench-four-state latency latency-verilator latency-four-state
 
 $(BENCH_OUT)/files.f: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) mk/bench.mk
 	@mkdir -p $(@D)
@@ -62,21 +62,21 @@ bench: $(BENCH_OUT)/verilator/vervain_itm_tb
 	echo "bench: all runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	test $$failed -eq 0
 
-$(BENCH_OUT)/poppy.f: $(BENCH_OUT)/files.f
+$(BENCH_OUT)/four_state.f: $(BENCH_OUT)/files.f
 	@{ echo '--timescale 1ns/1ps'; cat $(BENCH_OUT)/files.f; } > $@
 
-bench-poppy: $(BENCH_OUT)/poppy.f
-	@test -n '$(value simulate)' || { echo 'bench-poppy: no simulator command (make function simulate) is defined'; exit 1; }
-	@mkdir -p $(BENCH_OUT)/poppy_runs
+bench-four-state: $(BENCH_OUT)/four_state.f
+	@test -n '$(value simulate)' || { echo 'bench-four-state: no simulator command (make function simulate) is defined'; exit 1; }
+	@mkdir -p $(BENCH_OUT)/four_state_runs
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(call simulate,vervain_itm_tb,$(BENCH_OUT)/poppy.f,$(BENCH_OUT)/poppy,+test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)) \
-	    > $(BENCH_OUT)/poppy_runs/$$run.log 2>&1; \
+	  $(call simulate,vervain_itm_tb,$(BENCH_OUT)/four_state.f,$(BENCH_OUT)/four_state,+test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)) \
+	    > $(BENCH_OUT)/four_state_runs/$$run.log 2>&1; \
 	  status=$$?; \
-	  last=$$(grep -v '^ *$$' $(BENCH_OUT)/poppy_runs/$$run.log | tail -1); \
+	  last=$$(grep -v '^ *$$' $(BENCH_OUT)/four_state_runs/$$run.log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "bench-poppy $$run: pass"; else echo "bench-poppy $$run: FAIL ($$last)"; failed=1; fi; \
-	  grep '^FIGURE' $(BENCH_OUT)/poppy_runs/$$run.log || true; \
+	    echo "bench-four-state $$run: pass"; else echo "bench-four-state $$run: FAIL ($$last)"; failed=1; fi; \
+	  grep '^FIGURE' $(BENCH_OUT)/four_state_runs/$$run.log || true; \
 	done; \
 	test $$failed -eq 0
 
@@ -85,7 +85,7 @@ $(BENCH_OUT)/latency.f: $(BENCH_RTL) $(BENCH_CELLS) $(LATENCY_TB) mk/bench.mk
 	@mkdir -p $(@D)
 	@printf '%s\n' $(addprefix $(ROOT)/,$(BENCH_RTL) $(BENCH_CELLS) $(LATENCY_TB)) > $@
 
-latency: latency-verilator latency-poppy
+latency: latency-verilator latency-four-state
 
 latency-verilator: $(BENCH_OUT)/latency.f
 	verilator $(VERILATOR_BENCH_FLAGS) --top-module latency_tb -Mdir $(BENCH_OUT)/latency_verilator \
@@ -94,9 +94,9 @@ latency-verilator: $(BENCH_OUT)/latency.f
 	$(BENCH_OUT)/latency_verilator/latency_tb +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_OUT)/latency_run.log
 	grep -v '^- ' $(BENCH_OUT)/latency_run.log | tail -1 | grep -qx 'LATENCY PASS'
 
-latency-poppy: $(BENCH_OUT)/latency.f
-	@test -n '$(value simulate)' || { echo 'latency-poppy: no simulator command (make function simulate) is defined'; exit 1; }
-	@{ echo '--timescale 1ns/1ps'; cat $(BENCH_OUT)/latency.f; } > $(BENCH_OUT)/latency_poppy.f
-	$(call simulate,latency_tb,$(BENCH_OUT)/latency_poppy.f,$(BENCH_OUT)/latency_poppy,+period_ns=$(BENCH_PERIOD_NS)) \
-	  | tee $(BENCH_OUT)/latency_poppy_run.log
-	tail -1 $(BENCH_OUT)/latency_poppy_run.log | grep -qx 'LATENCY PASS'
+latency-four-state: $(BENCH_OUT)/latency.f
+	@test -n '$(value simulate)' || { echo 'latency-four-state: no simulator command (make function simulate) is defined'; exit 1; }
+	@{ echo '--timescale 1ns/1ps'; cat $(BENCH_OUT)/latency.f; } > $(BENCH_OUT)/latency_four_state.f
+	$(call simulate,latency_tb,$(BENCH_OUT)/latency_four_state.f,$(BENCH_OUT)/latency_four_state,+period_ns=$(BENCH_PERIOD_NS)) \
+	  | tee $(BENCH_OUT)/latency_four_state_run.log
+	tail -1 $(BENCH_OUT)/latency_four_state_run.log | grep -qx 'LATENCY PASS'

@@ -58,7 +58,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench`, `make bench-poppy` | every testbench run in Verilator, or in the four-state simulator |
+| `make bench`, `make bench-four-state` | every testbench run in Verilator, or in the four-state simulator |
 | `make latency` | cell and backlog latency, probed inside the design |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `make place`, `make route`, `make gds` | the layout of every level, stage by stage |
