@@ -24,4 +24,5 @@ cd2e898          itm_distributor route        -307    --    --     135       205
 737d170          vervain_itm     route        --      --    --     0         0     --          top_grid_and_pins.rst
 4b568b7          itm_distributor route        +14.5   0     +12.2  0         2,749 5,240       distributor_read_side.rst
 4b568b7          itm_slice       sign-off     +76.3   0     +4.7   0         0     6,715       slice_whole_signoff.rst
+aacf43a          itm_slice       sign-off     +76.3   0     +4.7   0         0     6,715       slice_whole_signoff.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================

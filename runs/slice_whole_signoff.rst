@@ -21,6 +21,9 @@ The second passed every check, mutants included, but ``record``::
 The twelve runs bring the 128-port run's figure, which the first record did not hold. It
 was recorded with ``--only bench --record``.
 
+The third run, with the configuration of aacf43a, ends in SIGNOFF PASS: 28 checks passed,
+and frozen, antenna, rebuilt, levels, goals and faults are not applicable to the slice.
+
 ================================ ==================
 Figure (second run)              Value
 ================================ ==================

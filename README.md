@@ -18,9 +18,10 @@ are in [doc/interface.rst](doc/interface.rst), and chip integration reads
 
 ## Status
 
-Not signed off. The port slice passes every sign-off check but its mutant draw, which is
-being rerun with all twelve bench runs; the distributor does not yet route clean, so it has
-no views, and the top and the flat timing wait on it. Every open item is in
+Not signed off as a whole. The port slice is signed off: `signoff run signoff/itm_slice.toml`
+ends in SIGNOFF PASS (28 checks passed, the rest not applicable) on its layout routed at
+4b568b7, with the configuration of aacf43a. The distributor does not yet route clean, so it
+has no views, and the top's sign-off and the flat timing wait on it. Every open item is in
 [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
