@@ -207,9 +207,9 @@ Makefile from the committed sources and are never committed themselves.
      - not built
      - constraints and budgets
 
-The slice has been taken once through routing, finish and extraction, so each of its
-views has been produced by a first run. The distributor and the top have been placed and
-globally routed, and the distributor's abstract and timing model come from its placement,
-for the top's placement. No view is signed off, and this table is updated as each level
+The slice's views come from its routed layout, which the sign-off command passes whole
+(SIGNOFF PASS at commit aacf43a). The distributor has been placed and routed, but its
+detailed route still leaves router markers, so its views come from its placement and serve
+only the top's placement. The top has been placed. This table is updated as each level
 reaches sign-off. The budgets, the pin orders above and the bus table are handed off with
 the views.
