@@ -739,17 +739,19 @@ module vervain_itm_tb;
     push_cells(0, 7'd50, 2);
     push_cells(0, 7'd40, 8);
     push_cells(0, 7'd9, 8);
+    push_cells(0, 7'd11, 8);
     cycles(80);
     base = board.grants[0].size();
     set_drain(1);
-    wait_grants(0, base + 5, 3000);
+    wait_grants(0, base + 6, 3000);
     cycles(300);
-    if (board.grants[0].size() != base + 5) begin
-      fail($sformatf("backlog: slice 0 made %0d grants, expected 5 while port 20 is backlogged",
+    if (board.grants[0].size() != base + 6) begin
+      fail($sformatf("backlog: slice 0 made %0d grants, expected 6 while port 20 is backlogged",
                      board.grants[0].size() - base));
     end
-    // after reset the search starts at queue 0, as if queue 127 had been granted last
-    full_queues = '{7'd40, 7'd9};
+    // After reset the search starts at queue 0, as if queue 127 had been granted last.
+    // Queue 11 sits at position 104, so it must wait behind the two lower positions.
+    full_queues = '{7'd40, 7'd9, 7'd11};
     round_robin(full_queues, 127, order);
     last_full = order[order.size() - 1];
     order.push_back(7'd17);
@@ -760,9 +762,9 @@ module vervain_itm_tb;
     // clearing the bit releases queue 20
     plane_backlog[2][20] = 1'b0;
     plane_backlog[5][40] = 1'b0;
-    wait_grants(0, base + 6, 1000);
+    wait_grants(0, base + 7, 1000);
     order = '{7'd20};
-    expect_grants(0, base + 5, order, "backlog cleared");
+    expect_grants(0, base + 6, order, "backlog cleared");
     wait_drained(3000);
 
     // second round: eight full queues, some backlogged, continue from the last full grant
