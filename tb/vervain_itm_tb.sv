@@ -1564,6 +1564,8 @@ module vervain_itm_tb;
     int low;
     int waited;
     int level;
+    int low_run [SLICES];
+    bit [SLICES-1:0] stalled;
     set_drain(0);
     push_cells(0, 7'd77, 900);
     low = 0;
@@ -1632,6 +1634,40 @@ module vervain_itm_tb;
     start_trains(0, 24);
     cycles(1500);
     stop_trains();
+    wait_drained(6000);
+    check_counters();
+
+    // Every slice fills all 512 cells once more. Its free list now holds most of them, so
+    // nearly every pop follows a link that a push wrote. A cell lost on the way back stops
+    // the slice short of 512, and a cell handed out twice arrives with the wrong payload.
+    set_drain(0);
+    for (int s = 0; s < SLICES; s++) begin
+      push_cells(s, 7'(fill_port(s)), 640);
+    end
+    waited = 0;
+    stalled = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      low_run[s] = 0;
+    end
+    while (stalled != 4'hf && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      for (int s = 0; s < SLICES; s++) begin
+        low_run[s] = (line_valid[s] && line_ready[s] === 1'b0) ? low_run[s] + 1 : 0;
+        if (low_run[s] >= 64) begin
+          stalled[s] = 1'b1;
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!stalled[s]) begin
+        fail($sformatf("line%0d_ready never fell while slice %0d filled again", s, s));
+      end
+      reg_expect(slice_address(s, SLICE_FREE_CELLS), 32'd0, 32'h3ff);
+      reg_write(slice_address(s, SLICE_QUEUE_INDEX), 32'(fill_port(s)));
+      reg_expect(slice_address(s, SLICE_QUEUE_LENGTH), 32'h1_0200, 32'h1_03ff);
+    end
+    set_drain(1);
     wait_drained(6000);
     check_counters();
   endtask
