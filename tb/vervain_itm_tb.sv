@@ -633,6 +633,22 @@ module vervain_itm_tb;
     end
     check_counters();
     clear_counters();
+
+    // One cell every 17 cycles, each to a queue of its own, makes frames of one cell and
+    // seven pads. Eighty of them take PADS_OUT to 560, so its bit 9 is read set.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 80; i++) begin
+        push_cells(s, 7'((5 * i + s) % PORTS), 1);
+        push_idle(s, 15);
+      end
+    end
+    wait_drained(3000);
+    for (int s = 0; s < SLICES; s++) begin
+      if (board.pad_count[s] != 560) begin
+        fail($sformatf("slice %0d sent %0d pads for 80 single cells, expected 560", s, board.pad_count[s]));
+      end
+    end
+    check_counters();
   endtask
 
   // With every link stalled, grants stop once the fullest FIFO has no room for one more
