@@ -742,6 +742,7 @@ module vervain_itm_tb;
     logic [6:0] full_queues [$];
     int base;
     int last_full;
+    logic [31:0] value;
 
     hold_with_filler();
 
@@ -801,6 +802,35 @@ module vervain_itm_tb;
     expect_grants(0, base, order, "round-robin");
     plane_backlog[1][64] = 1'b0;
     plane_backlog[6][3] = 1'b0;
+    wait_drained(4000);
+
+    // Third round: frame_go against the promised cells. Every plane is disabled while the
+    // lines fill the slices at line rate, so each FIFO fills to 32. Once the links run again
+    // they take a cell every 4 cycles, as fast as the frames bring them, and a frame is
+    // granted at every start with room, so level plus promised cells stays at 31 or 32.
+    // Plane p's cell is promised for about 23 + 2p cycles, one frame start in 4, so FIFO p
+    // reads 25 - ceil(p / 2), or up to two more depending on where the link's reads fall
+    // against the FIFO's read slots. A promise that is held too long lowers every level.
+    reg_write(dist_address(DIST_CTRL), 32'h0);
+    for (int s = 0; s < SLICES; s++) begin
+      pick_ports(s, 32);
+    end
+    start_trains(0, 24);
+    cycles(1200);
+    reg_write(dist_address(DIST_CTRL), 32'hff);
+    cycles(400);
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < PLANES; p++) begin
+        int low;
+        low = 25 - (p + 1) / 2;
+        reg_read(dist_address(DIST_PLANE_STATUS + 12'(4*p)), value);
+        if (int'(value[21:16]) < low || int'(value[21:16]) > low + 2) begin
+          fail($sformatf("plane %0d FIFO holds %0d cells with the links at the arrival rate, expected %0d to %0d",
+                         p, value[21:16], low, low + 2));
+        end
+      end
+    end
+    stop_trains();
     wait_drained(4000);
   endtask
 
