@@ -2,6 +2,7 @@
 source flow/common.tcl
 
 read_db $out/scan.odb
+source flow/padding.tcl
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -16,7 +17,7 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
 
 # Global placement, timed; the cells fill about a quarter of the room beside the
 # macros, so a moderate density keeps each unit together without crowding pins
-global_placement -timing_driven -density $::env(FLOW_DENSITY)
+global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left $padding -pad_right $padding
 
 # Scan chains, stitched by location now that every flop has a place
 source flow/scan_stitch.tcl
