@@ -40,15 +40,15 @@ backend: gds timing-views clock-report flat-timing
 
 # Rules of one level
 define backend_rules
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl constraints/$(1).func.sdc $(BACKEND_SDC) $$(VIEWS_$(1))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(BACKEND_SDC) $$(VIEWS_$(1))
 	$$(call layout_stage,$(1),cts,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/cts_timing.rpt
 
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl
 	$$(call layout_stage,$(1),route,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/route_timing.rpt
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/corners.tcl flow/padding.tcl
 	$$(call layout_stage,$(1),eco,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	head -3 $(BUILD)/$(1)/eco.rpt
 
@@ -56,11 +56,11 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD
 	$$(call layout_stage,$(1),finish,FLOW_THREADS=$(BACKEND_THREADS))
 	cat $(BUILD)/$(1)/final_checks.rpt
 
-$(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb flow/extract.tcl
+$(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb flow/extract.tcl flow/corners.tcl
 	$$(call layout_stage,$(1),extract,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/final_timing.rpt
 
-$(BUILD)/$(1)/final_clock.rpt: $(BUILD)/$(1)/$(1).spef flow/clock_report.tcl
+$(BUILD)/$(1)/final_clock.rpt: $(BUILD)/$(1)/$(1).spef flow/clock_report.tcl flow/corners.tcl
 	$$(call layout_stage,$(1),clock_report,FLOW_THREADS=$(BACKEND_THREADS) FLOW_FROM=final $(BLOCKS_$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $$(GDS_DEPS_$(1))

@@ -79,7 +79,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(SIZES) $(FLOORPLAN_TCL) $(P
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/floorplan.odb flow/scan_swap.tcl
 	$$(call layout_stage,$(1),scan_swap,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl flow/scan_stitch.tcl
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl flow/padding.tcl flow/scan_stitch.tcl
 	$$(call layout_stage,$(1),place,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 	head -3 $(BUILD)/$(1)/place_timing.rpt
 	$(PYTHON) flow/cells.py $(BUILD)/$(1)/place.v | tee $(BUILD)/$(1)/place_cells.txt
