@@ -29,13 +29,92 @@ the ports or registers, and each was run through all twelve bench runs to confir
 * plane 7's ``link_enable`` stuck on. The link's next-beat value is zero whenever no beat is
   being sent, so the register it gates loads the same value either way.
 
-With ``--seed 2`` the draw passes both bars (26 of 30 with one proved equal, 17 of 20). Its
-seven survivors have not been worked on yet: a slice PADS_OUT decode bit, the distributor's
-promise release offset, bit 20 of CORE_RESETS, a free-list push data bit, the fetch load
-condition on ``frame_phase[0]``, ``arvalid`` stuck at 1 in the AXI read handshake, and
-``enq_pending`` stuck at 1 in slice 1.
+With ``--seed 2`` the draw passes both bars (26 of 30 with one proved equal, 17 of 20 with
+one proved equal, run at 72c92f1). The partition configurations first ran the workload alone,
+so the slice's own draw caught only 18 of 30 and 8 of 20. With all twelve runs (79f6752) it
+catches 26 of 30 and 18 of 20.
 
-The partition configurations first ran the workload alone, so the slice's own draw caught
-only 18 of 30 and 8 of 20. With all twelve runs (79f6752) it catches 26 of 30 and 18 of 20. Its survivors (a select
-length bit, one cell-buffer write data bit, a CELLS_OUT address bit, a round-robin pointer
-bit, the link SRAM's test-mode gate and a frame-start phase term) are next work.
+Survivors of the second draw and of the slice's draw
+----------------------------------------------------
+
+We ran ``signoff run signoff/vervain_itm.toml --only lock,design,bench,mutants --seed 2``
+again at 72c92f1 and read its seven survivors, and took the slice's six survivors from the
+last draw of ``signoff/itm_slice.toml`` (its mutants are drawn in ``u_slice0``). Each
+survivor was then run alone through the twelve bench runs, in a bench built against the
+mutated netlist with ``+signoff_mutant=N``. Five got directed checks, one commit each:
+
+====== ============================================================ ======= ==========================================================
+Draw   Survivor                                                     Commit  Check added, and the run that now fails
+====== ============================================================ ======= ==========================================================
+slice  round-robin pointer bit 5 inverted in ``i > pointer``        b206a29 full queue 11 (position 104) waits behind queues 40 and 9
+       at position 104                                                      after reset; backlog fails on the grant order
+seed 2 free-list push data bit 6 stuck at 1, slice 1                452076c every slice fills all 512 cells again from its used free
+                                                                            list; fill512 fails on wrong cells
+seed 2 ``enq_pending`` stuck at 1, slice 1                          452076c the same refill; fill512 fails with 228 cells free when
+                                                                            line 1 stalls, and a queue length of 284
+seed 2 PADS_OUT decode bit 8 stuck at 1, slice 2 (drops bit 9 of    d93d144 eighty one-cell frames take PADS_OUT to 560; light fails
+       the read)                                                            reading 0x30 for 0x230
+seed 2 promise release offset bit 3 inverted, plane 3 (the promise  a5dbdfc FIFO levels read twelve times with the links at the
+       is released two frame starts late)                                   arrival rate; backlog fails with every level two low
+====== ============================================================ ======= ==========================================================
+
+The refill in fill512 catches two mutants. A push word with a wrong pointer hands out a
+cell twice. A stuck ``enq_pending`` makes link writes in odd cycles with no enqueue behind
+them, which take the free list's write slots, so returned cells are lost. The promise check
+rests on the room rule. With the links draining as fast as frames arrive, every frame start
+is granted and level plus promised cells stays at 31 or 32, so FIFO p reads from
+25 - ceil(p / 2) to two more. Twelve seeds gave exactly that range, and the mutant reads one
+to two below it.
+
+Eight survivors are left. None can be caught by a short test at the ports:
+
+* Seed 2, bit 20 of CORE_RESETS stuck at 0, and slice draw, the CELLS_OUT decode with
+  ``reg_addr_q[2]`` stuck at 1. The second drives only bits 31 to 25 of the read mux, so a
+  CELLS_IN read returns CELLS_OUT's bits 31 to 25. Both show only after 2^20 core resets or
+  2^25 cells, and the counters cannot be written to a value.
+* Seed 2, ``frame_phase[0]`` stuck at 0 as the load condition of ``fetch_cell``. The
+  register then also loads in odd cycles, with the same slot's pointer, and its value in
+  even cycles goes nowhere, because the cell buffer takes the write address then and the
+  recycle and push paths use it only in odd cycles.
+* Seed 2, ``s_axi_arvalid`` stuck at 1 in the read handshake. ``arready`` is a register, so
+  this differs only when a master withdraws ``arvalid`` while ``arready`` is high. AXI
+  allows that only at an AXI reset, and then the read taken has no side effect and its
+  response would fall in the first three cycles of the reset, which the specification
+  leaves open.
+* Slice draw, ``longest[0]`` stuck at 1 in ``longest != '0``. It changes the search vector
+  only when no queue is eligible, and then ``result_some`` is 0 and the frame is idle, so
+  ``result_queue`` is never used.
+* Slice draw, bit 32 of the cell written to SRAM quarter 0. That bit is a reserved header
+  bit of beat 0, and the frame builder replaces header bits 63 to 0 on the way out.
+* Slice draw, ``test_mode`` stuck at 0 in the link SRAM's chip enable. It matters only with
+  ``test_mode`` high, which the bench holds low, as functional mode does. Raising it in
+  traffic breaks the original design too, because its SRAMs then return unknown data.
+* Slice draw, ``!frame_start`` stuck at 1 in ``phase_zero``. The term matters only when
+  ``frame_start`` reaches the slice in phase 15 of its counter. Slice s leaves reset on the
+  same edge as the distributor and sees its first ``frame_start`` in phase 4s + 2, and
+  then in phase 0, so phase 15 never happens in the assembled design.
+
+Figures
+-------
+
+All three draws were run with ``--only lock,design,bench,coverage,mutants`` once every
+check above had landed (testbench at a5dbdfc). Coverage passed in each, with 880 of 884
+lines and 384 of 386 branches at the top and 470 of 474 and 230 of 232 in the slice.
+Figures are caught of total, with mutants proved equal left out of the total as the command
+does. The before figures of the default and slice draws are those recorded above.
+
+=============================== ======== ======== ===============
+Draw                            Before   After    Survivors after
+=============================== ======== ======== ===============
+vervain_itm, default, all       29 of 30 29 of 30 three, listed above
+vervain_itm, default, control   18 of 20 18 of 20
+vervain_itm, --seed 2, all      26 of 30 29 of 30 three, listed above
+vervain_itm, --seed 2, control  17 of 20 18 of 20
+itm_slice, default, all         26 of 30 27 of 30 five, listed above
+itm_slice, default, control     18 of 20 18 of 20
+=============================== ======== ======== ===============
+
+The whole bench now takes about 21 s in the simulator (about 16 s before), and passes in
+the four-state simulator. The latency simulation passes unchanged (cell 5 cycles, backlog
+3 cycles). The new checks lengthen three runs: backlog from 4,203 to 8,993 cycles, light
+from 7,745 to 9,723 and fill512 from 8,291 to 11,625.
