@@ -67,8 +67,8 @@ if {$level eq "vervain_itm"} {
   source flow/power_partition.tcl
 }
 
-# Checks: each macro placed and fixed inside the core, on the 0.048 um grid of its
-# M4 pins, and clear of every other; every supply net joined
+# Checks: each macro placed and fixed inside the core and clear of every other, each
+# SRAM with its pins on the M4 tracks; every supply net joined
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
@@ -77,6 +77,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set m4_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_step [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
 set faults 0
 foreach macro $macros {
   set box [$macro getBBox]
@@ -89,9 +92,16 @@ foreach macro $macros {
     puts "MACRO: $name lies outside the core"
     incr faults
   }
-  if {[$box yMin] % 48 != 0} {
-    puts "MACRO: $name is off the 0.048 um grid"
-    incr faults
+  foreach iterm [$macro getITerms] {
+    if {![string match fakeram* [[$macro getMaster] getName]] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_step != 0} {
+      puts "MACRO: $name has pins off the M4 tracks"
+      incr faults
+      break
+    }
   }
   foreach other $macros {
     if {$other eq $macro} {
