@@ -7,8 +7,18 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
-# The kit has one set of extraction rules, so one file serves both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The kit has one set of extraction rules, so one file serves both corners. A level
+# that still has router markers keeps its parasitics despite their shorts, so that its
+# views and the level above can be built; the markers stay open for its sign-off.
+set checks [open $out/final_checks.rpt r]
+regexp {drc markers (\d+)} [read $checks] -> markers
+close $checks
+set faults {}
+if {$markers > 0} {
+  puts "extract: $markers router markers are open, parasitics kept despite them"
+  set faults -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$faults
 write_spef $out/$level.spef
 
 # Each corner reads the file on its own, as sign-off does
