@@ -115,6 +115,42 @@ foreach iterm $held {
   puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
+# The AXI registers hang on a tree of their own, far shorter than the core clock's,
+# which waits for the partitions' own insertion delay. The two clocks are timed
+# together, so buffers go in at the AXI clock's root until its registers meet the core
+# registers' mean arrival at SS.
+proc mean_register_latency {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+if {[llength [get_clocks -quiet axi_clk]]} {
+  set box [[$block findBTerm axi_clk] getBBox]
+  set port_xy [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set target [mean_register_latency clk]
+  for {set stage 0} {$stage < 64} {incr stage} {
+    estimate_parasitics -placement
+    set gap [expr {$target - [mean_register_latency axi_clk]}]
+    if {$gap < 10.0} {
+      break
+    }
+    insert_buffer -net axi_clk -buffer_cell BUFx4_ASAP7_75t_R -location $port_xy \
+      -buffer_name axi_clock_delay -net_name axi_clock_delay
+  }
+  foreach inst [$block getInsts] {
+    if {[string match axi_clock_delay* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts [format "clock: axi_clk delayed by %d buffers, %.1f ps from the core registers' mean of %.1f ps" $stage $gap $target]
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
