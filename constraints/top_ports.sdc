@@ -25,10 +25,13 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 1000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# Scan, clocked by clk in both modes (the axi_clk chain shifts with clk in shift mode)
-set_input_delay {*}$core -max 750 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max 750 [get_ports scan_out*]
+# Scan, clocked by clk in both modes (the axi_clk chain shifts with clk in shift mode).
+# Each mode's constraints set the scan ports' outside share (scan_outside).
+set_input_delay {*}$core -max 750 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $scan_outside [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The core and AXI resets are asynchronous pins, each sampled by the first flop of

@@ -22,6 +22,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Variation
 source constraints/derates.sdc
 
+# The scan ports carry nothing in functional mode, where scan_en keeps every scan
+# input from its register. They get a short outside share here, so that a chain's
+# wire from the die edge to a partition fits beside the partition's own 500 ps.
+set scan_outside 100
+
 # Line side, plane side, AXI, scan and resets
 source constraints/electrical.sdc
 source constraints/top_ports.sdc

@@ -21,6 +21,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Variation
 source constraints/derates.sdc
 
+# Scan ports share the shift period with the tester like any partition port
+set scan_outside 750
+
 # Line side, plane side, AXI, scan and resets
 source constraints/electrical.sdc
 source constraints/top_ports.sdc

@@ -42,6 +42,16 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# In functional mode the scan ports carry nothing (scan_en holds every scan input away
+# from its register), so they keep only 0.1 ns outside there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Scan and test ports get the partitions' 0.75 ns outside; every port gets the same driver and load
 [[timing.port]]
 name = "*"
