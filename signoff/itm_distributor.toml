@@ -46,3 +46,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata", "slice0_pad", "slice1_pad", "slice2_pad", "slice3_pad"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded; the one writable register holds a bit per plane (reg_wdata[7:0]); a pad cell goes to its plane like any other cell and its header carries the pad bit, so the separate pad flag is not read"
