@@ -1722,6 +1722,10 @@ module vervain_itm_tb;
   // main
 
   initial begin
+    // The design's own assertions start once the first reset has acted. From a start with
+    // every register at 1 the synchronized resets stay high for the first cycles, over
+    // state that no reset has set yet.
+    $assertoff(0, dut);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     reset_window = 1'b1;
@@ -1783,6 +1787,7 @@ module vervain_itm_tb;
 
     // both resets from the start, released away from the clock edges
     repeat (20) @(posedge clk);
+    $asserton(0, dut);
     @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
