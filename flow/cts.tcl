@@ -115,10 +115,7 @@ foreach iterm $held {
   puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
-# The AXI registers hang on a tree of their own, far shorter than the core clock's,
-# which waits for the partitions' own insertion delay. The two clocks are timed
-# together, so buffers go in at the AXI clock's root until its registers meet the core
-# registers' mean arrival at SS.
+# Mean arrival at SS of a clock's registers
 proc mean_register_latency {clock} {
   set times {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
@@ -129,6 +126,66 @@ proc mean_register_latency {clock} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+
+# Each partition's registers should meet the top registers' mean arrival: its pin
+# arrival plus the mean insertion of its own tree, from its clock report. The tree
+# builder balances a partition by its latest registers, and the slices, whose registers
+# spread over 100 ps, came 70 ps early against the distributor and the top. Buffers go in
+# ahead of each early partition's clock pin.
+proc pin_latency {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc partition_insertion {master} {
+  global out
+  set report [open $out/../$master/final_clock.rpt r]
+  set text [read $report]
+  close $report
+  if {![regexp -line {^slow\s+registers\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $text -> mean]} {
+    error "clock tree: no register mean in the clock report of $master"
+  }
+  return $mean
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    lappend partitions $inst
+  }
+}
+if {[llength $partitions]} {
+  estimate_parasitics -placement
+  set target [mean_register_latency clk]
+  foreach inst $partitions {
+    set name [$inst getName]
+    set insertion [partition_insertion [[$inst getMaster] getName]]
+    set box [[$inst findITerm clk] getBBox]
+    set pin_xy [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    for {set stage 0} {$stage < 32} {incr stage} {
+      estimate_parasitics -placement
+      set gap [expr {$target - [pin_latency $name/clk] - $insertion}]
+      if {$gap < 10.0} {
+        break
+      }
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx4_ASAP7_75t_R -location $pin_xy \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay
+    }
+    puts [format "clock: %s delayed by %d buffers, %.1f ps from the top registers' mean of %.1f ps" $name $stage $gap $target]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match partition_clock_delay* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# The AXI registers hang on a tree of their own, far shorter than the core clock's,
+# which waits for the partitions' own insertion delay. The two clocks are timed
+# together, so buffers go in at the AXI clock's root until its registers meet the core
+# registers' mean arrival at SS.
 if {[llength [get_clocks -quiet axi_clk]]} {
   set box [[$block findBTerm axi_clk] getBBox]
   set port_xy [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
