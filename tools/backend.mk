@@ -13,9 +13,10 @@ BACKEND_SDC = constraints/derates.sdc constraints/electrical.sdc constraints/par
 	constraints/top_ports.sdc
 CORNER_VIEWS = $(foreach p,$(BACKEND_PARTITIONS),$(foreach c,SS TT FF,$(BUILD)/$(p)/$(p)_$(c).lib))
 
-# The top reads each partition's routed views at every corner
+# The top reads each partition's routed views at every corner, and its clock report for
+# the mean insertion of its tree
 BLOCKS_vervain_itm := FLOW_BLOCKS="$(BACKEND_PARTITIONS)"
-VIEWS_vervain_itm = $(CORNER_VIEWS)
+VIEWS_vervain_itm = $(CORNER_VIEWS) $(foreach p,$(BACKEND_PARTITIONS),$(BUILD)/$(p)/final_clock.rpt)
 
 # Cell layouts and abstracts for the GDS; the kit's SRAMs have no layout and stay empty
 GDS_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
