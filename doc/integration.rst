@@ -177,39 +177,40 @@ Makefile from the committed sources and are never committed themselves.
      - ``vervain_itm``
      - Use
    * - GDS
-     - first run
-     - not built
-     - not built
+     - signed off
+     - routed, 54 markers open
+     - routed
      - layout
    * - LEF
-     - first run
-     - from placement
-     - not built
+     - signed off
+     - routed, 54 markers open
+     - not needed
      - abstract
-   * - Liberty
-     - first run
-     - from placement
-     - not built
+   * - Liberty, one per corner
+     - signed off
+     - routed, 54 markers open
+     - not needed
      - timing model
    * - netlist
-     - first run
-     - from placement
-     - from placement
+     - signed off
+     - routed
+     - routed
      - logic and equivalence
    * - SPEF
-     - first run
-     - not built
-     - not built
+     - signed off
+     - routed, shorts kept
+     - routed
      - parasitics
    * - SDC
-     - first run
-     - not built
-     - not built
+     - committed
+     - committed
+     - committed
      - constraints and budgets
 
 The slice's views come from its routed layout, which the sign-off command passes whole
-(SIGNOFF PASS at commit aacf43a). The distributor has been placed and routed, but its
-detailed route still leaves router markers, so its views come from its placement and serve
-only the top's placement. The top has been placed. This table is updated as each level
-reaches sign-off. The budgets, the pin orders above and the bus table are handed off with
-the views.
+(SIGNOFF PASS at commit aacf43a). The distributor's come from its routed layout, whose
+detailed route leaves 54 router markers over the read data band of plane 3's FIFO. Its
+extraction keeps the parasitics despite their shorts, so its timing views are close, but
+the layout is not clean and the distributor is not signed off. The top is routed on these
+views with no router marker. The budgets, the pin orders above and the bus table are
+handed off with the views.
