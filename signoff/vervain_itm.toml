@@ -92,3 +92,8 @@ reason = "scan chains are stitched after placement; the RTL ties the top's own s
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI protection attributes are ignored, as the interface lists them: the register port treats every access alike"
