@@ -25,4 +25,10 @@ cd2e898          itm_distributor route        -307    --    --     135       205
 4b568b7          itm_distributor route        +14.5   0     +12.2  0         2,749 5,240       distributor_read_side.rst
 4b568b7          itm_slice       sign-off     +76.3   0     +4.7   0         0     6,715       slice_whole_signoff.rst
 aacf43a          itm_slice       sign-off     +76.3   0     +4.7   0         0     6,715       slice_whole_signoff.rst
+394ae61          itm_distributor route        +22.5   0     +8.7   0         54    5,037       distributor_padding.rst
+c987f76          itm_distributor sign-off     +38.7   0     +8.7   0         55    5,037       distributor_padding.rst
+c987f76          vervain_itm     route        -320.5  -3825 +9.0   0         0     950         top_route.rst
+df10d23          vervain_itm     route        +41.0   0     +9.8   0         0     950         top_route.rst
+475cd67          vervain_itm     route        +37.8   0     +12.4  0         0     950         top_route.rst
+475cd67          all             flat timing  +22.5   0     +8.1   --        --    --          top_route.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================

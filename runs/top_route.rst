@@ -1,0 +1,90 @@
+Top: routed on the partitions' routed views
+============================================
+
+Runs: the top from floorplan to GDS on the slice's signed-off views and the distributor's
+routed views (54 markers open, see the distributor's padding record), at 8 threads, then
+flat timing across the levels (``make flat-timing``), the floorplan and scan rules on the
+routed DEFs (``make signoff-floorplan``) and the bus table against the routed top
+(``make bus-table-layout BUS_TABLE_REQUIRE=1``).
+
+First route
+-----------
+
+The first route on these views (flow of c987f76) ended with no router marker, but
+with setup misses at SS in functional mode::
+
+    scan_in[48] -> u_axi_reset_sync.meta_n/SI (axi_clk)   -320.5 ps
+    scan_in[2]  -> u_slice0/scan_in[2]                     -181.2 ps
+    tns max -3825.4
+
+Two causes:
+
+* The AXI registers had a tree of their own at 137 ps against the core registers' 704 ps,
+  because the core tree waits for the partitions' insertion. The two clocks are timed
+  together, so every path between them carried that skew. The clock-tree stage now puts
+  buffers in at the AXI clock's root until its registers meet the core registers' mean
+  (710e377).
+* The scan ports had 750 ps outside, as the partition ports do, and a partition's scan
+  input has its own 500 ps inside, which left the wire from the die edge no time. In
+  functional mode scan_en holds every scan input away from its register, so the scan ports
+  now keep 100 ps outside in that mode and 750 ps in shift mode (df10d23, with a matching
+  entry in the sign-off configuration).
+
+After both, the clock-tree stage met setup (+28.4 ps at SS) and hold (+12.3 ps at FF), and
+the routed top met both on its own extraction (+41.0 ps, +9.8 ps).
+
+Flat timing and the partitions' clocks
+--------------------------------------
+
+Flat timing across the levels on that route, every partition instance with its own
+parasitics, read one boundary miss::
+
+    u_distributor  out   setup SS  -24.1 ps
+    u_distributor/g_plane[4].u_link.link_data[73] -> plane4_data[73]
+      launch clock 731.1 ps (distributor register), reference 579.8 ps (slice register)
+
+The top's clock report showed why. The tree put the slices' clock pins at 193 to 201 ps and
+the distributor's at 323 ps. With each partition's mean insertion from its own clock report
+(slice 434.5 ps, distributor 392.6 ps at SS), the slices' registers came at about 632 ps and
+the distributor's at 715 ps, against 700 ps for the top's own. The tree builder balances a
+partition by its latest registers, and a slice's registers spread from 406 to 506 ps.
+
+The clock-tree stage now measures each partition's pin arrival plus its mean insertion and
+puts buffers ahead of its clock pin until it meets the top registers' mean (475cd67). Two
+or three buffers went ahead of each slice and none ahead of the distributor. On the new
+route the partitions' register means lie at 698 to 726 ps at SS, within 28 ps of one
+another, and flat timing meets every boundary check:
+
+============== ==== ========= ======== ========= ========
+Instance       Side Setup SS  Hold SS  Setup FF  Hold FF
+============== ==== ========= ======== ========= ========
+u_slice0       in   +177.3    +103.0   +396.0    +39.7
+u_slice0       out  +306.1    +128.9   +448.4    +71.2
+u_slice1       in   +180.7    +99.8    +394.5    +33.5
+u_slice1       out  +302.7    +132.8   +450.4    +73.7
+u_slice2       in   +174.9    +100.2   +407.7    +40.5
+u_slice2       out  +320.5    +130.0   +460.2    +75.5
+u_slice3       in   +179.3    +100.4   +397.9    +40.4
+u_slice3       out  +303.5    +132.8   +446.1    +55.8
+u_distributor  in   +61.2     +81.8    +309.3    +40.4
+u_distributor  out  +31.0     +88.5    +333.7    +35.5
+all paths      --   +22.5     +15.1    +309.3    +8.1
+============== ==== ========= ======== ========= ========
+
+The top alone, on its own extraction, meets setup by +37.8 ps at SS and hold by +12.4 ps at
+FF, with no router marker, no antenna violation and no wiring fault. The distributor's
+parasitics in these figures include the shorts of its 54 open markers.
+
+Checks of the project's own on the routed levels
+------------------------------------------------
+
+* Floorplan and scan rules (``make signoff-floorplan``): the slice and the top pass; the
+  die is 553.536 x 425.664 um (1.3004), the widest channel 11.904 um, and the keep-out
+  (x = 498.182 to 553.536 um, y = 170.266 to 255.398 um) is empty and covered by placement
+  and M1 to M7 routing blockages. The scan chains pass at every level, with 47 chains
+  into the partitions and the top's two (249 and 459 flops), so the open chains of the
+  scratch run on stand-in views are gone. The distributor fails only its utilization
+  (45.00% against 52 +- 1.5).
+* SLVT share (``make signoff-thresholds``): slice 3.4%, distributor 8.6%, top 6.1% of cells.
+* Bus table (``make bus-table-layout BUS_TABLE_REQUIRE=1``): passes with the repeater counts
+  of this route.
