@@ -227,6 +227,20 @@ foreach port [all_inputs -no_clocks] {
   insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
 }
 
+# An output port driven straight from a partition's pin gets a buffer of its own too
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [$master isBlock] && ![string match fakeram* [$master getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    }
+  }
+}
+
 # Slew and load. Case analysis leaves the scan enable and test mode nets without
 # slews, so they are repaired with it lifted, with a margin and a bound on wire
 # length for the routes to come.
