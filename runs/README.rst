@@ -31,4 +31,7 @@ c987f76          vervain_itm     route        -320.5  -3825 +9.0   0         0  
 df10d23          vervain_itm     route        +41.0   0     +9.8   0         0     950         top_route.rst
 475cd67          vervain_itm     route        +37.8   0     +12.4  0         0     950         top_route.rst
 475cd67          all             flat timing  +22.5   0     +8.1   --        --    --          top_route.rst
+4da737d          vervain_itm     route        +38.4   0     +10.2  0         0     980         top_route.rst
+4da737d          all             flat timing  +22.4   0     +8.1   --        --    --          top_route.rst
+da02cde          itm_distributor sign-off     +38.7   0     +8.7   0         55    5,037       distributor_padding.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================

@@ -131,3 +131,9 @@ reset has set. The bench now holds the design's assertions off until its first r
 35 sinks, plane 4's FIFO among them, lie on both sides of the FIFO column. The worst signal
 slews lie on routes that the router lengthened around the crowded crossbar region, such as
 ``net27361``, which runs from x = 34.7 um across the FIFO column to x = 75.8 um.
+
+The whole run again at da02cde (``--record``, figures in runs/signoff.csv) ended in FAIL
+with 22 checks passed. It failed routing, drc, lvs, clocks and electrical as above, and
+structure and gatesim passed. Its mutant draw catches 26 of 30 (86.7%) and all control
+mutants, and line and branch coverage of the distributor are 100%.
+

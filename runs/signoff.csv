@@ -1,4 +1,18 @@
 name,figure,value
+itm_distributor,bench_slice_cells_per_kcycle,500
+itm_distributor,bench_spread_cells_per_kcycle,500
+itm_distributor,cell_area_um2,5036.5
+itm_distributor,core_area_um2,35486.6
+itm_distributor,die_area_um2,35996.1
+itm_distributor,excepted_endpoints,0
+itm_distributor,exceptions,4
+itm_distributor,hold_slack_ns,0.008656
+itm_distributor,period_ns,1.25
+itm_distributor,power_mw,66.2895
+itm_distributor,setup_slack_ns,0.03874
+itm_distributor,synth_cells,20054
+itm_distributor,timed_endpoints,34480
+itm_distributor,wire_length_um,1.00195e+06
 itm_slice,bench_slice_cells_per_kcycle,500
 itm_slice,bench_spread_cells_per_kcycle,500
 itm_slice,cell_area_um2,6714.89

@@ -51,29 +51,53 @@ partition by its latest registers, and a slice's registers spread from 406 to 50
 
 The clock-tree stage now measures each partition's pin arrival plus its mean insertion and
 puts buffers ahead of its clock pin until it meets the top registers' mean (475cd67). Two
-or three buffers went ahead of each slice and none ahead of the distributor. On the new
-route the partitions' register means lie at 698 to 726 ps at SS, within 28 ps of one
-another, and flat timing meets every boundary check:
+or three buffers went ahead of each slice and none ahead of the distributor, and flat
+timing on that route met every boundary check (worst +31.0 ps setup at SS).
+
+Port buffers and the top's grid
+-------------------------------
+
+A whole sign-off run of that route (``signoff run signoff/vervain_itm.toml -j 6``, stopped
+after its ir check) failed two checks::
+
+    FAIL  electrical   port_buffers: 4 ports meet logic with no buffer or pad between:
+                       line0_ready, line1_ready, line2_ready, line3_ready
+    FAIL  ir           drop/VDD: 9.4524 % (at most 2), 66.2 mV at u_slice3 (191.793, 50.589)
+                       drop/VSS: 12.275 % (at most 2), 85.9 mV at u_slice1 (191.793, 256.029)
+
+The slices drove their ``in_ready`` pins straight to the top's ports, so the clock-tree
+stage now puts a buffer on every output port that a partition's pin drives (d388d58). Each
+slice draws about 100 mA, and the top fed it through M7 straps every 10.8 um to one 1.6 um
+M8 and M9 strap per rail in each 50 um bump pitch. M7 now stands every 5.4 um, and each
+rail has four 2 um M8 and M9 straps (the widest the kit allows) in each bump pitch
+(4da737d). The route on the new grid has no router marker, meets setup by +38.4 ps at SS
+and hold by +10.2 ps at FF on its own extraction, and its sign-off run is recorded below.
+
+Flat timing of the final route
+------------------------------
+
+On the route of 4da737d the partitions' register means lie at 695 to 712 ps at SS (the
+slices' pins at 261 to 277 ps plus 434.5 ps, the distributor's at 314 ps plus 392.6 ps),
+within 17 ps of one another and of the top's own 697 ps, and flat timing meets every
+boundary check:
 
 ============== ==== ========= ======== ========= ========
 Instance       Side Setup SS  Hold SS  Setup FF  Hold FF
 ============== ==== ========= ======== ========= ========
-u_slice0       in   +177.3    +103.0   +396.0    +39.7
-u_slice0       out  +306.1    +128.9   +448.4    +71.2
-u_slice1       in   +180.7    +99.8    +394.5    +33.5
-u_slice1       out  +302.7    +132.8   +450.4    +73.7
-u_slice2       in   +174.9    +100.2   +407.7    +40.5
-u_slice2       out  +320.5    +130.0   +460.2    +75.5
-u_slice3       in   +179.3    +100.4   +397.9    +40.4
-u_slice3       out  +303.5    +132.8   +446.1    +55.8
-u_distributor  in   +61.2     +81.8    +309.3    +40.4
-u_distributor  out  +31.0     +88.5    +333.7    +35.5
-all paths      --   +22.5     +15.1    +309.3    +8.1
+u_slice0       in   +186.5    +94.1    +404.4    +34.5
+u_slice0       out  +256.1    +67.2    +423.7    +47.6
+u_slice1       in   +183.8    +87.7    +394.5    +33.5
+u_slice1       out  +268.8    +80.0    +435.3    +44.1
+u_slice2       in   +188.7    +92.2    +398.4    +31.0
+u_slice2       out  +326.2    +88.0    +466.0    +51.7
+u_slice3       in   +198.7    +76.1    +408.3    +26.5
+u_slice3       out  +251.3    +107.1   +419.3    +43.0
+u_distributor  in   +44.0     +95.6    +309.0    +49.7
+u_distributor  out  +59.6     +55.5    +333.8    +28.5
+all paths      --   +22.4     +15.1    +309.0    +8.1
 ============== ==== ========= ======== ========= ========
 
-The top alone, on its own extraction, meets setup by +37.8 ps at SS and hold by +12.4 ps at
-FF, with no router marker, no antenna violation and no wiring fault. The distributor's
-parasitics in these figures include the shorts of its 54 open markers.
+The distributor's parasitics in these figures include the shorts of its 54 open markers.
 
 Checks of the project's own on the routed levels
 ------------------------------------------------
@@ -84,7 +108,8 @@ Checks of the project's own on the routed levels
   and M1 to M7 routing blockages. The scan chains pass at every level, with 47 chains
   into the partitions and the top's two (249 and 459 flops), so the open chains of the
   scratch run on stand-in views are gone. The distributor fails only its utilization
-  (45.00% against 52 +- 1.5).
-* SLVT share (``make signoff-thresholds``): slice 3.4%, distributor 8.6%, top 6.1% of cells.
+  (45.00% against 52 +- 1.5). These hold on the routes of 475cd67 and 4da737d.
+* SLVT share (``make signoff-thresholds``): slice 3.4%, distributor 8.6%, top 6.5% of cells
+  (route of 4da737d).
 * Bus table (``make bus-table-layout BUS_TABLE_REQUIRE=1``): passes with the repeater counts
-  of this route.
+  of the route of 4da737d.
