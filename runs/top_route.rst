@@ -71,7 +71,7 @@ slice draws about 100 mA, and the top fed it through M7 straps every 10.8 um to 
 M8 and M9 strap per rail in each 50 um bump pitch. M7 now stands every 5.4 um, and each
 rail has four 2 um M8 and M9 straps (the widest the kit allows) in each bump pitch
 (4da737d). The route on the new grid has no router marker, meets setup by +38.4 ps at SS
-and hold by +10.2 ps at FF on its own extraction, and its sign-off run is recorded below.
+and hold by +10.2 ps at FF on its own extraction.
 
 Flat timing of the final route
 ------------------------------
@@ -113,3 +113,21 @@ Checks of the project's own on the routed levels
   (route of 4da737d).
 * Bus table (``make bus-table-layout BUS_TABLE_REQUIRE=1``): passes with the repeater counts
   of the route of 4da737d.
+
+Sign-off run
+------------
+
+``signoff run signoff/vervain_itm.toml -j 6 --record`` on the route of 4da737d (figures in
+runs/signoff.csv) passed 28 checks and failed one::
+
+    PASS  slack        36 of 36   setup +31.3 ps (SS), hold +8.4 ps (FF), both modes
+    PASS  ir           2 of 2     1.62% static drop (limit 2%)
+    PASS  clocks       16 of 16   clock slew 37.0 ps at TT
+    PASS  electrical   13 of 13   every port with its buffer
+    PASS  routing, lvs, drc (482 of the die's 2,408 windows drawn), grid, power (347.7 mW)
+    PASS  bench, gatesim, coverage (99.5%, 99.5%), mutants (29 of 30, 18 of 20), equiv, rtl
+    FAIL  levels       1 of 2     itm_distributor: build/signoff/itm_distributor/report.json says FAIL
+
+The levels check read the distributor's run of c987f76, and its run of da02cde fails as well. The
+top is therefore not signed off until the distributor is.
+
