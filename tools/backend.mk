@@ -9,6 +9,10 @@ BACKEND_THREADS ?= 8
 PYTHON_EXE ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
+# The stages call the router's own commands only through the procedures of this file
+ROUTER_HOOKS := tools/router_hooks.tcl
+HOOKS := FLOW_HOOKS=$(ROUTER_HOOKS)
+
 BACKEND_SDC = constraints/derates.sdc constraints/electrical.sdc constraints/partition_ports.sdc \
 	constraints/top_ports.sdc
 CORNER_VIEWS = $(foreach p,$(BACKEND_PARTITIONS),$(foreach c,SS TT FF,$(BUILD)/$(p)/$(p)_$(c).lib))
@@ -41,24 +45,24 @@ backend: gds timing-views clock-report flat-timing
 
 # Rules of one level
 define backend_rules
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(BACKEND_SDC) $$(VIEWS_$(1))
-	$$(call layout_stage,$(1),cts,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(BACKEND_SDC) $$(VIEWS_$(1)) $(ROUTER_HOOKS)
+	$$(call layout_stage,$(1),cts,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/cts_timing.rpt
 
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl
-	$$(call layout_stage,$(1),route,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl $(ROUTER_HOOKS)
+	$$(call layout_stage,$(1),route,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/route_timing.rpt
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/corners.tcl flow/padding.tcl
-	$$(call layout_stage,$(1),eco,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/corners.tcl flow/padding.tcl $(ROUTER_HOOKS)
+	$$(call layout_stage,$(1),eco,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	head -3 $(BUILD)/$(1)/eco.rpt
 
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/eco.odb flow/finish.tcl
-	$$(call layout_stage,$(1),finish,FLOW_THREADS=$(BACKEND_THREADS))
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/eco.odb flow/finish.tcl $(ROUTER_HOOKS)
+	$$(call layout_stage,$(1),finish,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS))
 	cat $(BUILD)/$(1)/final_checks.rpt
 
-$(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb flow/extract.tcl flow/corners.tcl
-	$$(call layout_stage,$(1),extract,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
+$(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb flow/extract.tcl flow/corners.tcl $(ROUTER_HOOKS)
+	$$(call layout_stage,$(1),extract,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/final_timing.rpt
 
 $(BUILD)/$(1)/final_clock.rpt: $(BUILD)/$(1)/$(1).spef flow/clock_report.tcl flow/corners.tcl
