@@ -4,13 +4,16 @@ set level $::env(FLOW_LEVEL)
 # Both corners, so that hold repair never costs setup at SS
 source flow/corners.tcl
 
+# The router's own steps, from the hook file that the make rules pass
+source $::env(FLOW_HOOKS)
+
 read_db $out/place.odb
 source flow/padding.tcl
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 
 # Every port keeps a buffer of its own through all later repairs
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 # Clock wires are routed on M5 and above, not at the platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
@@ -29,11 +32,10 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# Tree of RVT buffers up to BUFx12. A slew of 60 ps at SS stays near 40 ps at TT,
-# under the sign-off limit of 60 ps there.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 20 -max_slew 60
+# Tree of RVT buffers up to BUFx12, within 20 ps of skew and 60 ps of slew. A slew of
+# 60 ps at SS stays near 40 ps at TT, under the sign-off limit of 60 ps there.
+build_clock_tree 20 60 -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
 
 # Each held pin joins the leaf whose driver stands nearest to it. Only leaves that

@@ -2,13 +2,16 @@
 set level $::env(FLOW_LEVEL)
 source flow/corners.tcl
 
+# The router's own steps, from the hook file that the make rules pass
+source $::env(FLOW_HOOKS)
+
 read_db $out/route.odb
 source flow/padding.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 if {$level eq "vervain_itm"} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 } else {
@@ -22,7 +25,7 @@ if {[info exists ::env(FLOW_SPEF_DIR)]} {
     read_spef -corner $corner $::env(FLOW_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_parasitics -for_timing
+  extract_for_timing
 }
 
 # The ECO aims past the margins that flat timing across the levels eats
@@ -65,7 +68,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_cell_moves
+repair_timing_in_place -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -91,7 +94,7 @@ global_route -end_incremental
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Timing after the ECO on fresh parasitics
-extract_parasitics -for_timing
+extract_for_timing
 puts $report "nets rerouted: $touched"
 puts $report [format "after: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report

@@ -2,6 +2,9 @@
 set level $::env(FLOW_LEVEL)
 source flow/corners.tcl
 
+# The router's own steps, from the hook file that the make rules pass
+source $::env(FLOW_HOOKS)
+
 read_db $out/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
@@ -13,12 +16,12 @@ set_propagated_clock [all_clocks]
 set checks [open $out/final_checks.rpt r]
 regexp {drc markers (\d+)} [read $checks] -> markers
 close $checks
-set faults {}
 if {$markers > 0} {
   puts "extract: $markers router markers are open, parasitics kept despite them"
-  set faults -allow_connection_faults
+  extract_despite_faults -ext_model_file $platform/rcx_patterns.rules
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$faults
 write_spef $out/$level.spef
 
 # Each corner reads the file on its own, as sign-off does

@@ -1,6 +1,9 @@
 # Fill and final checks of a routed level, then its database, DEF and netlist
 source flow/common.tcl
 
+# The router's own steps, from the hook file that the make rules pass
+source $::env(FLOW_HOOKS)
+
 read_db $out/eco.odb
 set_thread_count $::env(FLOW_THREADS)
 
@@ -26,7 +29,7 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 set summary [open $out/final_checks.rpt w]
 puts $summary "antenna violations $antennas"
 puts $summary "drc markers $markers"

@@ -2,13 +2,16 @@
 set level $::env(FLOW_LEVEL)
 source flow/corners.tcl
 
+# The router's own steps, from the hook file that the make rules pass
+source $::env(FLOW_HOOKS)
+
 read_db $out/cts.odb
 source flow/padding.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # Partitions route signals up to M6, the top up to M7; M8 and M9 carry power only
 if {$level eq "vervain_itm"} {
@@ -68,11 +71,11 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_route"} {
 
 # Detailed route, then repair on extracted wires
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
-repair_routed_timing -setup_margin 5 -hold_margin 8
-detailed_route -check_only -output_drc $out/route_drc.rpt
+repair_routed -setup_margin 5 -hold_margin 8
+count_router_markers $out/route_drc.rpt
 
 # Reports on extracted wires
-extract_parasitics -for_timing
+extract_for_timing
 set report $out/route_timing.rpt
 file delete $report
 foreach corner {slow fast} {
