@@ -214,3 +214,28 @@ extraction keeps the parasitics despite their shorts, so its timing views are cl
 the layout is not clean and the distributor is not signed off. The top is routed on these
 views with no router marker. The budgets, the pin orders above and the bus table are
 handed off with the views.
+
+
+Routed layouts
+--------------
+
+The pictures show the routed layout of each level with all its metal, without the supply
+straps. All three are drawn by ``make layout-pictures`` from the final DEF of each level.
+Each partition is drawn over its die, 800 pixels along its longer side, and the router
+markers of its route stage (``build/LEVEL/route_drc.rpt``) are drawn over it as red squares
+while any stay.
+
+.. figure:: images/vervain_itm.png
+
+   ``vervain_itm`` routed at 4da737d, 553.5 x 425.7 um, with the partitions drawn as
+   their abstracts.
+
+.. figure:: images/itm_slice.png
+
+   ``itm_slice`` routed at 4b568b7, 371.7 x 91.0 um. Its route leaves no router marker.
+
+.. figure:: images/itm_distributor.png
+
+   ``itm_distributor`` routed at 394ae61, 90.0 x 399.7 um. Its route leaves 54 router
+   markers (49 shorts, 2 cut spacing and 3 end-of-line faults), all in the read data band
+   of plane 3's FIFO at mid-height.

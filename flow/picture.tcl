@@ -1,4 +1,4 @@
-# Picture of a placed level, read from its DEF
+# Picture of a placed or routed level, read from its DEF
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -24,5 +24,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
-save_image -width $width $::env(FLOW_IMAGE)
+# With FLOW_IMAGE_SIZE the picture covers the die exactly, that many pixels along its longer
+# side, so that markers can be drawn over it to scale. Instance names are left out, because
+# inside a partition they are the SRAMs' and all end alike.
+if {[info exists ::env(FLOW_IMAGE_SIZE)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap edge {xMin yMin xMax yMax} {ord::dbu_to_microns [$die $edge]}]
+  set width [expr {round($::env(FLOW_IMAGE_SIZE) * [$die dx] / double(max([$die dx], [$die dy])))}]
+  save_image -area $area -width $width -display_option {Misc/Instances/Names false} $::env(FLOW_IMAGE)
+} else {
+  set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+  save_image -width $width $::env(FLOW_IMAGE)
+}
