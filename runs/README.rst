@@ -36,3 +36,31 @@ df10d23          vervain_itm     route        +41.0   0     +9.8   0         0  
 da02cde          itm_distributor sign-off     +38.7   0     +8.7   0         55    5,037       distributor_padding.rst
 4da737d          vervain_itm     sign-off     +31.3   0     +8.4   0         0     980         top_route.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
+
+Cells after routing
+-------------------
+
+``make routed-cells`` splits the cells of each routed level (its final DEF) by origin, with
+``flow/routed_cells.py``. Logic is the synthesized cells that the layout still holds under
+their own names, sized or not. Every other cell was added by the layout: the clock tree
+(``clkbuf_*`` from the tree builder, and the ``*_clock_delay*`` buffers that balance the
+top's clock pins), hold buffers (``hold*``), repeaters (``rebuffer*``, ``load_slew*``,
+``max_length*`` and ``wire*``), port buffers (``port_buffer*`` and the scan ports'
+``scan_*_buffer``), gates that timing repair rebuilt (``remap*``) and copies of a tie cell.
+A look at the clock nets of the three DEFs found every added cell on them named as the
+clock tree's, and no cell name is left over. Cells is the total that ``flow/cells.py`` gives
+on the final netlist, so taps, endcaps and fillers stand apart. No decap cell is placed.
+
+======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
+Commit   Level           Synth  Logic  Clock Hold  Repeaters Ports Remap Tie Cells  Tap/endcap Fill
+======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
+4b568b7  itm_slice       29,556 29,202 1,878 8,600 6,634     31    0     1   46,346 4,752      469,112
+394ae61  itm_distributor 20,054 19,790 396   5,733 14,890    215   98    0   41,122 6,636      533,215
+4da737d  vervain_itm     1,881  1,877  79    1,525 5,839     1,107 0     0   10,427 11,916     1,818,265
+======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
+
+The repeaters split into ``rebuffer``, ``load_slew``, ``max_length`` and ``wire`` cells as
+4,914, 644, 1,076 and 0 in the slice, 10,740, 1,921, 2,228 and 1 in the distributor, and
+3,291, 2,417, 119 and 12 at the top. Synth is the cell count of the synthesized netlist that
+each layout stands on, and its difference from Logic is the synthesized cells that repair
+removed.
