@@ -1,0 +1,75 @@
+# Hand-off views of every level (make handoff). The timing sessions run through
+# timing_session of the tools' make include.
+HANDOFF_LEVELS := itm_slice itm_distributor vervain_itm
+HANDOFF_PARTITIONS := itm_slice itm_distributor
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+
+# Commits for the manifest: the checkout's, unless a level's layout was
+# made at another one (HANDOFF_LAYOUT_itm_slice=4b568b7 and so on)
+HANDOFF_CHECKOUT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null),-dirty)
+$(foreach l,$(HANDOFF_LEVELS),$(eval HANDOFF_LAYOUT_$(l) ?= $(HANDOFF_CHECKOUT)))
+
+HANDOFF_BLOCKS_vervain_itm := FLOW_BLOCKS="$(HANDOFF_PARTITIONS)"
+HANDOFF_BLOCK_LIBS_vervain_itm = $(foreach p,$(HANDOFF_PARTITIONS),$(BUILD)/$(p)/$(p)_$(1).lib)
+HANDOFF_SDC_FILES := constraints/derates.sdc constraints/electrical.sdc constraints/partition_ports.sdc \
+	constraints/top_ports.sdc
+
+.PHONY: handoff
+
+# Views of one level: its name, the file in the hand-off folder, where it comes from
+# (or "here" for those that the hand-off writes itself), and the rule that makes it
+define handoff_views
+HANDOFF_VIEWS_$(1) := \
+  gds|$(1)/$(1).gds|$(BUILD)/$(1)/final.gds|gds,flow/gds_merge.py \
+  lef|$(1)/$(1).lef|$(BUILD)/$(1)/$(1).lef|timing-views,flow/timing_views.tcl \
+  $(foreach c,$(HANDOFF_CORNERS),liberty_$(c)|$(1)/$(1)_$(c).lib|$(BUILD)/$(1)/$(1)_$(c).lib|timing-views,flow/timing_views.tcl) \
+  netlist|$(1)/$(1).v|$(BUILD)/$(1)/final.v|finish,flow/finish.tcl \
+  netlist_physical|$(1)/$(1)_physical.v|here|handoff,flow/handoff_netlist.tcl \
+  spef_SS_TT_FF|$(1)/$(1).spef|$(BUILD)/$(1)/$(1).spef|extract,flow/extract.tcl \
+  $(foreach m,$(HANDOFF_MODES),sdc_$(m)|$(1)/$(1).$(m).sdc|here|handoff,flow/handoff_sdc.tcl)
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(l))))
+
+view_field = $(word $(2),$(subst |, ,$(1)))
+HANDOFF_FILES := $(foreach l,$(HANDOFF_LEVELS),$(foreach v,$(HANDOFF_VIEWS_$(l)),$(HANDOFF_OUT)/$(call view_field,$(v),2))) \
+	$(HANDOFF_OUT)/doc/integration.rst $(HANDOFF_OUT)/doc/bus_table.rst
+
+# Copies of the views that the flow's own rules make
+define handoff_copy
+$(HANDOFF_OUT)/$(call view_field,$(1),2): $(call view_field,$(1),3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(foreach v,$(HANDOFF_VIEWS_$(l)),\
+  $(if $(filter here,$(call view_field,$(v),3)),,$(eval $(call handoff_copy,$(v))))))
+
+# The netlist with taps, fill and supply ports, and each mode's constraints as one file
+define handoff_level
+$(HANDOFF_OUT)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/final.odb flow/handoff_netlist.tcl
+	$$(call timing_session,flow/handoff_netlist.tcl,$(HANDOFF_OUT)/log/$(1)_netlist.log,\
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_OUT=$(HANDOFF_OUT)/$(1) FLOW_THREADS=$(HANDOFF_THREADS))
+
+$(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1).$(m).sdc): $(HANDOFF_OUT)/$(1)/$(1).%.sdc: \
+  $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).spef constraints/$(1).%.sdc $(HANDOFF_SDC_FILES) \
+  flow/handoff_sdc.tcl $(call HANDOFF_BLOCK_LIBS_$(1),SS)
+	$$(call timing_session,flow/handoff_sdc.tcl,$(HANDOFF_OUT)/log/$(1)_$$*_sdc.log,\
+	  FLOW_LEVEL=$(1) FLOW_MODE=$$* FLOW_BUILD=$(BUILD) FLOW_OUT=$(HANDOFF_OUT)/$(1) \
+	  FLOW_THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)))
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
+
+$(HANDOFF_OUT)/doc/%.rst: doc/%.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The manifest; it fails when a view is missing or empty
+HANDOFF_ENTRIES = $(foreach l,$(HANDOFF_LEVELS),$(foreach v,$(HANDOFF_VIEWS_$(l)),\
+	--entry "$(l)|$(call view_field,$(v),1)|$(call view_field,$(v),2)|$(HANDOFF_LAYOUT_$(l))|$(call view_field,$(v),4)")) \
+	$(foreach d,integration bus_table,--entry "doc|$(d)|doc/$(d).rst|$(HANDOFF_CHECKOUT)|copy,doc/$(d).rst")
+
+handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_OUT) --checkout $(HANDOFF_CHECKOUT) \
+	  $(HANDOFF_ENTRIES) --out $(HANDOFF_OUT)/MANIFEST.txt
