@@ -1,4 +1,5 @@
-# Hand-off views of every level (make handoff). The timing sessions run through
+# Hand-off views of every level (make handoff), and the checks between the levels that
+# the sign-off command leaves out (make level-checks). The timing sessions run through
 # timing_session of the tools' make include.
 HANDOFF_LEVELS := itm_slice itm_distributor vervain_itm
 HANDOFF_PARTITIONS := itm_slice itm_distributor
@@ -6,6 +7,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
+LEVEL_CHECKS ?= $(BUILD)/level_checks
 
 # Commits for the manifest: the checkout's, unless a level's layout was
 # made at another one (HANDOFF_LAYOUT_itm_slice=4b568b7 and so on)
@@ -17,7 +19,7 @@ HANDOFF_BLOCK_LIBS_vervain_itm = $(foreach p,$(HANDOFF_PARTITIONS),$(BUILD)/$(p)
 HANDOFF_SDC_FILES := constraints/derates.sdc constraints/electrical.sdc constraints/partition_ports.sdc \
 	constraints/top_ports.sdc
 
-.PHONY: handoff
+.PHONY: handoff level-checks port-timing port-timing-test
 
 # Views of one level: its name, the file in the hand-off folder, where it comes from
 # (or "here" for those that the hand-off writes itself), and the rule that makes it
@@ -73,3 +75,32 @@ HANDOFF_ENTRIES = $(foreach l,$(HANDOFF_LEVELS),$(foreach v,$(HANDOFF_VIEWS_$(l)
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_OUT) --checkout $(HANDOFF_CHECKOUT) \
 	  $(HANDOFF_ENTRIES) --out $(HANDOFF_OUT)/MANIFEST.txt
+
+# Checks between the levels
+level-checks: port-timing
+
+# Each level's timing views against its routed netlist and parasitics, corner by corner
+define port_timing_rules
+$(LEVEL_CHECKS)/port_timing/$(1)_$(2).tsv: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).spef constraints/$(1).func.sdc \
+  $(HANDOFF_SDC_FILES) flow/port_timing.tcl $(call HANDOFF_BLOCK_LIBS_$(1),$(2))
+	$$(call timing_session,flow/port_timing.tcl,$(LEVEL_CHECKS)/port_timing/$(1)_$(2).log,\
+	  FLOW_LEVEL=$(1) FLOW_CORNER=$(2) FLOW_BUILD=$(BUILD) FLOW_OUT=$(LEVEL_CHECKS)/port_timing \
+	  FLOW_THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)))
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call port_timing_rules,$(l),$(c)))))
+
+PORT_TIMING_INPUTS := $(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),\
+	$(LEVEL_CHECKS)/port_timing/$(l)_$(c).tsv $(BUILD)/$(l)/$(l)_$(c).lib))
+
+port-timing: $(PORT_TIMING_INPUTS) scripts/port_timing.py constraints/derates.sdc
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON) scripts/port_timing.py --level $$level \
+	    $(foreach c,$(HANDOFF_CORNERS),--corner $(c)=$(BUILD)/$$level/$${level}_$(c).lib,$(LEVEL_CHECKS)/port_timing/$${level}_$(c).tsv) \
+	    | tee $(LEVEL_CHECKS)/port_timing/$$level.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+port-timing-test:
+	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_port_timing.py
