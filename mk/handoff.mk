@@ -19,7 +19,7 @@ HANDOFF_BLOCK_LIBS_vervain_itm = $(foreach p,$(HANDOFF_PARTITIONS),$(BUILD)/$(p)
 HANDOFF_SDC_FILES := constraints/derates.sdc constraints/electrical.sdc constraints/partition_ports.sdc \
 	constraints/top_ports.sdc
 
-.PHONY: handoff level-checks port-timing port-timing-test
+.PHONY: handoff level-checks port-timing port-timing-test budget-match budget-match-test
 
 # Views of one level: its name, the file in the hand-off folder, where it comes from
 # (or "here" for those that the hand-off writes itself), and the rule that makes it
@@ -77,7 +77,7 @@ handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	  $(HANDOFF_ENTRIES) --out $(HANDOFF_OUT)/MANIFEST.txt
 
 # Checks between the levels
-level-checks: port-timing
+level-checks: port-timing budget-match
 
 # Each level's timing views against its routed netlist and parasitics, corner by corner
 define port_timing_rules
@@ -104,3 +104,25 @@ port-timing: $(PORT_TIMING_INPUTS) scripts/port_timing.py constraints/derates.sd
 
 port-timing-test:
 	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_port_timing.py
+
+# Budgets of every pair of ports that the top joins, against the top's share between them
+define boundary_rules
+$(LEVEL_CHECKS)/budgets/boundary_$(1).tsv: $(BUILD)/vervain_itm/final.v $(BUILD)/vervain_itm/vervain_itm.spef \
+  constraints/vervain_itm.func.sdc $(HANDOFF_SDC_FILES) flow/boundary_wires.tcl $(call HANDOFF_BLOCK_LIBS_vervain_itm,$(1))
+	$$(call timing_session,flow/boundary_wires.tcl,$(LEVEL_CHECKS)/budgets/boundary_$(1).log,\
+	  FLOW_CORNER=$(1) FLOW_BUILD=$(BUILD) FLOW_OUT=$(LEVEL_CHECKS)/budgets FLOW_THREADS=$(HANDOFF_THREADS))
+endef
+$(foreach c,SS FF,$(eval $(call boundary_rules,$(c))))
+
+BUDGET_INPUTS := $(foreach l,$(HANDOFF_LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(l)/$(l).$(m).sdc) \
+	$(BUILD)/$(l)/final_clock.rpt) $(foreach c,SS FF,$(LEVEL_CHECKS)/budgets/boundary_$(c).tsv)
+
+budget-match: $(BUDGET_INPUTS) scripts/budget_match.py scripts/bus_table.py doc/bus_table.rst
+	cd $(ROOT) && $(PYTHON) scripts/budget_match.py \
+	  $(foreach l,$(HANDOFF_LEVELS),$(foreach m,$(HANDOFF_MODES),--sdc $(m):$(l)=$(HANDOFF_OUT)/$(l)/$(l).$(m).sdc) \
+	    --clocks $(l)=$(BUILD)/$(l)/final_clock.rpt) \
+	  $(foreach c,SS FF,--boundary $(c)=$(LEVEL_CHECKS)/budgets/boundary_$(c).tsv) \
+	  | tee $(LEVEL_CHECKS)/budgets/budget_match.txt; exit $${PIPESTATUS[0]}
+
+budget-match-test:
+	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_budget_match.py
