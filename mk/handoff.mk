@@ -1,5 +1,6 @@
-# Hand-off views of every level (make handoff), and the checks between the levels that
-# the sign-off command leaves out (make level-checks). The timing sessions run through
+# Hand-off views of every level (make handoff), the checks between the levels that the
+# sign-off command leaves out (make level-checks), and the generated sections of the
+# integration notes (make integration-tables). The timing sessions run through
 # timing_session of the tools' make include.
 HANDOFF_LEVELS := itm_slice itm_distributor vervain_itm
 HANDOFF_PARTITIONS := itm_slice itm_distributor
@@ -9,7 +10,7 @@ HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 LEVEL_CHECKS ?= $(BUILD)/level_checks
 
-# Commits for the manifest: the checkout's, unless a level's layout was
+# Commits for the manifest and the integration notes: the checkout's, unless a level's layout was
 # made at another one (HANDOFF_LAYOUT_itm_slice=4b568b7 and so on)
 HANDOFF_CHECKOUT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain 2>/dev/null),-dirty)
 $(foreach l,$(HANDOFF_LEVELS),$(eval HANDOFF_LAYOUT_$(l) ?= $(HANDOFF_CHECKOUT)))
@@ -19,7 +20,8 @@ HANDOFF_BLOCK_LIBS_vervain_itm = $(foreach p,$(HANDOFF_PARTITIONS),$(BUILD)/$(p)
 HANDOFF_SDC_FILES := constraints/derates.sdc constraints/electrical.sdc constraints/partition_ports.sdc \
 	constraints/top_ports.sdc
 
-.PHONY: handoff level-checks port-timing port-timing-test budget-match budget-match-test
+.PHONY: handoff level-checks port-timing port-timing-test budget-match budget-match-test integration-tables \
+	integration-tables-check
 
 # Views of one level: its name, the file in the hand-off folder, where it comes from
 # (or "here" for those that the hand-off writes itself), and the rule that makes it
@@ -63,14 +65,22 @@ $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1).$(m).sdc): $(HANDOFF_OUT)/
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
 
-$(HANDOFF_OUT)/doc/%.rst: doc/%.rst
+# The notes go out with their pin order and scan chains written from the layouts handed off
+$(HANDOFF_OUT)/doc/integration.rst: doc/integration.rst scripts/integration_tables.py \
+  $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def)
+	@mkdir -p $(@D)
+	cp $< $@
+	cd $(ROOT) && $(PYTHON) scripts/integration_tables.py --notes $@ $(INTEGRATION_TABLE_ARGS)
+
+$(HANDOFF_OUT)/doc/bus_table.rst: doc/bus_table.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The manifest; it fails when a view is missing or empty
 HANDOFF_ENTRIES = $(foreach l,$(HANDOFF_LEVELS),$(foreach v,$(HANDOFF_VIEWS_$(l)),\
 	--entry "$(l)|$(call view_field,$(v),1)|$(call view_field,$(v),2)|$(HANDOFF_LAYOUT_$(l))|$(call view_field,$(v),4)")) \
-	$(foreach d,integration bus_table,--entry "doc|$(d)|doc/$(d).rst|$(HANDOFF_CHECKOUT)|copy,doc/$(d).rst")
+	--entry "doc|integration|doc/integration.rst|$(HANDOFF_CHECKOUT)|copy with its tables written,scripts/integration_tables.py" \
+	--entry "doc|bus_table|doc/bus_table.rst|$(HANDOFF_CHECKOUT)|copy,doc/bus_table.rst"
 
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_OUT) --checkout $(HANDOFF_CHECKOUT) \
@@ -126,3 +136,14 @@ budget-match: $(BUDGET_INPUTS) scripts/budget_match.py scripts/bus_table.py doc/
 
 budget-match-test:
 	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_budget_match.py
+
+# Pin order of every level's edges and the scan chains, written into the integration notes
+# from the routed DEFs and the placement's chain lists
+INTEGRATION_TABLE_ARGS = $(foreach l,$(HANDOFF_LEVELS),--def $(l)=$(BUILD)/$(l)/final.def@$(HANDOFF_LAYOUT_$(l)) \
+	--chains $(l)=$(BUILD)/$(l)/scan_chains.tsv)
+
+integration-tables: $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def) scripts/integration_tables.py
+	cd $(ROOT) && $(PYTHON) scripts/integration_tables.py $(INTEGRATION_TABLE_ARGS)
+
+integration-tables-check: $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def) scripts/integration_tables.py
+	cd $(ROOT) && $(PYTHON) scripts/integration_tables.py --check $(INTEGRATION_TABLE_ARGS)

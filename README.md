@@ -95,6 +95,9 @@ Other targets:
 | `make synth`, `make place`, `make route`, `make gds` | the layout of every level, stage by stage |
 | `make scan-shift scan-shift-top x-after-reset` | scan shift through every chain, and no unknown control output after reset |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (about two hours, outside CI) |
+| `make handoff` | every level's GDS, LEF, SS, TT and FF views, netlists, SPEF and constraints in `build/handoff/`, with a manifest |
+| `make level-checks` | each level's timing views against its routed layout, and the port budgets of the levels against each other |
+| `make integration-tables` | the pin order and scan chain tables of the integration notes, written from the routed layouts |
 
 ## Tools
 
