@@ -290,6 +290,7 @@ def compare(view, timing, undelayed, load, derates, tolerance, label, report):
     """Every port arc of the view against the timer, and every timed port against the view."""
     faults = []
     worst = {kind: (0.0, None) for kind in INPUT_KINDS + OUTPUT_KINDS}
+    over = {kind: 0 for kind in INPUT_KINDS + OUTPUT_KINDS}
     compared = 0
     skipped = set()
     idle = set()
@@ -329,6 +330,7 @@ def compare(view, timing, undelayed, load, derates, tolerance, label, report):
         if abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, f"{port} {edge}")
         if abs(difference) > tolerance:
+            over[kind] += 1
             misses.append((-abs(difference), f"{port} {kind} {edge}: view {modelled:.1f} ps, timer {timed:.1f} ps "
                            f"({difference:+.1f} ps, tolerance {tolerance:g})"))
     for port in sorted(set(view.ports) - {key[0] for key in timing} - undelayed):
@@ -346,7 +348,7 @@ def compare(view, timing, undelayed, load, derates, tolerance, label, report):
     for kind, (difference, where) in worst.items():
         if where:
             report.note(f"{label} worst {kind}", f"{difference:+.2f} ps at {where}")
-    return worst, compared
+    return worst, over, compared
 
 
 def main():
@@ -371,17 +373,21 @@ def main():
             if view.cell != args.level:
                 raise Unreadable(f"{view_path}: cell {view.cell}, expected {args.level}")
             timing, undelayed, load = read_timing(timing_path)
-            worst, compared = compare(view, timing, undelayed, load, derates, args.tolerance,
-                                      f"{args.level} {corner}", report)
-            summary.append((corner, compared, worst))
+            worst, over, compared = compare(view, timing, undelayed, load, derates, args.tolerance,
+                                            f"{args.level} {corner}", report)
+            summary.append((corner, compared, worst, over))
     except Unreadable as error:
         report.judge("input", [str(error)], "")
 
     report.show()
     if summary:
-        print(f"{'corner':8} {'arcs':>6} " + " ".join(f"{kind:>9}" for kind in INPUT_KINDS + OUTPUT_KINDS))
-        for corner, compared, worst in summary:
-            print(f"{corner:8} {compared:6d} " + " ".join(f"{worst[kind][0]:+9.2f}" for kind in worst))
+        kinds = INPUT_KINDS + OUTPUT_KINDS
+        print(f"worst difference, view less timer (ps), and arcs over {args.tolerance:g} ps")
+        print(f"{'corner':8} {'arcs':>6} " + " ".join(f"{kind:>9}" for kind in kinds) + "  " +
+              " ".join(f"{kind:>6}" for kind in kinds))
+        for corner, compared, worst, over in summary:
+            print(f"{corner:8} {compared:6d} " + " ".join(f"{worst[kind][0]:+9.2f}" for kind in kinds) + "  " +
+                  " ".join(f"{over[kind]:6d}" for kind in kinds))
     passed = report.faults == 0 and len(summary) == len(args.corner)
     print(f"port timing of {args.level}: {'passed' if passed else 'FAILED'}, {report.faults} faults")
     return 0 if passed else 1
