@@ -550,6 +550,25 @@ does not read; setup in shift mode, whose constraints keep the functional port d
 the top's real load (it stands in the sending pin's arrival, not in the top's share); and
 the TT views against flat timing, which has been run at SS and FF only.
 
+On the released layouts (``make level-checks`` at 4596a19) every setup and hold arc of
+every view matches its layout within 1.01 ps. The clock-to-output arcs come out early, by
+up to 17.4 ps in the slice's views, 26.0 ps in the distributor's and 16.6 ps in the top's
+at SS, because the view writer leaves out part of each output pin's own wire. A chip that
+times the block by its views should allow 30 ps more at every output, or time the block
+flat from its netlists and parasitics. The top's view also gives ``s_axi_wready`` a late
+arc of 1.49 ns where the layout has 1.11 ns at SS, and relates ``scan_in[48]`` and
+``scan_out[48]`` to ``axi_clk``, where the constraints time them on ``clk``.
+
+The budgets meet between the slices and the distributor and at the line pins for setup.
+They do not meet at the plane side: the distributor keeps 0.75 ns outside its plane
+outputs and the top 0.625 ns outside its pins, which leaves 125 ps for up to 231 ps of the
+top's wire (short by 116 ps at worst), and the status inputs are short by up to 37 ps. For
+hold at FF the slices' registers clock up to 29 ps after the top's and 15 ps after the
+distributor's, while every level keeps 0 ns as its minimum delay, so the line inputs, the
+frame signals and the slices' scan inputs are short by up to 15 ps. Flat timing of the
+same layouts meets every boundary path, so the block works as built, but the budgets do
+not yet guarantee it, and both are open.
+
 
 What was run on the released layouts
 ------------------------------------

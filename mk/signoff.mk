@@ -4,7 +4,7 @@
 SIGNOFF_LEVELS := itm_slice itm_distributor vervain_itm
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OWN := signoff-floorplan bus-table-layout scan-shift scan-shift-top x-after-reset latency \
-	flat-timing signoff-thresholds model-test
+	flat-timing signoff-thresholds model-test level-checks integration-tables-check
 
 .PHONY: signoff signoff-layouts signoff-levels signoff-own signoff-floorplan signoff-thresholds $(SIGNOFF_LEVELS:%=signoff-%)
 

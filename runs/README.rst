@@ -35,4 +35,5 @@ df10d23          vervain_itm     route        +41.0   0     +9.8   0         0  
 4da737d          all             flat timing  +22.4   0     +8.1   --        --    --          top_route.rst
 da02cde          itm_distributor sign-off     +38.7   0     +8.7   0         55    5,037       distributor_padding.rst
 4da737d          vervain_itm     sign-off     +31.3   0     +8.4   0         0     980         top_route.rst
+4596a19          all             level checks --      --    --     --        --    --          level_checks.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
