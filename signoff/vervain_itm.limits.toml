@@ -50,3 +50,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_slice_cells_per_kcycle"
 min = 500
+
+# outline at 52% starting utilization in every partition, 1.3 : 1, from the
+# synthesized netlists of the frozen RTL (546.432 x 420.288 um)
+[[goal]]
+figure = "die_area_um2"
+max = 229700
