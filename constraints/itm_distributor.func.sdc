@@ -18,8 +18,4 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # Slice side, plane side, register bus and scan
 source constraints/electrical.sdc
 source constraints/partition_ports.sdc
-
-# Plane status is the one written exception to the port rule: each word is decoded
-# onto the bitmap register enables between the pin and the register, to save a
-# cycle on the backlog path, so it leaves 785 ps outside and 465 ps inside.
-set_input_delay {*}$outside -max 785 [get_ports plane*_status*]
+source constraints/itm_distributor.ports.sdc

@@ -20,3 +20,4 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 # Line side, plane side, register bus and scan
 source constraints/electrical.sdc
 source constraints/partition_ports.sdc
+source constraints/itm_slice.ports.sdc

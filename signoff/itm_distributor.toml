@@ -18,10 +18,79 @@ sdc = ["constraints/itm_distributor.shift.sdc"]
 
 # Port budgets of the partition: every port is a register through at most a buffer,
 # with 0.75 ns of the 1.25 ns period outside. The status inputs are decoded straight
-# into the bitmap registers, so they keep 0.465 ns inside.
+# into the bitmap registers, so they keep 0.465 ns inside. The minimums follow the
+# launching side, as the specification's timing budgets derive them.
 [[timing.port]]
 name = "plane*_status*"
-input_ns = [0.0, 0.785]
+input_ns = [-0.030, 0.785]
+
+[[timing.port]]
+name = "slice*_data*"
+input_ns = [0.015, 0.75]
+
+[[timing.port]]
+name = "slice*_first"
+input_ns = [0.025, 0.75]
+
+[[timing.port]]
+name = "slice*_backlog*"
+output_ns = [-0.017, 0.75]
+
+[[timing.port]]
+name = "slice*_frame_go"
+output_ns = [-0.027, 0.75]
+
+[[timing.port]]
+name = "slice*_frame_start"
+output_ns = [-0.032, 0.75]
+
+[[timing.port]]
+name = "plane*_valid"
+output_ns = [0.005, 0.75]
+
+[[timing.port]]
+name = "plane*_first"
+output_ns = [0.005, 0.75]
+
+[[timing.port]]
+name = "plane*_data*"
+output_ns = [0.005, 0.75]
+
+[[timing.port]]
+name = "reg_req"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_write"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_addr*"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_wdata*"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.005, 0.75]
+
+[[timing.port]]
+name = "reg_ack"
+output_ns = [-0.025, 0.75]
+
+[[timing.port]]
+name = "reg_rdata*"
+output_ns = [-0.025, 0.75]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.030, 0.75]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.075, 0.75]
 
 [[timing.port]]
 name = "*"

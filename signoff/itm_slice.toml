@@ -17,7 +17,72 @@ sdc = ["constraints/itm_slice.shift.sdc"]
 
 
 # Port budgets of the partition: every port is a register through at most a buffer,
-# with 0.75 ns of the 1.25 ns period outside
+# with 0.75 ns of the 1.25 ns period outside. The minimums follow the launching side,
+# as the specification's timing budgets derive them.
+[[timing.port]]
+name = "in_valid"
+input_ns = [-0.035, 0.75]
+
+[[timing.port]]
+name = "in_first"
+input_ns = [-0.035, 0.75]
+
+[[timing.port]]
+name = "in_data*"
+input_ns = [-0.035, 0.75]
+
+[[timing.port]]
+name = "backlog*"
+input_ns = [-0.005, 0.75]
+
+[[timing.port]]
+name = "frame_go"
+input_ns = [0.005, 0.75]
+
+[[timing.port]]
+name = "frame_start"
+input_ns = [0.010, 0.75]
+
+[[timing.port]]
+name = "cell_data*"
+output_ns = [-0.037, 0.75]
+
+[[timing.port]]
+name = "cell_first"
+output_ns = [-0.047, 0.75]
+
+[[timing.port]]
+name = "cell_valid"
+output_ns = [-0.022, 0.75]
+
+[[timing.port]]
+name = "reg_req"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_write"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_addr*"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_wdata*"
+input_ns = [-0.010, 0.75]
+
+[[timing.port]]
+name = "reg_ack"
+output_ns = [-0.025, 0.75]
+
+[[timing.port]]
+name = "reg_rdata*"
+output_ns = [-0.015, 0.75]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.030, 0.75]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.75]
