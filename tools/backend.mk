@@ -41,7 +41,7 @@ backend: gds timing-views clock-report flat-timing
 
 # Rules of one level
 define backend_rules
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(BACKEND_SDC) $$(VIEWS_$(1))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $$(VIEWS_$(1))
 	$$(call layout_stage,$(1),cts,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/cts_timing.rpt
 

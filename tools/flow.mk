@@ -68,7 +68,7 @@ pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place.png)
 
 # Rules of one level
 define level_rules
-$(BUILD)/$(1)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(SHARED_SDC) $(RTL_$(1))
+$(BUILD)/$(1)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(SHARED_SDC) $(RTL_$(1))
 	@mkdir -p $(BUILD)/$(1)
 	rm -rf $(BUILD)/$(1)/stages
 	THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl $(1) $(BUILD)/$(1) constraints/$(1).func.sdc \
