@@ -26,7 +26,7 @@ GDS_CELLS = $(foreach flavour,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_2201
 GDS_BLOCKS_vervain_itm = $(foreach p,$(BACKEND_PARTITIONS),--lef $(BUILD)/$(p)/$(p).lef --block $(p)=$(BUILD)/$(p)/final.gds)
 GDS_DEPS_vervain_itm = $(foreach p,$(BACKEND_PARTITIONS),$(BUILD)/$(p)/final.gds $(BUILD)/$(p)/$(p)_SS.lib)
 
-.PHONY: cts route eco finish extract timing-views gds clock-report flat-timing backend
+.PHONY: cts route eco finish extract timing-views gds clock-report hold-report flat-timing backend
 
 cts: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/cts.odb)
 route: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/route.odb)
@@ -36,6 +36,7 @@ extract: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/$(l).spef)
 timing-views: $(foreach l,$(BACKEND_LEVELS),$(foreach c,SS TT FF,$(BUILD)/$(l)/$(l)_$(c).lib))
 gds: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final.gds)
 clock-report: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final_clock.rpt)
+hold-report: $(foreach l,$(BACKEND_PARTITIONS),$(BUILD)/$(l)/cts_hold.rpt)
 flat-timing: $(BUILD)/vervain_itm/flat_timing.rpt
 backend: gds timing-views clock-report flat-timing
 
@@ -44,6 +45,10 @@ define backend_rules
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $$(VIEWS_$(1))
 	$$(call layout_stage,$(1),cts,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/cts_timing.rpt
+
+$(BUILD)/$(1)/cts_hold.rpt: $(BUILD)/$(1)/cts.odb flow/hold_buffers.tcl
+	$$(call layout_stage,$(1),hold_buffers,FLOW_FROM=cts)
+	cat $$@
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl
 	$$(call layout_stage,$(1),route,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
