@@ -13,10 +13,10 @@ set_output_delay {*}$outside -min -32 [get_ports slice*_frame_start]
 # cycle on the backlog path, so it leaves 785 ps outside and 465 ps inside.
 set_input_delay {*}$outside -max 785 [get_ports plane*_status*]
 
-# Plane side. The status words come from the top's ports, which have a minimum of 0 at
-# the top's own mean, through one port buffer, and can arrive before the distributor's
-# mean because the top's tree allows 30 ps between partitions.
-set_input_delay {*}$outside -min -30 [get_ports plane*_status*]
+# Plane side. The status words can reach the pins 30 ps before the distributor's mean,
+# but the 465 ps inside leave no room to pad them there: at -30 ps the clock-tree stage
+# ended 8 ps short of hold on 32 bitmap registers. They keep a minimum of 0, and the
+# top pads the rest in its east region, where the status wires have a budget of 160 ps.
 set_output_delay {*}$outside -min 5 [get_ports {plane*_valid plane*_first plane*_data*}]
 
 # Register bus and reset, from and to the top's stations

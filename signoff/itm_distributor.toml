@@ -22,7 +22,7 @@ sdc = ["constraints/itm_distributor.shift.sdc"]
 # launching side, as the specification's timing budgets derive them.
 [[timing.port]]
 name = "plane*_status*"
-input_ns = [-0.030, 0.785]
+input_ns = [0.0, 0.785]
 
 [[timing.port]]
 name = "slice*_data*"
