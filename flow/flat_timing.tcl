@@ -91,6 +91,61 @@ foreach corner {slow fast} {
   }
 }
 puts $report [format "%-14s %-4s %10s %10s %10s %10s" all all {*}$row]
+
+# Start and end points of each level: its registers, and the top's ports
+set levels [concat top [dict keys $partitions]]
+foreach level $levels {
+  dict set level_starts $level {}
+  dict set level_ends $level {}
+}
+dict set level_starts top [all_inputs -no_clocks]
+dict set level_ends top [all_outputs]
+foreach pin [all_registers -clock_pins] {
+  set level [lindex [split [get_full_name $pin] /] 0]
+  dict lappend level_starts [expr {[dict exists $partitions $level] ? $level : "top"}] $pin
+}
+foreach pin [all_registers -data_pins] {
+  set level [lindex [split [get_full_name $pin] /] 0]
+  dict lappend level_ends [expr {[dict exists $partitions $level] ? $level : "top"}] $pin
+}
+
+# Hold of the paths from one level to another. Every partition port is a register
+# through at most a buffer, so a path from one level's registers through another
+# partition's inputs ends in that partition. Two -through lists would miss the nets
+# that run straight from one partition's pin to the other's.
+proc pair_hold {from to corner} {
+  global level_starts level_ends
+  set options [list -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {$to eq "top"} {
+    set found [find_timing_paths -from [dict get $level_starts $from] -to [dict get $level_ends top] {*}$options]
+  } else {
+    set found [find_timing_paths -from [dict get $level_starts $from] -through [get_pins -filter "direction == input" $to/*] {*}$options]
+  }
+  if {![llength $found]} {
+    return "-"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $found 0] slack]]]
+}
+
+puts $report ""
+puts $report [format "%-14s %-14s %10s %10s" from to "hold SS" "hold FF"]
+foreach from $levels {
+  foreach to $levels {
+    if {$from eq $to} {
+      continue
+    }
+    set row [list [pair_hold $from $to slow] [pair_hold $from $to fast]]
+    if {[lindex $row 0] eq "-" && [lindex $row 1] eq "-"} {
+      continue
+    }
+    foreach slack $row {
+      if {$slack ne "-" && $slack < 0} {
+        incr failing
+      }
+    }
+    puts $report [format "%-14s %-14s %10s %10s" $from $to {*}$row]
+  }
+}
 puts $report "boundary checks that fail: $failing"
 close $report
 

@@ -27,7 +27,8 @@ ci-function:
 
 # reference model and the project's own checks
 ci-model:
-	$(MAKE) --no-print-directory model-test floorplan-check-test bus-table-test bus-table-check latency
+	$(MAKE) --no-print-directory model-test floorplan-check-test bus-table-test bus-table-check \
+	  flat-timing-check-test latency
 
 ci-floorplan: $(BUILD)/itm_slice/place.odb
 	$(MAKE) --no-print-directory floorplan-check LEVEL=itm_slice

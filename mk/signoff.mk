@@ -4,9 +4,10 @@
 SIGNOFF_LEVELS := itm_slice itm_distributor vervain_itm
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OWN := signoff-floorplan bus-table-layout scan-shift scan-shift-top x-after-reset latency \
-	flat-timing signoff-thresholds model-test
+	flat-timing-check signoff-thresholds model-test
 
-.PHONY: signoff signoff-layouts signoff-levels signoff-own signoff-floorplan signoff-thresholds $(SIGNOFF_LEVELS:%=signoff-%)
+.PHONY: signoff signoff-layouts signoff-levels signoff-own signoff-floorplan signoff-thresholds \
+	flat-timing-check flat-timing-check-test $(SIGNOFF_LEVELS:%=signoff-%)
 
 signoff: signoff-layouts
 	@status=0; \
@@ -48,3 +49,11 @@ signoff-thresholds:
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
 	exit $$status
+
+# Flat timing across the levels, every partition routed in place: each boundary, by
+# instance and by pair of levels, and every path meet setup and hold at SS and FF
+flat-timing-check: $(BUILD)/vervain_itm/flat_timing.rpt
+	cd $(ROOT) && $(PYTHON) scripts/check_flat_timing.py $<
+
+flat-timing-check-test:
+	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_check_flat_timing.py
