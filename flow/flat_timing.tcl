@@ -157,3 +157,150 @@ foreach {instance module} $partitions {
   report_checks -through $pins -path_delay max -scenes slow -group_path_count 2 -digits 1 >> $paths
   report_checks -through $pins -path_delay min -scenes fast -group_path_count 2 -digits 1 >> $paths
 }
+
+# Figures for the partitions' minimum port delays, at FF. Each level's registers have a
+# mean clock arrival, midway between early and late as the port budgets count it. For
+# each group of partition ports we give the launching side's earliest arrival at its own
+# pin from its level's mean (for a top port, the top's mean), the shortest way across
+# the top, and the earliest arrival at the receiving pin from the receiver's mean.
+proc early_arrival {pin} {
+  # a pin that nothing inside reads has no arrival, and the timer says so as an error
+  if {[catch {with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]}]} {
+    return ""
+  }
+  set times [lmap {match time} [regexp -all -inline {\(clk \^\) [rf] ([-0-9.]+):} $text] {set time}]
+  return [expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}]
+}
+
+set register_times {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    set level [lindex [split [get_full_name $pin] /] 0]
+    dict lappend register_times [expr {[dict exists $partitions $level] ? $level : "top"}] [expr {($early + $late) / 2.0}]
+  }
+}
+dict for {level times} $register_times {
+  dict set mean $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The launching pin of a partition input: back through the top's buffers to another
+# partition's pin, a top register or a top port
+proc launching_pin {pin} {
+  global partitions
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $port]} {
+      return [list top $port]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return {}
+    }
+    set level [lindex [split [get_full_name $driver] /] 0]
+    if {[get_property $driver is_hierarchical]} {
+      return [list $level $driver]
+    }
+    set instance [get_property $driver instance]
+    if {![regexp {^(BUF|HB|INV)} [get_property $instance ref_name]]} {
+      return [list top $driver]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == input"]]
+  }
+}
+
+set rows {}
+foreach {instance module} $partitions {
+  foreach pin [get_pins -filter "direction == input" $instance/*] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    set arrival [early_arrival $pin]
+    set launch [launching_pin $pin]
+    if {$name eq "clk" || $arrival eq "" || ![llength $launch]} {
+      continue
+    }
+    lassign $launch from source
+    set start [early_arrival $source]
+    if {$start eq ""} {
+      continue
+    }
+    set group [regsub {^(slice|plane)[0-9]_} [regsub {\[[0-9]+\]$} $name {}] {\1*_}]
+    set key [list $module $group [expr {[dict exists $partitions $from] ? [dict get $partitions $from] : "top"}]]
+    set row [list [expr {$start - [dict get $mean $from]}] [expr {$arrival - $start}] \
+      [expr {$arrival - [dict get $mean $instance]}]]
+    if {[dict exists $rows $key]} {
+      set row [lmap old [dict get $rows $key] new $row {expr {min($old, $new)}}]
+    }
+    dict set rows $key $row
+  }
+}
+
+# Partition outputs that the top receives: forward through the top's buffers to a top
+# register or port
+proc top_receivers {pin} {
+  set found {}
+  set nets [list [get_nets -of_objects $pin]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      lappend found {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $load is_hierarchical]} {
+          continue
+        }
+        set instance [get_property $load instance]
+        if {[regexp {^(BUF|HB|INV)} [get_property $instance ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
+        } else {
+          lappend found $load
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set outputs {}
+foreach {instance module} $partitions {
+  foreach pin [get_pins -filter "direction == output" $instance/*] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    set start [early_arrival $pin]
+    if {$start eq ""} {
+      continue
+    }
+    set path ""
+    foreach receiver [top_receivers $pin] {
+      set arrival [early_arrival $receiver]
+      if {$arrival ne "" && ($path eq "" || $arrival - $start < $path)} {
+        set path [expr {$arrival - $start}]
+      }
+    }
+    set key [list $module [regsub {^(slice|plane)[0-9]_} [regsub {\[[0-9]+\]$} $name {}] {\1*_}]]
+    set row [list [expr {$start - [dict get $mean $instance]}] [expr {$path eq "" ? 1e9 : $path}]]
+    if {[dict exists $outputs $key]} {
+      set row [lmap old [dict get $outputs $key] new $row {expr {min($old, $new)}}]
+    }
+    dict set outputs $key $row
+  }
+}
+
+set budgets [open $out/flat_budgets.rpt w]
+puts $budgets "Register mean clock arrival at FF (ps)"
+dict for {level time} $mean {
+  puts $budgets [format "  %-14s %7.1f" $level $time]
+}
+puts $budgets ""
+puts $budgets "Partition inputs at FF, earliest of each group (ps)"
+puts $budgets [format "  %-16s %-18s %-16s %12s %9s %9s" receiver inputs "launched in" "clock-to-pin" "top path" arrival]
+foreach key [lsort [dict keys $rows]] {
+  puts $budgets [format "  %-16s %-18s %-16s %12.1f %9.1f %9.1f" {*}$key {*}[dict get $rows $key]]
+}
+puts $budgets ""
+puts $budgets "Partition outputs at FF, earliest of each group (ps); the top path leads to a top register or port"
+puts $budgets [format "  %-16s %-18s %12s %9s" sender outputs "clock-to-pin" "top path"]
+foreach key [lsort [dict keys $outputs]] {
+  lassign [dict get $outputs $key] clock_to_pin path
+  puts $budgets [format "  %-16s %-18s %12.1f %9s" {*}$key $clock_to_pin [expr {$path == 1e9 ? "-" : [format %.1f $path]}]]
+}
+close $budgets
