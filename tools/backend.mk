@@ -26,7 +26,7 @@ GDS_CELLS = $(foreach flavour,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_2201
 GDS_BLOCKS_vervain_itm = $(foreach p,$(BACKEND_PARTITIONS),--lef $(BUILD)/$(p)/$(p).lef --block $(p)=$(BUILD)/$(p)/final.gds)
 GDS_DEPS_vervain_itm = $(foreach p,$(BACKEND_PARTITIONS),$(BUILD)/$(p)/final.gds $(BUILD)/$(p)/$(p)_SS.lib)
 
-.PHONY: cts route eco finish extract timing-views gds clock-report hold-report flat-timing backend
+.PHONY: cts route eco finish extract timing-views gds clock-report hold-report port-hold flat-timing backend
 
 cts: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/cts.odb)
 route: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/route.odb)
@@ -37,6 +37,7 @@ timing-views: $(foreach l,$(BACKEND_LEVELS),$(foreach c,SS TT FF,$(BUILD)/$(l)/$
 gds: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final.gds)
 clock-report: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final_clock.rpt)
 hold-report: $(foreach l,$(BACKEND_PARTITIONS),$(BUILD)/$(l)/cts_hold.rpt)
+port-hold: $(foreach l,$(BACKEND_PARTITIONS),$(BUILD)/$(l)/final_port_hold.rpt)
 flat-timing: $(BUILD)/vervain_itm/flat_timing.rpt
 backend: gds timing-views clock-report flat-timing
 
@@ -65,6 +66,11 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD
 $(BUILD)/$(1)/$(1).spef: $(BUILD)/$(1)/final.odb flow/extract.tcl flow/corners.tcl
 	$$(call layout_stage,$(1),extract,FLOW_THREADS=$(BACKEND_THREADS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/final_timing.rpt
+
+$(BUILD)/$(1)/final_port_hold.rpt: $(BUILD)/$(1)/$(1).spef flow/port_hold.tcl flow/corners.tcl constraints/$(1).func.sdc \
+	  $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC)
+	$$(call layout_stage,$(1),port_hold,FLOW_THREADS=$(BACKEND_THREADS))
+	cat $$@
 
 $(BUILD)/$(1)/final_clock.rpt: $(BUILD)/$(1)/$(1).spef flow/clock_report.tcl flow/corners.tcl
 	$$(call layout_stage,$(1),clock_report,FLOW_THREADS=$(BACKEND_THREADS) FLOW_FROM=final $(BLOCKS_$(1)))
