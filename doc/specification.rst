@@ -553,11 +553,12 @@ partition ports                    0.75 ns       outside the partition, 0.5 ns l
 distributor ``plane<p>_status``    0.465 ns      inside the distributor (written exception)
 =================================  ============  ==================================================
 
-Minimum delays are 0 ns. Every partition port is a register through at most a buffer, so
-a partition uses at most 0.5 ns of its own for a port path. Between two partitions, the
-sending partition's 0.5 ns and the receiving partition's 0.5 ns leave about 0.25 ns for
-the top's wire, which holds because the slices and the distributor are 12 um apart. The
-same budgets must hold in all four slice contexts.
+Minimum delays at the top's ports are 0 ns, and those of the partition ports are derived
+below. Every partition port is a register through at most a buffer, so a partition uses
+at most 0.5 ns of its own for a port path. Between two partitions, the sending
+partition's 0.5 ns and the receiving partition's 0.5 ns leave about 0.25 ns for the top's
+wire, which holds because the slices and the distributor are 12 um apart. The same
+budgets must hold in all four slice contexts.
 
 The status exception gives the distributor 0.465 ns from its status port to the bitmap
 register, for the decode of valid and segment onto the register enables. Its input delay
@@ -573,6 +574,102 @@ insertion delay, aiming at 30 ps between partitions at SS.
 The paths to watch are the 128-way select, the queue table's 128:1 reads, the link-memory
 hop (SRAM clock-to-out of 218 ps, then the bank mux, then the address setup), and the
 crossbar's vertical wires in the distributor.
+
+Minimum port delays
+~~~~~~~~~~~~~~~~~~~
+
+A partition's minimum input delay says how early the data on a port can change, counted
+from the mean clock arrival at the partition's own registers. We take it from the side
+that launches the data: the launching level's clock-to-pin, counted from the mean of its
+own registers, plus the shortest path across the top, less the skew that the top's clock
+tree allows between two levels. The top's tree balances each partition's register mean
+against the top's own and aims at 30 ps between partitions at SS. We allow the same 30 ps
+at FF, where hold binds, and round the result down to 5 ps. For example, a slice's cell
+data leaves its pins at least 47.6 ps after the slice's mean at FF and runs straight
+across the 12 um channel. It therefore reaches the distributor no earlier than 17.6 ps
+after the distributor's mean, and the distributor's minimum input delay on those pins is
+15 ps.
+
+A minimum output delay is the mirror. The sending partition must hold its output until
+the receiver's minimum, less the path between them, plus the 30 ps of skew. Its own hold
+check adds its 8 ps of hold uncertainty to that, so its minimum output delay is the
+negative of (receiving minimum − path + 30 − 8) ps. Where the top receives an output, at
+its own registers or at a top port whose minimum is 0, the receiving minimum is 0.
+
+The figures are those of flat timing of the routed levels of 4da737d at FF (``make
+flat-timing`` with the flow of f91ae2d, which writes them to ``flat_budgets.rpt``). The
+registers' means there lie at 373.6 ps for the top, 371.1 ps for the distributor and
+383.0 to 398.0 ps for the slices, so no two levels are more than 26.9 ps apart. Data from
+a top port starts 12.2 ps before the top's mean, because the top's minimum of 0 counts
+from its reference register's early arrival. Where the sending partition's own timing
+reads less clock-to-pin than flat timing, the lower figure is taken, so that the sender's
+present layout meets its new minimum output delay. This is the case for the slice's cell
+outputs: ``make port-hold`` (flow of ac50eb2, constraints of f79cf1a) on the same routed
+slice meets hold on ``cell_data`` by 39.6 ps, which is 47.6 ps of clock-to-pin with the
+uncertainty. The FF timing views of the same layouts give 2 to 20 ps more clock-to-pin
+than flat timing (71.8 ps for the slice's cell data, from its early arc less the mean
+insertion of 239.8 ps in its clock report), because they start at the partition's clock
+pin and leave out the variation on the top's own tree.
+
+===========  ===========================  ==============  ============  ========  =======
+Level        Inputs                       Launched by     Clock-to-pin  Top path  Minimum
+===========  ===========================  ==============  ============  ========  =======
+slice        ``in_valid``, ``in_first``,  top line ports  −12.2         12.0      −35
+             ``in_data``
+slice        ``scan_in``                  top scan ports  −12.2         15.0      −30
+slice        ``backlog``                  distributor     29.3          0         −5
+slice        ``frame_go``                 distributor     35.7          0         5
+slice        ``frame_start``              distributor     44.1          0         10
+slice        ``reg_req``, ``reg_write``,  top stations    14.0          7.3       −10
+             ``reg_addr``, ``reg_wdata``
+slice        ``rst_n``                    top station     15.7          14.8      0
+distributor  ``slice<s>_data``            slice           47.6          0         15
+distributor  ``slice<s>_first``           slice           56.0          0         25
+distributor  ``slice<s>_valid``           slice           34.6          0         0
+distributor  ``plane<p>_status``          top ports       −12.2         14.3      0 (−30)
+distributor  ``reg_req``, ``reg_write``,  top stations    12.7          11.5      −10
+             ``reg_addr``, ``reg_wdata``
+distributor  ``rst_n``                    top station     17.4          18.0      5
+distributor  ``scan_in``                  top scan ports  −12.2         75.4      30
+===========  ===========================  ==============  ============  ========  =======
+
+===========  ===============================  ===========  =========  ========  =======
+Level        Outputs                          Received by  Receiving  Top path  Minimum
+===========  ===============================  ===========  =========  ========  =======
+slice        ``cell_data``                    distributor  15         0         −37
+slice        ``cell_first``                   distributor  25         0         −47
+slice        ``cell_valid``                   distributor  0          0         −22
+slice        ``reg_ack``                      top          0          0.2       −25
+slice        ``reg_rdata``                    top          0          8.0       −15
+slice        ``in_ready``                     top port     0          24.8      0
+slice        ``scan_out``                     top ports    0          25.3      0
+distributor  ``slice<s>_backlog``             slice        −5         0         −17
+distributor  ``slice<s>_frame_go``            slice        5          0         −27
+distributor  ``slice<s>_frame_start``         slice        10         0         −32
+distributor  ``plane<p>_valid``, ``_first``,  top ports    0          28.2      5
+             ``_data``
+distributor  ``reg_ack``, ``reg_rdata``       top          0          0.4       −25
+distributor  ``scan_out``                     top ports    0          101.5     75
+===========  ===============================  ===========  =========  ========  =======
+
+All figures are in ps. Ports not listed keep a minimum of 0: ``scan_en`` and ``test_mode``,
+which case analysis holds, and the pad flags, which the distributor does not read. The
+minimums stand in each partition's ports file (``constraints/itm_slice.ports.sdc`` and
+``constraints/itm_distributor.ports.sdc``, read in both modes) and in its sign-off port
+budgets.
+
+The line side, the scan inputs and the register bus start at the top, whose ports count
+from the top's mean and whose stations sit close to the partitions, so their minimums
+are negative and the partitions pad these paths themselves. The status inputs would need −30 ps
+as well, but the distributor has only 0.465 ns inside for them. At −30 ps its clock-tree
+stage left 32 bitmap registers 8 ps short of hold, so the status ports keep 0 and the
+top's own hold repair pads the difference in its east region, where the status wires
+have 0.16 ns.
+
+Flat timing across the levels, with every partition routed in place, is what shows that
+the budgets hold. ``make flat-timing-check`` reads its report and fails if any boundary,
+any pair of levels or any path misses setup or hold at SS or FF. It prints the worst hold
+at FF from each level to each other one.
 
 
 Scan and clock gating
@@ -657,7 +754,7 @@ A top-level simulation of our own (``make latency``) measures the two fixed late
 The Murphi models run under ``make model``, outside CI. A scan shift simulation runs
 through every chain of each level (``make scan-shift`` and ``make scan-shift-top``), and a
 four-state simulation checks that no control output is unknown after reset (``make
-x-after-reset``).
+x-after-reset``). Flat timing of the routed levels is checked by ``make flat-timing-check``.
 
 
 Full load
