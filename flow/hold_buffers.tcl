@@ -14,7 +14,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Kinds of the loads at the end of a buffer's chain, past further hold buffers
+# Kinds of the loads at the end of a buffer's chain, past further hold buffers and the
+# plain buffers (repeaters, port buffers) behind them
 proc padded_kinds {inst} {
   global hold
   set kinds {}
@@ -35,14 +36,16 @@ proc padded_kinds {inst} {
           continue
         }
         set next [$load getInst]
-        if {[dict exists $hold [$next getName]]} {
+        set master [[$next getMaster] getName]
+        if {[dict exists $hold [$next getName]] || [regexp {^(BUF|HB)} $master]} {
           lappend todo $next
           continue
         }
-        set master [[$next getMaster] getName]
         set pin [[$load getMTerm] getName]
         if {[string match fakeram* $master]} {
           lappend kinds "SRAM pin"
+        } elseif {[[$next getMaster] isBlock]} {
+          lappend kinds "partition pin"
         } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "SI"} {
           lappend kinds "register scan input"
         } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "D"} {
@@ -70,7 +73,7 @@ dict for {name inst} $hold {
 
 set report [open $out/${stage}_hold.rpt w]
 puts $report [format "%-22s %8s" "pads" "buffers"]
-foreach kind {"register data pin" "register scan input" "SRAM pin" "other logic" "output port" "several kinds" "no load"} {
+foreach kind {"register data pin" "register scan input" "SRAM pin" "partition pin" "other logic" "output port" "several kinds" "no load"} {
   if {[dict exists $counts $kind]} {
     puts $report [format "%-22s %8d" $kind [dict get $counts $kind]]
   }
