@@ -36,7 +36,7 @@ extract: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/$(l).spef)
 timing-views: $(foreach l,$(BACKEND_LEVELS),$(foreach c,SS TT FF,$(BUILD)/$(l)/$(l)_$(c).lib))
 gds: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final.gds)
 clock-report: $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final_clock.rpt)
-hold-report: $(foreach l,$(BACKEND_PARTITIONS),$(BUILD)/$(l)/cts_hold.rpt)
+hold-report: $(foreach l,$(BACKEND_PARTITIONS),$(BUILD)/$(l)/cts_hold.rpt) $(foreach l,$(BACKEND_LEVELS),$(BUILD)/$(l)/final_hold.rpt)
 port-hold: $(foreach l,$(BACKEND_PARTITIONS),$(BUILD)/$(l)/final_port_hold.rpt)
 flat-timing: $(BUILD)/vervain_itm/flat_timing.rpt
 backend: gds timing-views clock-report flat-timing
@@ -49,6 +49,10 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flo
 
 $(BUILD)/$(1)/cts_hold.rpt: $(BUILD)/$(1)/cts.odb flow/hold_buffers.tcl
 	$$(call layout_stage,$(1),hold_buffers,FLOW_FROM=cts)
+	cat $$@
+
+$(BUILD)/$(1)/final_hold.rpt: $(BUILD)/$(1)/final.odb flow/hold_buffers.tcl
+	$$(call layout_stage,$(1),hold_buffers,FLOW_FROM=final)
 	cat $$@
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl
