@@ -35,4 +35,9 @@ df10d23          vervain_itm     route        +41.0   0     +9.8   0         0  
 4da737d          all             flat timing  +22.4   0     +8.1   --        --    --          top_route.rst
 da02cde          itm_distributor sign-off     +38.7   0     +8.7   0         55    5,037       distributor_padding.rst
 4da737d          vervain_itm     sign-off     +31.3   0     +8.4   0         0     980         top_route.rst
+f79cf1a          itm_distributor clock tree   +9.1    0     +12.0  --        --    4,904       port_minimums.rst
+5a969ba          itm_distributor clock tree   +5.8    0     -8.0   --        --    4,887       port_minimums.rst
+ca7aeaf          itm_distributor clock tree   +9.0    0     +12.0  --        --    4,861       port_minimums.rst
+f79cf1a          itm_slice       clock tree   +46.2   0     +12.0  --        --    6,680       port_minimums.rst
+ca7aeaf          itm_slice       clock tree   +33.9   0     +12.0  --        --    6,722       port_minimums.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
