@@ -187,7 +187,6 @@ dict for {level times} $register_times {
 # The launching pin of a partition input: back through the top's buffers to another
 # partition's pin, a top register or a top port
 proc launching_pin {pin} {
-  global partitions
   set net [get_nets -of_objects $pin]
   while {1} {
     set port [get_ports -quiet -of_objects $net -filter "direction == input"]
