@@ -478,16 +478,163 @@ one stack at the east end of the band. Every macro sits on the south edge of the
 which leaves about 6 um of rows above the band. Across the band only M6 runs
 horizontally, about 1,300 tracks across 84 um, and about 512 bits cross it.
 
-Inside the distributor, the eight FIFO macros stand in one column spread over the full
-height, plane 0 at the north, with their pins facing west to the crossbar logic. Each
-plane's link register and status receiver sit in a 15 um strip east of its macro, next to
-that plane's pins, and the read data crosses the macro on M6. The status receivers are
-held in their strips during placement, because the decode onto the bitmap enables has
-only 0.465 ns. The west pins of each slice bus sit at the heights of that slice's east
-pins. At mid-height about 1,300 bits run vertically (four 259-bit slice buses and the two
-halves of the backlog OR), on M3 in the crossbar region and on M5 across the whole width
-(about 1,800 tracks). This is the tightest track budget in the design, and it is what set
-the distributor's utilization above.
+Inside the distributor, the eight FIFO macros stand in one column flush with the west edge
+of the core, plane 0 at the north, mirrored (MY) so that their pins face east. The crossbar,
+the link senders and the status receivers share the 44 um of rows east of the column.
+Each plane's link sender and status receiver are held in a 15 um strip at the east edge
+beside its FIFO, because the status decode sits between the pin and the bitmap register,
+and the read data runs from the pin face straight east to the link stage register. The
+column blocks M1 to M4, so every west pin is on M6, on a track clear of the supply straps
+and of the heights of the FIFOs' pin bands. Each slice's cell bus, frame signals and
+backlog face that slice's east pins, moved up or down where a pin band is in the way, and
+the register bus, clock, reset and scan enter in the channel between slices 1 and 2. Only these pins need to cross the column. The first
+floorplan stood the column in the middle with its pins facing west to a 31 um crossbar
+region, and at 52% its global route overflowed. The budget below gives the figures of
+both.
+
+Distributor track and repeater budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three kinds of cut decide whether the distributor routes. At each slice band the slice's
+pins cross the FIFO column on M6. At mid-height (y = 197.2 um, between the FIFOs of planes
+3 and 4) every bus that reaches all eight planes runs north to south. At each FIFO's pin
+face, 521 signal pins leave on M4, with the 256 read data pins in a 12.2 um band at the
+foot of the macro and the 256 write data pins in a second band above it.
+
+The bits that must cross a cut are the nets of the placed design with terminals on both
+sides of it. A track counts as free when no strap, via or macro obstruction comes within
+the layer's spacing of it inside 5.4 um of the cut (one strap pitch). The spacing next to a
+strap is the wide-metal spacing of 72 nm. A pair of M6 straps every 5.4 um then takes 13 of
+the 84 M6 tracks, and a pair of M5 straps 10 of the 112 M5 tracks. Under every M5 strap
+the grid stacks vias from each M2 rail up to M5, which takes 8 M3 tracks per strap pair
+and every M4 track within 48 nm of a rail, about a third of them. The macros block M1 to
+M4 over the whole column, so only the 2.6 um gaps between them carry M4 across it. The
+last two columns give the global route of the same placement.
+
+================  =======  ==========  =====  ======  =====  ========  ========  =========  ============  ============
+Cut               Span     Bits        M3     M4      M5     M6        Free      Bits /     Global route  Global route
+                  (um)                                                 tracks    tracks     wires         share
+================  =======  ==========  =====  ======  =====  ========  ========  =========  ============  ============
+slice band, each  77.5 to  388         --     52 to   --     1,028 to  1,080 to  30 to 36%  334 to 779    31 to 60%
+                  93.1                        61             1,231     1,292
+control pins      22.4     72          --     51      --     298       349       21%        99            28%
+mid-height        78.3     1,924       1,186  --      1,482  --        2,668     72%        1,957         73%
+pin face          46.8     650 to 784  --     638 to  --     611 to    1,251 to  52 to 62%  838 to        67 to 89%
+                                              648            625       1,270                1,117
+read band         12.2     256         --     168 to  --     151 to    321 to    76 to 80%  275 to 403    86 to 125%
+                                              171            165       336
+write band        12.2     256         --     165 to  --     152 to    319 to    76 to 80%  256 to 385    76 to 115%
+                                              172            166       337
+================  =======  ==========  =====  ======  =====  ========  ========  =========  ============  ============
+
+Each slice band carries 258 cell bus bits (the pad flag is unread), 2 frame signals and the
+128 backlog bits. At a pin face the global route counts its wires on the face line itself,
+where all 256 M4 tracks of a band are still free, so its share can pass 100% of the tracks
+that run on past the first strap pair, 4.8 um east of the face. On the face line it fills
+61 to 99% of a band.
+
+Mid-height carries more than the plan's 1,292 bits (four 259-bit slice buses and the two
+halves of the backlog OR). The two floorplans differ little here, because both have about
+44 um of rows beside the column:
+
+=============================  =====  ==========  ======
+Bits across mid-height         Plan   Column in   West
+                                      the middle  column
+=============================  =====  ==========  ======
+slice buses                    1,036  1,026       1,025
+backlog                        256    684         673
+register bus                   --     242         158
+scan, reset and other control  --     76          68
+total                          1,292  2,028       1,924
+=============================  =====  ==========  ======
+
+The backlog takes 673 bits instead of 256 because synthesis builds the eight-way OR as an
+AND4 of the northern planes' bitmaps and an AND5 that takes that result and the bitmaps of
+planes 4 to 7 one by one. The AND5 of bit 5 stands at y = 198.5 um, so the southern
+bitmaps cross mid-height each on its own. If the southern half were kept as a gate of its
+own in the southern strips, about 256 backlog bits would cross, and the cut would come to
+about 1,510 bits (56%). That needs the RTL or the synthesis script to keep the two halves,
+and gets a review first.
+
+What the west column changes is where the crossing happens and how full the rows beside
+the column are:
+
+=======================================  ======================  ===============
+Global route of the placement            Column in the middle,   West column,
+                                         pins west               pins east
+=======================================  ======================  ===============
+rows beside the column                   29 um west, 14 um east  44 um east
+nets across the column, each slice band  434 to 664              388
+nets across the column, control pins     489 (in 11.9 um)        72 (in 22.4 um)
+mid-height, M3 beside the column         95%                     88%
+mid-height, M5 beside the column         94%                     83%
+mid-height, M5 over the column           54%                     21%
+gcell edges short of tracks              202                     0
+tightest area                            182%                    142%
+die above 100%                           43.6%                   55.0%
+wire length                              1.13 m                  1.43 m
+=======================================  ======================  ===============
+
+In the first floorplan the read data, the plane bitmaps and the OR results crossed the
+column on M6 to and from the crossbar region, and 489 nets crossed in the 11.9 um band of
+the control pins alone. In the west column only the pins cross, at about a third of the M6
+tracks.
+
+Three things are short. The rows east of the column are 83 to 88% full at mid-height in
+the global route, while M5 over the column is only 21% used. The read bands stay busy
+although no west pin stands at their heights, because the router takes slice bus wires
+down over the column on M5 and brings them out east through the faces (120 of the 402
+wires across plane 1's read band). Past the first strap pair only about 330 tracks of a
+band run on, and the via stacks take the same M4 tracks at every strap up to the link
+strips. Holding each plane's stage register and link multiplexer in front of its face, so
+that 128 link bits rather than 256 read bits run east, would relieve the read bands.
+Finally, the die as a whole is fuller than in the first floorplan, with 55% of it above
+what detailed routing can fill and 26% more wire.
+
+Repeater figures take the layer RC that the flow uses for its estimates and
+``BUFx4_ASAP7_75t_R`` of the SS RVT library. A stage is the buffer's table delay into the
+wire and the next buffer's input as one load, plus the wire's Elmore delay, repeated until
+the input slew settles. The spacing minimizes delay per length with the slew at most
+320 ps, and the longest unrepeated wire is the one that reaches that slew. The timer, given
+four such buffers with 140 um of M5 between them as distributed RC, reports 128 ps a stage
+against our 140 ps, so the figures are about 9% pessimistic.
+
+=====  ==========  =========  ============  ===============  ===============
+Layer  R (ohm/um)  C (fF/um)  Spacing (um)  Per 100 um (ps)  Unrepeated (um)
+=====  ==========  =========  ============  ===============  ===============
+M3     36.3        0.154      104           117              216
+M4     20.3        0.189      130           109              252
+M5     19.3        0.172      140           100              272
+M6     11.9        0.176      180           88               330
+=====  ==========  =========  ============  ===============  ===============
+
+Each long route is checked against its cycle at SS with the path lengths of the placement
+(the longest distance from a source to a sink, on direct routes). The budget counts
+35 ps of uncertainty, 5% late derate on cells and wires, 92 ps from a register's clock to
+its first repeater, 41 ps of register setup, and the SRAM's 218 ps read and 50 ps write
+setup with 10% derate. The SRAM figures rest on its single timing view and are estimates.
+
+===============================================================  =======  =====  ========  =========  ====  ============
+Route                                                            Longest  Layer  BUFx4 on  BUFx4 for  Wire  Left for
+                                                                 (um)            the path  the bus    (ps)  logic (ps)
+===============================================================  =======  =====  ========  =========  ====  ============
+slice bus, input register to the farthest FIFO write pin         391      M5     3         3,072      405   658 of 1,250
+backlog, bitmap register to the farthest slice backlog register  386      M5     3         384        389   687 of 1,250
+read data, FIFO pin to the link stage register                   87       M4     0         0          16    918 of 1,250
+slice port, pin to the crossbar input register                   212      M6     1         34         192   232 of 500
+===============================================================  =======  =====  ========  =========  ====  ============
+
+Every route fits its cycle. The slice bus keeps 658 ps for its two gate levels, and a route
+half as long again (about 610 ps of wire) would still leave about 450 ps. The crossbar
+input registers sit where their eight FIFOs pull them, up to 212 um from their pins, which
+still leaves 232 ps of the port's 0.5 ns inside. The repeaters come to about 3,500 BUFx4,
+2% of the rows' area.
+
+The figures were made by ``make distributor-budget`` (flow/distributor_budget.py), from the
+placement of the west-column floorplan at 52% and the global route of its placement stage,
+and for the column in the middle from the padded placement at 52% in the run record of the
+distributor's cell padding, routed by the same stage. The run record of the west column
+gives the runs and their commands.
 
 Pins and buses
 ~~~~~~~~~~~~~~
