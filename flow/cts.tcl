@@ -38,12 +38,14 @@ build_clock_tree 20 60 -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
 
-# Each held pin joins the leaf whose driver stands nearest to it. Only leaves that
-# reach the root through buffers alone qualify: a leaf behind a clock gate would
-# stop the SRAM's clock whenever that gate closes. An SRAM clock pin loads its leaf
-# with 25 fF, as much as 40 register pins, so a leaf takes one SRAM at most and its
-# driver goes to the largest tree buffer. Two SRAMs on one BUFx6f leaf had left its
-# registers at 126 ps of slew at TT.
+# Each held pin gets a clock buffer of its own, beside the pin, driven from the net
+# that feeds the nearest register leaf's driver. It then arrives with the register
+# leaves, one buffer below the same branch. Hung on a register leaf instead, an SRAM
+# clock pin loads that leaf with 25 fF, as much as 40 register pins, and drags its
+# wire to the macro: one such leaf in the distributor spanned both sides of the FIFO
+# column and left its registers at 69.6 ps of slew at TT. Only leaves that reach the
+# root through buffers alone qualify, since a leaf behind a clock gate would stop the
+# SRAM's clock whenever that gate closes.
 proc clock_leaf_ungated {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $root} {
@@ -76,46 +78,62 @@ proc clock_leaf_ungated {net root} {
   return 0
 }
 
-set leaves {}
+proc driver_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R"} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && $net ne $root && ![dict exists $leaves [$net getName]] && [clock_leaf_ungated $net $root]} {
-    dict set leaves [$net getName] $net
+  if {$net eq "NULL" || $net eq $root || ![clock_leaf_ungated $net $root]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
   }
 }
-if {[llength $held] > 0 && [dict size $leaves] == 0} {
-  error "clock tree: no ungated register leaf to hang the SRAMs on"
+if {[llength $held] > 0 && [dict size $leaf_drivers] == 0} {
+  error "clock tree: no ungated register leaf to take the SRAM clocks from"
 }
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set index 0
 foreach iterm $held {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  set best_driver ""
   set best_distance 1e12
-  dict for {name net} $leaves {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_driver [$driver getInst]
-        set best_distance $distance
-      }
+  dict for {name driver} $leaf_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
-  $iterm connect $best
-  $best_driver swapMaster $leaf_master
-  set leaves [dict remove $leaves [$best getName]]
-  puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  set feed [driver_input_net $best]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$iterm getInst] getName] on a buffer of its own fed from [$feed getName], [format %.1f [expr {$best_distance / 1000.0}]] um from the nearest leaf driver"
+  incr index
 }
+detailed_placement
 
 # Mean arrival at SS of a clock's registers
 proc mean_register_latency {clock} {
