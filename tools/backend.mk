@@ -59,11 +59,11 @@ $(BUILD)/$(1)/final_hold.rpt: $(BUILD)/$(1)/final.odb flow/hold_buffers.tcl
 	$$(call layout_stage,$(1),hold_buffers,FLOW_FROM=final)
 	cat $$@
 
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl $(ROUTER_HOOKS)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $(ROUTER_HOOKS)
 	$$(call layout_stage,$(1),route,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/route_timing.rpt
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/corners.tcl flow/padding.tcl $(ROUTER_HOOKS)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $(ROUTER_HOOKS)
 	$$(call layout_stage,$(1),eco,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	head -3 $(BUILD)/$(1)/eco.rpt
 

@@ -11,10 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 FLOW_DENSITY ?= 0.55
 
-# At the 52% of the other partitions the distributor's crossbar region is 31 um wide,
-# and the global route of its vertical buses overflowed (29,625 gcell overflows).
-# At 45% it is 42 um wide, as the plan's 88 um distributor intended, and routes clean.
-DISTRIBUTOR_UTILIZATION ?= 0.45
+# The distributor's starting utilization, kept apart so that a trial can set another
+DISTRIBUTOR_UTILIZATION ?= 0.52
 
 LEVELS := itm_slice itm_distributor vervain_itm
 
@@ -83,7 +81,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(SIZES) $(FLOORPLAN_TCL) $(P
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/floorplan.odb flow/scan_swap.tcl
 	$$(call layout_stage,$(1),scan_swap,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl flow/padding.tcl flow/scan_stitch.tcl
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/scan.odb flow/place.tcl flow/padding.tcl flow/scan_stitch.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(SHARED_SDC)
 	$$(call layout_stage,$(1),place,$(if $(filter vervain_itm,$(1)),$(TOP_BLOCKS)))
 	head -3 $(BUILD)/$(1)/place_timing.rpt
 	$(PYTHON) flow/cells.py $(BUILD)/$(1)/place.v | tee $(BUILD)/$(1)/place_cells.txt
