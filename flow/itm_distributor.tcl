@@ -1,11 +1,11 @@
-# Distributor floorplan: crossbar on the west, the FIFO column, link registers on the east
+# Distributor floorplan: crossbar and links on the west, the FIFO column at the east edge
 set core [ord::get_core_area]
 lassign $core core_x core_y core_right core_top
 
-# FIFO column, plane 0 at the north, pins facing west to the crossbar. Each plane's
-# link register sits in a strip east of its macro; the strip holds 14 um of rows
-# beside the 1 um halo, because narrower rows beside a macro get no taps.
-set link_strip 15.0
+# FIFO column, plane 0 at the north, flush with the east edge, pins facing west to the
+# crossbar. Each plane's link sender and status receiver stand west of its macro too,
+# so that only its 130 link bits and 32 status bits cross the macro, on M6, to the
+# east pins, and the crossbar gets every row of the core.
 set fifo_width 33.25
 set fifo_height 46.8
 
@@ -16,7 +16,7 @@ if {[llength $fifos] != 8} {
 
 # macros sit on the 0.048 um grid of their M4 pins, the column spread evenly over the core height
 set grid 0.048
-set x [expr {floor(($core_right - $link_strip - $fifo_width) / $grid) * $grid}]
+set x [expr {floor(($core_right - $fifo_width) / $grid) * $grid}]
 set top [expr {floor(($core_top - $fifo_height) / $grid) * $grid}]
 set bottom [expr {ceil($core_y / $grid) * $grid}]
 set pitch [expr {($top - $bottom) / 7.0}]
@@ -24,140 +24,9 @@ for {set plane 0} {$plane < 8} {incr plane} {
   set y [expr {round(($top - $plane * $pitch) / $grid) * $grid}]
   place_macro -macro_name [lindex $fifos $plane] -location [list $x $y] -orientation R0 -exact
 }
-
-# Each plane's status receiver and link sender stay in the strip beside its FIFO,
-# next to their pins. The decode onto the bitmap enables has only 465 ps inside, and
-# the bitmap registers would otherwise drift towards the backlog logic at mid-height.
-# Left free, the link registers settle in front of the pin face, where the read data
-# and the link data then both cross the crowded crossbar region.
 set block [ord::get_db_block]
-set strip_x [expr {$x + $fifo_width + 1.0}]
-for {set plane 0} {$plane < 8} {incr plane} {
-  set box [[$block findInst [lindex $fifos $plane]] getBBox]
-  set region [odb::dbRegion_create $block plane${plane}_strip]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $strip_x] [$box yMin] [ord::microns_to_dbu $core_right] [$box yMax]
-  set group [odb::dbGroup_create $region plane${plane}_strip]
-  foreach unit {u_status u_link} {
-    set prefix "g_plane\[$plane\].$unit."
-    set found 0
-    foreach inst [$block getInsts] {
-      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-        $group addInst $inst
-        incr found
-      }
-    }
-    if {$found == 0} {
-      error "distributor floorplan: no cells of $unit found for plane $plane"
-    }
-  }
-}
 
-# Logic that feeds only a strip's registers joins its group. Synthesis names only the
-# registers, and the link multiplexer, left free, settled west of the FIFO between
-# the read data pins and the stage register, so that the read data, the stage and
-# the multiplexer output each crossed the macro.
-proc group_only_loads {inst group} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[llength [[$iterm getNet] getBTerms]] > 0} {
-      return 0
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-foreach group [$block getGroups] {
-  set pending [$group getInsts]
-  while {[llength $pending]} {
-    set inst [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach source [$net getITerms] {
-        set driver [$source getInst]
-        set master [[$driver getMaster] getName]
-        if {![$source isOutputSignal] || [$driver getGroup] ne "NULL" || [[$driver getMaster] isBlock] ||
-            [regexp {^(DFF|SDF|ICG|TAP)} $master]} {
-          continue
-        }
-        if {[group_only_loads $driver $group]} {
-          $group addInst $driver
-          lappend pending $driver
-        }
-      }
-    }
-  }
-}
-
-# The backlog OR of the plane bitmaps stays in the strips too: a gate whose inputs
-# come only from bitmap registers joins the strip of the middle plane among them.
-# Only the results of the two halves then cross the FIFO column to the backlog
-# registers, in place of every plane's bitmap.
-set bitmap_planes [dict create]
-proc bitmap_sources {inst} {
-  global bitmap_planes
-  set name [$inst getName]
-  if {[dict exists $bitmap_planes $name]} {
-    return [dict get $bitmap_planes $name]
-  }
-  dict set bitmap_planes $name {}
-  set planes {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return {}
-    }
-    foreach source [$net getITerms] {
-      if {![$source isOutputSignal]} {
-        continue
-      }
-      set driver [$source getInst]
-      set driver_name [string map {\\ {}} [$driver getName]]
-      if {[regexp {^g_plane\[(\d)\]\.u_status\.bitmap} $driver_name -> plane]} {
-        lappend planes $plane
-      } elseif {[regexp {^(DFF|SDF|ICG)} [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} {
-        return {}
-      } else {
-        set inner [bitmap_sources $driver]
-        if {![llength $inner]} {
-          return {}
-        }
-        lappend planes {*}$inner
-      }
-    }
-  }
-  set planes [lsort -integer -unique $planes]
-  dict set bitmap_planes $name $planes
-  return $planes
-}
-set merged 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|TAP)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set planes [bitmap_sources $inst]
-  if {[llength $planes] > 1} {
-    set plane [lindex $planes [expr {([llength $planes] - 1) / 2}]]
-    [$block findGroup plane${plane}_strip] addInst $inst
-    incr merged
-  }
-}
-puts "distributor floorplan: $merged backlog OR gates kept in the strips"
-
-# Pin faces: the 522 pins of a FIFO take every M4 track of its west edge in two
+# Pin faces: the 521 signal pins of a FIFO take every M4 track of its west edge in two
 # 12 um bands, so each needs room for its own via column before the wires spread.
 # No cell may stand within a few microns of the face. The blockage stops short of
 # the tap that ends each row at the 1 um halo, on the site grid.
@@ -193,10 +62,47 @@ set channel_top [expr {$slice1_y - $distributor_y}]
 set channel_bottom [expr {$slice2_y + $slice_height - $distributor_y}]
 place_pins_along [spread $control $channel_top $channel_bottom] left
 
-# East pins: each plane's link and then its status, beside its FIFO
+# East pins: each plane's link and then its status, beside its FIFO. The FIFO column
+# blocks M4 at the east edge, so they go on M6, each on the free track nearest its
+# place, clear of the supply straps (pairs 0.288 um wide, 0.384 um apart, every 5.4 um)
+# by the wide-metal spacing of 0.232 um.
+set m6_step 0.064
+set m6_offset 0.016
+set strap_first [expr {$core_y + 0.513}]
+set strap_clear 0.26
+set tracks {}
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+for {set track 0} {$m6_offset + $track * $m6_step < $height} {incr track} {
+  set y [expr {$m6_offset + $track * $m6_step}]
+  set phase [expr {fmod($y - $strap_first + 5.4 * 100, 5.4)}]
+  set clear 1
+  foreach centre {0.0 0.384 5.4} {
+    if {abs($phase - $centre) < $strap_clear} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend tracks $y
+  }
+}
+set east_pins {}
 for {set plane 0} {$plane < 8} {incr plane} {
-  set box [[[ord::get_db_block] findInst [lindex $fifos $plane]] getBBox]
+  set box [$block findInst [lindex $fifos $plane]]
+  set box [$box getBBox]
   set names [concat plane${plane}_valid plane${plane}_first [port_bits plane${plane}_data] \
     [port_bits plane${plane}_status]]
-  place_pins_along [spread $names [ord::dbu_to_microns [$box yMax]] [ord::dbu_to_microns [$box yMin]]] right
+  lappend east_pins {*}[spread $names [ord::dbu_to_microns [$box yMax]] [ord::dbu_to_microns [$box yMin]]]
+}
+set next 0
+foreach pin [lsort -real -index 1 $east_pins] {
+  lassign $pin name along
+  while {$next < [llength $tracks] - 1 && [lindex $tracks $next] < $along &&
+         abs([lindex $tracks [expr {$next + 1}]] - $along) <= abs([lindex $tracks $next] - $along)} {
+    incr next
+  }
+  if {$next >= [llength $tracks]} {
+    error "distributor floorplan: no free M6 track left for $name"
+  }
+  place_pin -pin_name $name -layer M6 -location [list [ord::dbu_to_microns [[$block getDieArea] xMax]] [lindex $tracks $next]] -force_to_die_boundary
+  incr next
 }
