@@ -11,11 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 FLOW_DENSITY ?= 0.55
 
-# The distributor stays at 45% starting utilization, against the 52% of the other
-# partitions. At 52% its crossbar region was 31 um wide and the global route of its
-# vertical buses overflowed; with the FIFO column moved to the west edge the global route
-# passed, but the detailed route rested at 136,222 markers.
-DISTRIBUTOR_UTILIZATION ?= 0.45
+# The distributor's starting utilization, kept apart so that a trial can set another
+DISTRIBUTOR_UTILIZATION ?= 0.52
 
 LEVELS := itm_slice itm_distributor vervain_itm
 
