@@ -28,14 +28,24 @@ if {[info exists ::env(FLOW_SPEF_DIR)]} {
   extract_for_timing
 }
 
+# Slew, capacitance and fanout misses, counted on the extracted wires with the scan
+# enable and test mode nets timed too
+proc electrical_misses {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $count
+}
+
 # The ECO aims past the margins that flat timing across the levels eats
 set setup_margin 5
 set hold_margin 8
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [electrical_misses]
 set report [open $out/eco.rpt w]
-puts $report [format "before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+puts $report [format "before: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses" $setup_slack $hold_slack $electrical]
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0} {
   puts $report "nothing to repair"
   close $report
   write_db $out/eco.odb
@@ -68,6 +78,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Routes that the router lengthened round a crowded region can break the slew limit
+# that the placed estimate met, so slew and load are repaired again on the real wires
+# before setup and hold.
+if {$electrical > 0} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 5
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing_in_place -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 foreach inst $locked {
@@ -96,7 +114,8 @@ detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 # Timing after the ECO on fresh parasitics
 extract_for_timing
 puts $report "nets rerouted: $touched"
-puts $report [format "after: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report [format "after: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]
 close $report
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 1 -format end >> $out/eco.rpt
