@@ -26,6 +26,12 @@ UNCERTAINTY = 35.0
 LATE = 1.05
 SRAM_DERATE = 1.10
 
+# Time inside the partition on its port paths: an ordinary port keeps 0.5 ns, the plane
+# links 375 ps and the status inputs 420 ps, as the port constraints set them.
+PORT_INSIDE = 500.0
+LINK_INSIDE = 375.0
+STATUS_INSIDE = 420.0
+
 
 class BudgetError(Exception):
     pass
@@ -408,6 +414,8 @@ def signal_kinds(design, drivers):
     ports = [
         ("slice buses", re.compile(r"^slice\d_(data|valid|first|pad)")),
         ("backlog", re.compile(r"^slice\d_backlog")),
+        ("plane links", re.compile(r"^plane\d_(data|valid|first)")),
+        ("plane status", re.compile(r"^plane\d_status")),
         ("frame control", re.compile(r"^slice\d_frame")),
         ("register bus", re.compile(r"^reg_")),
         ("scan, reset", re.compile(r"^(scan|test_mode|rst_n)")),
@@ -604,9 +612,19 @@ def main():
     def snap(value):
         return round(value / gcell) * gcell if gcell else value
 
+    # The FIFO pins face one way. A column flush with the core edge behind it is crossed by
+    # the pins on that edge, and a column inside the core by the pins of both edges.
+    faces_east = [f["pins"]["clk"][0] > (f["box"][0] + f["box"][2]) / 2 for f in columns]
+    if len(set(faces_east)) != 1:
+        fail("the FIFO macros do not all face the same way")
+    faces_east = faces_east[0]
+    back = "west" if faces_east else "east"
+    flush = (column_x0 - core_x0 if back == "west" else core_x1 - column_x1) < 1.0
+    crossing_edges = (back,) if flush else ("west", "east")
+
     print(f"DEF {args.def_path}")
     print(f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, core x = {core_x0:.3f} to {core_x1:.3f} um, "
-          f"FIFO column x = {column_x0:.3f} to {column_x1:.3f} um")
+          f"FIFO column x = {column_x0:.3f} to {column_x1:.3f} um, pins facing {'east' if faces_east else 'west'}")
     for fifo in columns:
         x0, y0, x1, y1 = fifo["box"]
         print(f"  plane {fifo['plane']} FIFO y = {y0:.3f} to {y1:.3f} um ({fifo['orientation']})")
@@ -614,19 +632,23 @@ def main():
         print(f"guides {args.guide}, gcell {gcell:.3f} um")
     print()
 
-    # cuts: the slice bands and the control pins across the FIFO column, the die across at
+    # cuts: the bands of the pins that cross the FIFO column, across it, the die across at
     # mid-height, and each FIFO's pin face with its read and write bands
     cuts = []
     column_mid = snap((column_x0 + column_x1) / 2)
     across_column = {"line": "x", "at": column_mid, "before": column_mid - column_x0,
                      "after": column_x1 - column_mid, "layers": ("M4", "M6")}
-    groups = [(f"slice {s} band", re.compile(rf"^slice{s}_")) for s in range(SLICES)]
-    groups.append(("control pins", re.compile(r"^(?!slice\d_|plane\d_)")))
-    for name, pattern in groups:
-        ys = [pin[2] for port, pin in design["pins"].items() if pattern.match(port) and pin[1] < column_x0 + 1.0]
-        if not ys:
-            fail(f"no west pins for the {name}")
-        cuts.append(dict(across_column, name=name, low=min(ys), high=max(ys)))
+    for edge in crossing_edges:
+        bands = defaultdict(list)
+        for port, (_, x, y, _) in design["pins"].items():
+            if (x < column_x0 + 1.0) if edge == "west" else (x > column_x1 - 1.0):
+                group = re.match(r"^(slice|plane)(\d+)_", port)
+                bands[(group.group(1), int(group.group(2))) if group else ("control", 0)].append(y)
+        if not bands:
+            fail(f"no pins on the {edge} edge to cross the FIFO column")
+        for (group, number), ys in sorted(bands.items(), key=lambda item: (item[0][0] == "control", item[0])):
+            name = "control pins" if group == "control" else f"{group} {number} band"
+            cuts.append(dict(across_column, name=name, low=min(ys), high=max(ys), near=edge))
     mid = {"name": "mid-height", "line": "y", "at": snap((die_y0 + die_y1) / 2), "low": core_x0, "high": core_x1,
            "before": WINDOW, "after": WINDOW, "layers": ("M3", "M5")}
     cuts.append(mid)
@@ -636,21 +658,22 @@ def main():
         step = gcell / 2 if gcell else 0.4
         face = {"line": "x", "at": snap(x1 + step) if east else snap(x0 - step),
                 "before": 0.0 if east else WINDOW, "after": WINDOW if east else 0.0,
-                "layers": ("M4", "M6"), "fifo": fifo}
+                "layers": ("M4", "M6"), "near": "west" if east else "east", "fifo": fifo}
         cuts.append(dict(face, name=f"plane {fifo['plane']} face", low=y0, high=y1))
         for band, prefix in (("read band", "rd_out"), ("write band", "wd_in")):
             ys = [(b + t) / 2 for pin, (_, b, _, t) in fifo["pins"].items() if pin.startswith(prefix)]
             cuts.append(dict(face, name=f"  {band}", low=min(ys), high=max(ys)))
 
     # bits across each cut: nets with terminals on both sides of it, and at a face or
-    # across the column only those with a terminal within the cut's span on the near side
+    # across the column only those with a terminal within the cut's span on the near
+    # side (the macro's at a face, the pins' across the column)
     for cut in cuts:
         if cut["line"] == "y":
             side = lambda point, at=cut["at"]: point[1] > at
             cut["bits"] = crossing_nets(design, places, kind, side)
         else:
-            east = cut["after"] > 0
-            side = lambda point, at=cut["at"], east=east: (point[0] > at) == east
+            far_east = cut["near"] == "west"
+            side = lambda point, at=cut["at"], far_east=far_east: (point[0] > at) == far_east
             inside = lambda point, c=cut: c["low"] - 0.1 <= point[1] <= c["high"] + 0.1
             cut["bits"] = crossing_nets(design, places, kind, side, inside)
 
@@ -758,8 +781,16 @@ def route_lengths(design, columns):
     bitmap = {p: find(rf"g_plane\[{p}\]\.u_status\.bitmap\[(\d+)\]") for p in range(PLANES)}
     backlog = find(r"u_backlog\.slice_backlog\[(\d+)\]")
     stage = {p: find(rf"g_plane\[{p}\]\.u_link\.stage\[(\d+)\]") for p in range(PLANES)}
+    link = {p: find(rf"g_plane\[{p}\]\.u_link\.link_data\[(\d+)\]") for p in range(PLANES)}
     if len(data_q) != SLICES * 256 or len(backlog) != SLICES * 128 or any(len(b) != 128 for b in bitmap.values()):
         fail(f"found {len(data_q)} crossbar input registers and {len(backlog)} backlog registers")
+    if any(len(registers) != 128 for registers in link.values()):
+        fail(f"found {sum(len(registers) for registers in link.values())} link registers, not {PLANES * 128}")
+
+    def port(name):
+        if name not in design["pins"]:
+            fail(f"no port {name}")
+        return design["pins"][name][1:3]
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
@@ -772,9 +803,8 @@ def route_lengths(design, columns):
     for index, place in data_q.items():
         pins = [(f["pins"][f"wd_in[{index % 256}]"][2], f["pins"][f"wd_in[{index % 256}]"][1]) for f in columns]
         routes["slice bus"].append((max(distance(place, pin) for pin in pins), span([place] + pins)))
-        pin = design["pins"].get(f"slice{index // 256}_data[{index % 256}]")
-        if pin:
-            routes["slice port"].append((distance((pin[1], pin[2]), place), distance((pin[1], pin[2]), place)))
+        pin = port(f"slice{index // 256}_data[{index % 256}]")
+        routes["slice port"].append((distance(pin, place), distance(pin, place)))
     for bit in range(128):
         sources = [bitmap[p][bit] for p in range(PLANES)]
         sinks = [backlog[s * 128 + bit] for s in range(SLICES)]
@@ -783,6 +813,17 @@ def route_lengths(design, columns):
         for bit, place in stage[fifo["plane"]].items():
             x0, y0, x1, y1 = fifo["pins"][f"rd_out[{bit}]"]
             routes["read data"].append((distance((x1, y0), place), distance((x1, y0), place)))
+
+    # plane ports; the status decode fans each word out to every bitmap register of its plane
+    for plane in range(PLANES):
+        for bit, place in link[plane].items():
+            pin = port(f"plane{plane}_data[{bit}]")
+            routes["plane link"].append((distance(place, pin), distance(place, pin)))
+        registers = list(bitmap[plane].values())
+        for bit in range(32):
+            pin = port(f"plane{plane}_status[{bit}]")
+            routes["plane status"].append((max(distance(pin, register) for register in registers),
+                                           span([pin] + registers)))
     return routes
 
 
@@ -802,7 +843,10 @@ def routes(design, columns, buffer, pin_cap, rc, repeaters, platform):
         ("backlog: bitmap register to the farthest slice backlog register", "backlog", "M5", SLICES,
          "register", flop_setup, PERIOD),
         ("read data: FIFO pin to the link stage register", "read data", "M4", 1, "sram", flop_setup, PERIOD),
-        ("slice port: pin to the crossbar input register", "slice port", "M6", 1, "port", flop_setup, 500.0),
+        ("slice port: pin to the crossbar input register", "slice port", "M6", 1, "port", flop_setup, PORT_INSIDE),
+        ("plane link: link register to its pin", "plane link", "M6", 1, "register", 0.0, LINK_INSIDE),
+        ("plane status: pin to the farthest bitmap register of its plane", "plane status", "M6", 1, "port",
+         flop_setup, STATUS_INSIDE),
     ]
     rows = []
     for title, key, layer, taps, driver, setup, cycle in plans:
@@ -830,7 +874,7 @@ def routes(design, columns, buffer, pin_cap, rc, repeaters, platform):
     print(f"Long routes of this placement at SS (late derate {LATE}, SRAMs {SRAM_DERATE}, {UNCERTAINTY:.0f} ps uncertainty; "
           f"register clock to output {clock_to_out:.0f} ps, SRAM {sram['clock_to_out']:.0f} ps)")
     print(table_text(["Route", "Bits", "Longest path (um)", "Widest bit (um)", "Layer", "BUFx4 on it", "BUFx4 in all",
-                      "Source (ps)", "Wire (ps)", "Setup (ps)", "Cycle (ps)", "Left for logic (ps)"], rows))
+                      "Source (ps)", "Wire (ps)", "Setup (ps)", "Budget (ps)", "Left for logic (ps)"], rows))
 
 
 def setup_time(path, cell, pin):
