@@ -13,10 +13,10 @@ plane against link credit, and returns the planes' backlog bitmaps to the slices
 
 The ports, formats, registers and every rule that a testbench needs are in
 doc/interface.rst. This document explains how the design works and how it is built. The
-partition and die sizes below come from the first synthesis and floorplan run (commit
-a24c68c and later), whose sizes script (flow/sizes.py) derives them from the synthesized
-netlists. The power figures are estimates of the plan, and so is every figure that rests
-on the SRAM models, which have a single timing view.
+partition and die sizes below come from the synthesized netlists behind the layouts of
+1968855, from which the sizes script (flow/sizes.py) derives them. The power figures are
+estimates of the plan, and so is every figure that rests on the SRAM models, which have a
+single timing view.
 
 The design is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C), hold at FF, and
 power is analysed at TT.
@@ -381,21 +381,21 @@ Die and partition sizes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan counted area from flops and SRAM inputs rather than from a flat area per cell,
-and the sizes script now takes the cell and macro areas of the synthesized netlists. The
-figures below are those of the first synthesis and floorplan run (commit a24c68c and
-later), against the plan's first estimates.
+and the sizes script takes the cell and macro areas of the synthesized netlists. The
+figures below are those of the netlists behind the layouts of 1968855, against the plan's
+first estimates. Both partitions start at 52% utilization.
 
 =====================  ==============  ==============  ===============  ===============
 Item                   Slice, plan     Slice           Distributor,     Distributor
                                                        plan
 =====================  ==============  ==============  ===============  ===============
-cells                  22,000          29,607          19,000           20,305
-flops                  about 7,800     10,148                           6,807
-cell area (um2)        4,500           5,341           about 4,500      3,552
+cells                  22,000          29,556          19,000           20,443
+flops                  about 7,800     10,148                           6,754
+cell area (um2)        4,500           5,339           about 4,500      3,538
 macro area (um2)       11,990          11,986          12,450           12,449
-utilization            52%             52%             52%              45%
-core (um)              360 x 88        370.7 x 89.9    88 x 388         89.3 x 398.5
-outline (um)                           371.7 x 91.0                     90.2 x 399.7
+utilization            52%             52%             52%              52%
+core (um)              360 x 88        376.3 x 88.6    88 x 388         78.2 x 393.1
+outline (um)                           377.3 x 89.7                     79.3 x 394.4
 =====================  ==============  ==============  ===============  ===============
 
 The die is sized by one equation. The slices are stacked with a core h high and A_s / h
@@ -409,30 +409,27 @@ strip, a west strip and an east region, and each partition's core margins,
 The sizes script solves it for h and rounds every edge to the row, site and pin grids,
 which gives these figures (build/flow/sizes.tcl):
 
-==================  ===========
+==================  ===================================
 Item                Size (um)
-==================  ===========
-die                 553.5 x 425.7
-slice               371.7 x 91.0
-distributor         90.2 x 399.7
-channel             11.9
-north strip         20.0
-south strip         6.0
-west strip          6.0
-east region         73.7
-==================  ===========
+==================  ===================================
+die                 546.432 x 420.288 (229,659 um2)
+slice               377.280 x 89.664
+distributor         79.296 x 394.368
+channel             11.904
+north strip         19.968
+south strip         5.952
+west strip          5.952
+east region         72.000
+==================  ===================================
 
-The slice core is 89.9 um high, above the 84 um of the cell SRAMs, because the 1.3 : 1
+The slice core is 88.6 um high, above the 84 um of the cell SRAMs, because the 1.3 : 1
 outline sets it. A lower slice would be longer, and the die wider than 1.3 times its
 height.
 
-The distributor is placed at 45% starting utilization, not the 52% that the requirements
-set for every partition. At 52% it came out 79 um wide, with a crossbar region of about
-31 um west of the FIFO column, and its global route overflowed (29,625 gcell overflows,
-with M3 and M5 full at mid-height). Changes of placement density and routability settings
-did not clear it. At 45% it is 90 um wide, the width that finding R7 of the design review
-asked for, with a crossbar region of about 42 um, and it routes with no overflow. This is
-an open deviation from the requirement and is not counted as met.
+The synthesized distributor (3,538 um2 of cells) is smaller than the plan's estimate, so
+52% gives it a core 78 um wide rather than the 88 um of the plan. Its first floorplan did
+not route at that width, and for a while it was placed at 45%. The floorplan below routes
+at 52%, and the track budget after it compares the three floorplans that were tried.
 
 Placement
 ~~~~~~~~~
@@ -440,17 +437,17 @@ Placement
 ========================  ===================  ===================
 Region                    x (um)               y (um)
 ========================  ===================  ===================
-west strip                0 to 6.0             6.0 to 405.7
-slice 0                   6.0 to 377.7         314.7 to 405.7
-slice 1                   6.0 to 377.7         211.8 to 302.8
-slice 2                   6.0 to 377.7         108.9 to 199.9
-slice 3                   6.0 to 377.7         6.0 to 97.0
-channel                   377.7 to 389.6       6.0 to 405.7
-distributor               389.6 to 479.8       6.0 to 405.7
-east region               479.8 to 553.5       6.0 to 405.7
-north strip               0 to 553.5           405.7 to 425.7
-south strip               0 to 553.5           0 to 6.0
-keep-out                  498.2 to 553.5       170.2 to 255.6
+west strip                0 to 6.0             6.0 to 400.3
+slice 0                   6.0 to 383.2         310.7 to 400.3
+slice 1                   6.0 to 383.2         209.1 to 298.8
+slice 2                   6.0 to 383.2         107.5 to 197.2
+slice 3                   6.0 to 383.2         6.0 to 95.6
+channel                   383.2 to 395.1       6.0 to 400.3
+distributor               395.1 to 474.4       6.0 to 400.3
+east region               474.4 to 546.4       6.0 to 400.3
+north strip               0 to 546.4           400.3 to 420.3
+south strip               0 to 546.4           0 to 6.0
+keep-out                  491.8 to 546.4       168.1 to 252.3
 ========================  ===================  ===================
 
 The west strip holds the line-side port buffers. The top's own logic (AXI slave, register
@@ -464,8 +461,8 @@ nothing that a partition needs comes from the east region.
 The keep-out is reserved for the fabric SerDes PLL. It is the middle fifth of the east
 edge and a tenth of the die width deep. The floorplan script moves its west edge onto the
 site grid and its north and south edges halfway up a row, so that no rail runs along an
-edge, which makes it slightly larger than the bare fifth and tenth (85.3 um high and
-55.4 um deep). It is a placement blockage and a routing blockage on M1 to M7, the rows
+edge, which makes it slightly larger than the bare fifth and tenth (84.2 um high and
+54.7 um deep). It is a placement blockage and a routing blockage on M1 to M7, the rows
 that cross it end at its west edge, and the top's M7 straps stop at its edge. It splits
 the plane pins: planes 0 to 3 are above it and planes 4 to 7 below.
 
@@ -475,31 +472,31 @@ holds four face-to-face pairs of cell SRAMs (MY and R0), one pair for each quart
 cell. Each pair shares a channel of 14 um, which carries that quarter's write fan-out and
 read mux, because narrower rows beside a macro get no taps. The two link SRAMs stand as
 one stack at the east end of the band. Every macro sits on the south edge of the core,
-which leaves about 6 um of rows above the band. Across the band only M6 runs
+which leaves about 4.5 um of rows above the band. Across the band only M6 runs
 horizontally, about 1,300 tracks across 84 um, and about 512 bits cross it.
 
-Inside the distributor, the eight FIFO macros stand in one column flush with the west edge
-of the core, plane 0 at the north, mirrored (MY) so that their pins face east. The crossbar,
-the link senders and the status receivers share the 44 um of rows east of the column.
-Each plane's link sender and status receiver are held in a 15 um strip at the east edge
-beside its FIFO, because the status decode sits between the pin and the bitmap register,
-and the read data runs from the pin face straight east to the link stage register. The
-column blocks M1 to M4, so every west pin is on M6, on a track clear of the supply straps
-and of the heights of the FIFOs' pin bands. Each slice's cell bus, frame signals and
-backlog face that slice's east pins, moved up or down where a pin band is in the way, and
-the register bus, clock, reset and scan enter in the channel between slices 1 and 2. Only these pins need to cross the column. The first
-floorplan stood the column in the middle with its pins facing west to a 31 um crossbar
-region, and at 52% its global route overflowed. The budget below gives the figures of
-both.
+Inside the distributor, the eight FIFO macros stand in one column flush with the east edge
+of the core, plane 0 at the north, in R0 so that their pins face west. The crossbar, the
+link senders and the status receivers share the 44 um of rows west of the column, with
+no regions or groups, so the placer puts each plane's link and status logic where its
+paths pull it. Each plane's link and status pins stand on the east edge over the height
+of its FIFO. The column blocks M1 to M4 there, so they are on M6, each on the free track
+nearest its place and clear of the supply straps by the wide-metal spacing. Only these
+130 link bits and 32 status bits of each plane cross its macro. A placement blockage 3 um
+deep in front of each pin face leaves room for the via columns of its 521 pins. On the
+west edge each slice's cell bus, frame signals and backlog face that slice's east pins at
+the same heights, on M4 and M6 in turn, and the register bus, clock, reset and scan enter
+facing the channel between slices 1 and 2.
 
 Distributor track and repeater budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three kinds of cut decide whether the distributor routes. At each slice band the slice's
-pins cross the FIFO column on M6. At mid-height (y = 197.2 um, between the FIFOs of planes
-3 and 4) every bus that reaches all eight planes runs north to south. At each FIFO's pin
-face, 521 signal pins leave on M4, with the 256 read data pins in a 12.2 um band at the
-foot of the macro and the 256 write data pins in a second band above it.
+Three kinds of cut decide whether the distributor routes. Across the column, each plane's
+link and status bits cross its macro on M6. At mid-height (y = 197.2 um, between the
+FIFOs of planes 3 and 4) every bus that reaches all eight planes runs north to south. At
+each FIFO's pin face, 521 signal pins leave on M4, with the 256 read data pins in a
+12.2 um band at the foot of the macro and the 256 write data pins in a second band above
+it.
 
 The bits that must cross a cut are the nets of the placed design with terminals on both
 sides of it. A track counts as free when no strap, via or macro obstruction comes within
@@ -511,85 +508,84 @@ and every M4 track within 48 nm of a rail, about a third of them. The macros blo
 M4 over the whole column, so only the 2.6 um gaps between them carry M4 across it. The
 last two columns give the global route of the same placement.
 
-================  =======  ==========  =====  ======  =====  ========  ========  =========  ============  ============
-Cut               Span     Bits        M3     M4      M5     M6        Free      Bits /     Global route  Global route
-                  (um)                                                 tracks    tracks     wires         share
-================  =======  ==========  =====  ======  =====  ========  ========  =========  ============  ============
-slice band, each  77.5 to  388         --     52 to   --     1,028 to  1,080 to  30 to 36%  334 to 779    31 to 60%
-                  93.1                        61             1,231     1,292
-control pins      22.4     72          --     51      --     298       349       21%        99            28%
-mid-height        78.3     1,924       1,186  --      1,482  --        2,668     72%        1,957         73%
-pin face          46.8     650 to 784  --     638 to  --     611 to    1,251 to  52 to 62%  838 to        67 to 89%
-                                              648            625       1,270                1,117
-read band         12.2     256         --     168 to  --     151 to    321 to    76 to 80%  275 to 403    86 to 125%
-                                              171            165       336
-write band        12.2     256         --     165 to  --     152 to    319 to    76 to 80%  256 to 385    76 to 115%
-                                              172            166       337
-================  =======  ==========  =====  ======  =====  ========  ========  =========  ============  ============
+================  =======  ==========  =====  ======  =====  ======  ========  =========  ============  ============
+Cut               Span     Bits        M3     M4      M5     M6      Free      Bits /     Global route  Global route
+                  (um)                                               tracks    tracks     wires         share
+================  =======  ==========  =====  ======  =====  ======  ========  =========  ============  ============
+plane band, each  46.2 to  162         --     0 to 5  --     605 to  605 to    26 to 27%  142 to 163    23 to 26%
+                  47.0                                       621     621
+mid-height        78.3     1,639       1,178  --      1,482  --      2,660     62%        1,665         63%
+pin face          46.8     681 to 682  --     638 to  --     611 to  1,251 to  54 to 55%  652 to 886    52 to 70%
+                                              648            625     1,270
+read band         12.2     299         --     168 to  --     151 to  321 to    89 to 93%  278 to 307    85 to 93%
+                                              171            165     336
+write band        12.2     298 to 300  --     165 to  --     152 to  319 to    89 to 93%  285 to 359    85 to 111%
+                                              172            166     337
+================  =======  ==========  =====  ======  =====  ======  ========  =========  ============  ============
 
-Each slice band carries 258 cell bus bits (the pad flag is unread), 2 frame signals and the
-128 backlog bits. At a pin face the global route counts its wires on the face line itself,
-where all 256 M4 tracks of a band are still free, so its share can pass 100% of the tracks
-that run on past the first strap pair, 4.8 um east of the face. On the face line it fills
-61 to 99% of a band.
+A plane band is the span of that plane's east pins, and its 162 bits use about a quarter
+of the free M6 tracks over the macro. At a pin face the bits are the 520 FIFO pins in use
+and the plane's link and status bits that cross the macro at that height (43 in each
+band). The global route counts its wires on the face line itself, where all 256 M4 tracks
+of a band are still free, so its share can pass 100% of the tracks that run on past the
+first strap pair, 1.3 um west of the face. On the face line it fills 67 to 87% of a band.
 
 Mid-height carries more than the plan's 1,292 bits (four 259-bit slice buses and the two
-halves of the backlog OR). The two floorplans differ little here, because both have about
-44 um of rows beside the column:
+halves of the backlog OR):
 
-=============================  =====  ==========  ======
-Bits across mid-height         Plan   Column in   West
-                                      the middle  column
-=============================  =====  ==========  ======
-slice buses                    1,036  1,026       1,025
-backlog                        256    684         673
-register bus                   --     242         158
-scan, reset and other control  --     76          68
-total                          1,292  2,028       1,924
-=============================  =====  ==========  ======
+=============================  =====  ==========  ======  ======
+Bits across mid-height         Plan   Column in   West    East
+                                      the middle  column  column
+=============================  =====  ==========  ======  ======
+slice buses                    1,036  1,026       1,025   1,027
+backlog                        256    684         673     252
+register bus                   --     242         158     137
+scan, reset and other control  --     76          68      223
+total                          1,292  2,028       1,924   1,639
+=============================  =====  ==========  ======  ======
 
-The backlog takes 673 bits instead of 256 because synthesis builds the eight-way OR as an
-AND4 of the northern planes' bitmaps and an AND5 that takes that result and the bitmaps of
-planes 4 to 7 one by one. The AND5 of bit 5 stands at y = 198.5 um, so the southern
-bitmaps cross mid-height each on its own. If the southern half were kept as a gate of its
-own in the southern strips, about 256 backlog bits would cross, and the cut would come to
-about 1,510 bits (56%). That needs the RTL or the synthesis script to keep the two halves,
-and gets a review first.
+In the first two floorplans each plane's bitmap registers stood in a strip beside its
+FIFO. Synthesis had built the eight-way OR as an AND4 of the northern planes' bitmaps and
+an AND5 that takes that result and the bitmaps of planes 4 to 7 one by one, so the
+southern bitmaps crossed mid-height each on its own. In the east column nothing holds the
+status receivers. The bitmap registers of planes 0 to 3 gather at y = 168 to 224 um and
+those of planes 4 to 7 at y = 103 to 137 um, beside the OR gates and the slice backlog
+registers, and the backlog takes 252 bits. The status wires pay for it instead, with up to
+245 um from a pin to its farthest bitmap register (see the routes below).
 
-What the west column changes is where the crossing happens and how full the rows beside
-the column are:
+The three floorplans at 52% compare as follows. The figures down to the wire length are
+the global route of the placement stage, and the last two rows are the routing stage.
 
-=======================================  ======================  ===============
-Global route of the placement            Column in the middle,   West column,
-                                         pins west               pins east
-=======================================  ======================  ===============
-rows beside the column                   29 um west, 14 um east  44 um east
-nets across the column, each slice band  434 to 664              388
-nets across the column, control pins     489 (in 11.9 um)        72 (in 22.4 um)
-mid-height, M3 beside the column         95%                     88%
-mid-height, M5 beside the column         94%                     83%
-mid-height, M5 over the column           54%                     21%
-gcell edges short of tracks              202                     0
-tightest area                            182%                    142%
-die above 100%                           43.6%                   55.0%
-wire length                              1.13 m                  1.43 m
-=======================================  ======================  ===============
+=======================================  ======================  ======================  ====================
+Floorplan                                Column in the middle,   West column,            East column,
+                                         pins west               pins east               pins west
+=======================================  ======================  ======================  ====================
+rows beside the column                   29 um west, 14 um east  44 um east              44 um west
+nets across the column                   434 to 664 a slice      388 a slice band,       162 a plane band
+                                         band, 489 at the        72 at the control pins
+                                         control pins
+mid-height, M3 beside the column         95%                     88%                     79%
+mid-height, M5 beside the column         94%                     83%                     76%
+mid-height, M5 over the column           54%                     21%                     9%
+gcell edges short of tracks              202                     0                       0
+tightest area                            182%                    142%                    121%
+die above 100%                           43.6%                   55.0%                   28.4%
+wire length                              1.13 m                  1.43 m                  0.87 m
+global route after the clock tree        1,359 edges short       89 to 211 edges short   no overflow
+detailed route                           not run                 136,222 markers, with   0 markers
+                                                                 the overflow allowed
+=======================================  ======================  ======================  ====================
 
-In the first floorplan the read data, the plane bitmaps and the OR results crossed the
-column on M6 to and from the crossbar region, and 489 nets crossed in the 11.9 um band of
-the control pins alone. In the west column only the pins cross, at about a third of the M6
-tracks.
-
-Three things are short. The rows east of the column are 83 to 88% full at mid-height in
-the global route, while M5 over the column is only 21% used. The read bands stay busy
-although no west pin stands at their heights, because the router takes slice bus wires
-down over the column on M5 and brings them out east through the faces (120 of the 402
-wires across plane 1's read band). Past the first strap pair only about 330 tracks of a
-band run on, and the via stacks take the same M4 tracks at every strap up to the link
-strips. Holding each plane's stage register and link multiplexer in front of its face, so
-that 128 link bits rather than 256 read bits run east, would relieve the read bands.
-Finally, the die as a whole is fuller than in the first floorplan, with 55% of it above
-what detailed routing can fill and 26% more wire.
+The column in the middle failed because its read data, plane bitmaps and OR results
+crossed the column on M6 to and from a crossbar region only 29 um wide, which also had to
+carry the vertical buses (489 nets crossed in the 11.9 um band of the control pins alone).
+The west column let only the pins cross, at about a third of the M6 tracks, but all 1,653
+west pins then came out of the macros at their east faces, right beside the 521 pin wires
+of each FIFO. The global route after the clock tree stayed short there (x = 32.5 to
+33.6 um), with the pins on the pin band heights or kept off them, and detailed routing
+with the overflow allowed rested at 136,222 markers. In the east column only 162 bits of a
+plane cross each macro and come out at the die edge, where nothing else runs, while the
+crossbar gets every row of the core and the slice pins enter those rows directly.
 
 Repeater figures take the layer RC that the flow uses for its estimates and
 ``BUFx4_ASAP7_75t_R`` of the SS RVT library. A stage is the buffer's table delay into the
@@ -608,33 +604,38 @@ M5     19.3        0.172      140           100              272
 M6     11.9        0.176      180           88               330
 =====  ==========  =========  ============  ===============  ===============
 
-Each long route is checked against its cycle at SS with the path lengths of the placement
-(the longest distance from a source to a sink, on direct routes). The budget counts
-35 ps of uncertainty, 5% late derate on cells and wires, 92 ps from a register's clock to
-its first repeater, 41 ps of register setup, and the SRAM's 218 ps read and 50 ps write
-setup with 10% derate. The SRAM figures rest on its single timing view and are estimates.
+Each long route is checked against its cycle, or against the time that its port keeps
+inside, at SS with the path lengths of the placement (the longest distance from a source
+to a sink, on direct routes). The budget counts 35 ps of uncertainty, 5% late derate on
+cells and wires, 92 ps from a register's clock to its first repeater, 41 ps of register
+setup, and the SRAM's 218 ps read and 50 ps write setup with 10% derate. The SRAM figures
+rest on its single timing view and are estimates.
 
 ===============================================================  =======  =====  ========  =========  ====  ============
 Route                                                            Longest  Layer  BUFx4 on  BUFx4 for  Wire  Left for
                                                                  (um)            the path  the bus    (ps)  logic (ps)
 ===============================================================  =======  =====  ========  =========  ====  ============
-slice bus, input register to the farthest FIFO write pin         391      M5     3         3,072      405   658 of 1,250
-backlog, bitmap register to the farthest slice backlog register  386      M5     3         384        389   687 of 1,250
-read data, FIFO pin to the link stage register                   87       M4     0         0          16    918 of 1,250
-slice port, pin to the crossbar input register                   212      M6     1         34         192   232 of 500
+slice bus, input register to the farthest FIFO write pin         390      M5     3         3,072      404   659 of 1,250
+backlog, bitmap register to the farthest slice backlog register  239      M5     2         384        237   840 of 1,250
+read data, FIFO pin to the link stage register                   69       M4     0         0          10    924 of 1,250
+slice port, pin to the crossbar input register                   57       M6     0         0          64    360 of 500
+plane link, link register to its pin                             118      M6     1         1,024      93    150 of 375
+plane status, pin to the farthest bitmap register of its plane   245      M6     1         96         213   130 of 420
 ===============================================================  =======  =====  ========  =========  ====  ============
 
-Every route fits its cycle. The slice bus keeps 658 ps for its two gate levels, and a route
-half as long again (about 610 ps of wire) would still leave about 450 ps. The crossbar
-input registers sit where their eight FIFOs pull them, up to 212 um from their pins, which
-still leaves 232 ps of the port's 0.5 ns inside. The repeaters come to about 3,500 BUFx4,
-2% of the rows' area.
+Every route fits. The slice bus keeps 659 ps for its two gate levels. The tightest are the
+plane ports: the status decode keeps 130 ps of its 420 ps because the bitmap registers
+stand far from their pins, and each link keeps 150 ps of its 375 ps. The placement's worst
+setup paths are indeed the status paths of plane 0 (+69.1 ps with ideal clocks), and after
+routing the worst is a link output (``plane5_data[78]``, +32.3 ps). The repeaters come to
+about 4,600 BUFx4 by this count, 2.6% of the rows' area.
 
-The figures were made by ``make distributor-budget`` (flow/distributor_budget.py), from the
-placement of the west-column floorplan at 52% and the global route of its placement stage,
-and for the column in the middle from the padded placement at 52% in the run record of the
-distributor's cell padding, routed by the same stage. The run record of the west column
-gives the runs and their commands.
+The east column's figures come from the placement of the layout at 1968855, routed again
+by the placement-stage global route (flow/groute.tcl at 3 threads) to get its guide file,
+and from ``make distributor-budget`` of 9d5edbb on that run. Those of the west column are
+its second pin placement, and those of the column in the middle its padded placement, both
+counted by the same script at 41f6299. The run record of the distributor at 52% gives the
+runs, their commands and the routing stage of each floorplan.
 
 Pins and buses
 ~~~~~~~~~~~~~~
