@@ -549,9 +549,9 @@ FIFO. Synthesis had built the eight-way OR as an AND4 of the northern planes' bi
 an AND5 that takes that result and the bitmaps of planes 4 to 7 one by one, so the
 southern bitmaps crossed mid-height each on its own. In the east column nothing holds the
 status receivers. The bitmap registers of planes 0 to 3 gather at y = 168 to 224 um and
-those of planes 4 to 7 at y = 103 to 137 um, beside the OR gates and the slice backlog
-registers, and the backlog takes 252 bits. The status wires pay for it instead, with up to
-245 um from a pin to its farthest bitmap register (see the routes below).
+those of planes 4 to 7 at y = 103 to 137 um, and the backlog takes 252 bits. The status
+wires pay for it instead, with up to 245 um from a pin to its farthest bitmap register
+(see the routes below).
 
 The three floorplans at 52% compare as follows. The figures down to the wire length are
 the global route of the placement stage, and the last two rows are the routing stage.
