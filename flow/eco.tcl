@@ -71,6 +71,65 @@ foreach net [$block getNets] {
 
 # Repair. Cells that stand keep their places while the new ones are legalized.
 global_route -start_incremental
+
+# Hold buffers that the clock-tree stage put in front of a register on the placed
+# estimate can outlast their need once the clock is routed. On a path that misses setup,
+# one such buffer goes, or becomes the smallest delay cell, where that recovers the miss
+# and the endpoint's hold slack at FF stays above the margin. A buffer's FF delay is
+# taken as 0.4 of its SS delay (about a third was measured on the slice's line inputs).
+set small_delay [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set small_ss 36.0
+set removed 0
+set swapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin] {
+  set endpoint [get_property $path endpoint]
+  set need [expr {$setup_margin - [get_property $path slack]}]
+  set room [expr {[get_property $endpoint slack_min] - $hold_margin - 5.0}]
+  set best ""
+  set best_loss 1e9
+  set previous ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$previous ne "" && [regexp {^(hold\d+)/Y$} $name -> buffer]} {
+      set delay [expr {[get_property $point arrival] - $previous}]
+      foreach {action gain} [list remove $delay swap [expr {$delay - $small_ss}]] {
+        set loss [expr {0.4 * $gain}]
+        if {$gain >= $need && $loss <= $room && $loss < $best_loss} {
+          set best [list $action $buffer]
+          set best_loss $loss
+        }
+      }
+    }
+    set previous [get_property $point arrival]
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best action buffer
+  set inst [$block findInst $buffer]
+  if {$action eq "swap"} {
+    $inst swapMaster $small_delay
+    incr swapped
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts $report "hold buffers on setup misses: $removed taken off, $swapped made the smallest delay cell"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
