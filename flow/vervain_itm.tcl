@@ -16,6 +16,25 @@ set row 0.27
 set keepout_x [expr {floor($die_width * 0.9 / $site) * $site}]
 set keepout_bottom [expr {floor(($die_height * 0.4 - $row / 2) / $row) * $row + $row / 2}]
 set keepout_top [expr {ceil(($die_height * 0.6 - $row / 2) / $row) * $row + $row / 2}]
+
+# The top's M6 straps end at the keep-out, so its edges also stay 0.1 um clear of every
+# strap (pairs 0.288 um wide, centred 0.513 and 0.897 um into each 5.4 um pitch), moving
+# out a row at a time: on the 546 um die its lower edge fell 18 nm from a strap.
+proc clear_of_m6_straps {y} {
+  set phase [expr {fmod($y, 5.4)}]
+  foreach centre {0.513 0.897 5.913} {
+    if {abs($phase - $centre) < 0.144 + 0.1} {
+      return 0
+    }
+  }
+  return 1
+}
+while {![clear_of_m6_straps $keepout_bottom]} {
+  set keepout_bottom [expr {$keepout_bottom - $row}]
+}
+while {![clear_of_m6_straps $keepout_top]} {
+  set keepout_top [expr {$keepout_top + $row}]
+}
 create_blockage -region [list $keepout_x $keepout_bottom $die_width $keepout_top]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
