@@ -103,14 +103,15 @@ commit, which its make target reports.
      - The link registers need a strip of at least 14 um east of the FIFO macros, which shrinks
        the crossbar region, and the mid-height demand is 1,292 bits rather than 1,024.
      - serious
-     - The distributor is widened, the bus table counts the backlog bits, and the track budget
-       is judged from the first global-route congestion map. At the required 52%
-       utilization the distributor came out 79 um wide and its global route overflowed
-       (29,625 gcell overflows, M3 and M5 full at mid-height). It is placed at 45%, 90 um
-       wide, which routes with no overflow. The 45% is an open deviation from the
-       requirement.
+     - The bus table counts the backlog bits, and the track budget is judged from the
+       global-route congestion map. At 52% with the column in the middle the distributor
+       came out 79 um wide and its global route overflowed (29,625 gcell overflows), so it
+       was first placed at 45%. The FIFO column now stands at the east edge with the link
+       senders and status receivers west of it, so the crossbar gets every row of the core
+       and no strip is needed beside the macros. At 52% it routes with no router marker.
      - Distributor global routes of the first synthesis and floorplan run (commit a24c68c
-       and later), at 52% and at 45%.
+       and later), at 52% and at 45%; the distributor at 52% on the east column
+       (runs/distributor_52.rst).
    * - R8
      - If every allocation pops the free list, a full-load frame needs 16 link reads and fills
        every read slot of both banks, so a pop that meets the chase loses a cell slot for
@@ -127,7 +128,7 @@ commit, which its make target reports.
        exactly its bound.
      - minor
      - The status ports are a written exception to the port rule and decode straight into the
-       bitmap registers with 0.465 ns inside, so the path takes 3 edges.
+       bitmap registers with 0.42 ns inside, so the path takes 3 edges.
      - Latency simulation (``make latency``). Distributor unit test, backlog path from the
        status pins to the slice backlog ports.
    * - R10

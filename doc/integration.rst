@@ -127,13 +127,16 @@ under about 0.25 ns:
 Ports                                      Dir    Clock        Outside      Reason
 =========================================  =====  ===========  ===========  ================================
 every input and output of the slice        both   ``clk``      0.75 ns      port register rule
-every distributor port but the status      both   ``clk``      0.75 ns      port register rule
-``plane<p>_status`` of the distributor     in     ``clk``      0.785 ns     decoded before its register
+every other distributor port               both   ``clk``      0.75 ns      port register rule
+plane links of the distributor             out    ``clk``      0.875 ns     top's wire round the keep-out
+``plane<p>_status`` of the distributor     in     ``clk``      0.83 ns      decoded before its register
 =========================================  =====  ===========  ===========  ================================
 
 The status ports are the one written exception to the port rule: each word is decoded
 onto the bitmap register enables between the pin and the register, which saves a cycle on
-the backlog path and leaves 0.465 ns inside.
+the backlog path and leaves 0.42 ns inside. The plane links keep 0.375 ns inside, so that
+the top's wire from the distributor's east pins to its own, up to 0.25 ns round the
+keep-out, fits beside the chip's 0.625 ns.
 
 ``line<s>_ready`` comes from a slice register through buffers only. The requirements give
 it no budget of its own, and we ask the chip to allow it the line-side 0.56 ns. The

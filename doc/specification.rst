@@ -698,7 +698,8 @@ plane links                        0.625 ns out  SerDes at the die edge
 plane status                       0.625 ns in   SerDes at the die edge
 AXI4-Lite                          1.0 ns        of its 2.5 ns period, in and out
 partition ports                    0.75 ns       outside the partition, 0.5 ns left inside
-distributor ``plane<p>_status``    0.465 ns      inside the distributor (written exception)
+distributor plane links            0.375 ns      inside the distributor, 0.875 ns outside
+distributor ``plane<p>_status``    0.42 ns       inside the distributor (written exception)
 =================================  ============  ==================================================
 
 Minimum delays at the top's ports are 0 ns, and those of the partition ports are derived
@@ -708,11 +709,15 @@ partition's 0.5 ns and the receiving partition's 0.5 ns leave about 0.25 ns for 
 wire, which holds because the slices and the distributor are 12 um apart. The same
 budgets must hold in all four slice contexts.
 
-The status exception gives the distributor 0.465 ns from its status port to the bitmap
-register, for the decode of valid and segment onto the register enables. Its input delay
-is then 1.25 − 0.465 = 0.785 ns. Of that, 0.625 ns is outside the top, which leaves about
-0.16 ns (0.125 ns after the setup uncertainty) for the top's buffered wire from the east
-pins to the distributor.
+On the plane side the top's wire runs from the distributor's east pins across the 72 um
+east region and, for the planes beside the keep-out, around it. The budget check between
+the levels measured up to 0.23 ns on a link and 0.2 ns on a status bit on the earlier
+routed top, so the distributor keeps less than 0.5 ns there. Its link registers stand
+beside their pins and keep 0.375 ns inside (0.875 ns outside), which leaves the top
+1.25 − 0.625 − 0.375 = 0.25 ns. The status exception gives the distributor 0.42 ns from
+its status port to the bitmap register, for the decode of valid and segment onto the
+register enables. Its input delay is then 1.25 − 0.42 = 0.83 ns, of which 0.625 ns is
+outside the top, which leaves 0.205 ns for the top's buffered wire.
 
 The clock has 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV on cells and nets.
 Each partition builds its own clock tree. The top's trunk runs up the 12 um channel from
@@ -809,10 +814,10 @@ budgets.
 The line side, the scan inputs and the register bus start at the top, whose ports count
 from the top's mean and whose stations sit close to the partitions, so their minimums
 are negative and the partitions pad these paths themselves. The status inputs would need −30 ps
-as well, but the distributor has only 0.465 ns inside for them. At −30 ps its clock-tree
+as well, but the distributor has only 0.42 ns inside for them. At −30 ps its clock-tree
 stage left 32 bitmap registers 8 ps short of hold, so the status ports keep 0 and the
 top's own hold repair pads the difference in its east region, where the status wires
-have 0.16 ns.
+have 0.205 ns.
 
 Flat timing across the levels, with every partition routed in place, is what shows that
 the budgets hold. ``make flat-timing-check`` reads its report and fails if any boundary,
