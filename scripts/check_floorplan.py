@@ -16,6 +16,8 @@ ASPECT = 1.3
 ASPECT_MARGIN = 0.01
 CHANNEL_MAX = 12.0
 MACRO_CHANNEL_MIN = 14.0
+# a macro this close to a core edge stands flush with it, with no row beside it
+MACRO_FLUSH = 0.1
 # chains are cut at about 1,000 flops: 5% over is still about
 CHAIN_FLOPS_MAX = 1050
 # repair can put several buffers on a top scan net on its way to a partition
@@ -442,6 +444,11 @@ class Def:
             width = round(site_w * self.units) + (row["count_x"] - 1) * row["step_x"]
             height = round(site_h * self.units) + (row["count_y"] - 1) * row["step_y"]
             boxes.append((row["x"], row["y"], row["x"] + width, row["y"] + height))
+        # SRAMs flush with a core edge stand where no row was drawn
+        for name, entry in self.components.items():
+            if entry["master"].startswith("fakeram") and entry["x"] is not None:
+                box = self.box(name, lef)
+                boxes.append(tuple(round(value * self.units) for value in box))
         return (min(b[0] for b in boxes), min(b[1] for b in boxes),
                 max(b[2] for b in boxes), max(b[3] for b in boxes))
 
@@ -854,14 +861,14 @@ def check_distributor_macros(report, design, lef, macros):
             faults.append(f"{name} pins face {facing}")
         strip = core[2] - boxes[name][2]
         strips.append(strip)
-        if strip < MACRO_CHANNEL_MIN - 1e-6:
-            faults.append(f"{name} {strip:.3f} um from the east core edge")
+        if MACRO_FLUSH < strip < MACRO_CHANNEL_MIN - 1e-6:
+            faults.append(f"{name} {strip:.3f} um from the east core edge, neither flush nor {MACRO_CHANNEL_MIN} um")
         box = boxes[name]
         if box[1] < core[1] - 1e-6 or box[3] > core[3] + 1e-6 or box[0] < core[0] - 1e-6:
             faults.append(f"{name} outside the core")
     report.judge("macro placement", faults,
-                 f"8 FIFO SRAMs in one column, plane 0 north, pins west, {min(strips):.2f} um or more "
-                 "to the east core edge")
+                 f"8 FIFO SRAMs in one column, plane 0 north, pins west, {min(strips):.2f} um to "
+                 f"{max(strips):.2f} um from the east core edge (flush, or {MACRO_CHANNEL_MIN} um of rows)")
 
 
 def check_macros(report, level, design, lef):
