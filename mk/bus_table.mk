@@ -3,7 +3,7 @@ PYTHON ?= python3
 BUS_TABLE_OUT := $(BUILD)/bus_table
 BUS_TABLE_REQUIRE ?=
 
-.PHONY: bus-table bus-table-check bus-table-layout bus-table-test
+.PHONY: bus-table bus-table-check bus-table-layout bus-table-test bus-table-repeaters
 
 # The table is written by hand, so this target checks it against whatever exists.
 bus-table: bus-table-check bus-table-layout
@@ -22,3 +22,7 @@ bus-table-layout:
 
 bus-table-test:
 	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_bus_table.py
+
+# The Repeaters column, from the counts that the layout check read in the routed top
+bus-table-repeaters:
+	cd $(ROOT) && $(PYTHON) scripts/bus_table_repeaters.py --report $(BUS_TABLE_OUT)/layout.txt
