@@ -302,7 +302,9 @@ def main():
         return 1
 
     if args.check:
-        if updated != text:
+        # The notes name the commit of the layouts they were written from, which a later
+        # checkout that rebuilds the same layouts does not share, so commits are not compared.
+        if without_commits(updated, commits) != without_commits(text, None):
             print(f"integration tables: {args.notes} differs from the routed layouts; run make integration-tables")
             return 1
         print(f"integration tables: {args.notes} matches the routed layouts")
@@ -311,6 +313,13 @@ def main():
         handle.write(updated)
     print(f"integration tables: wrote the pin order and the scan chains into {args.notes}")
     return 0
+
+
+def without_commits(text, commits):
+    text = re.sub(r"layout at [\w-]+\.", "layout at COMMIT.", text)
+    text = re.sub(r"``(\w+)`` \([\w-]+\)", r"``\1`` (COMMIT)", text)
+    # the column widths of the tables follow the length of the commit's name
+    return re.sub(r"=+", "=", re.sub(r" +", " ", text))
 
 
 if __name__ == "__main__":
