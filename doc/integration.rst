@@ -2,7 +2,7 @@ Vervain-ITM integration notes
 =============================
 
 Vervain-ITM (``vervain_itm``) is one fabric ingress subsystem, and the chip places four
-of them. Each is a 553.5 x 425.7 um block with its line-side ports on the west edge, its
+of them. Each is a 546.4 x 420.3 um block with its line-side ports on the west edge, its
 plane links on the east edge, its AXI4-Lite register port on the north edge, and clock,
 reset and scan on the south edge. Inside it stand four port slices (``itm_slice``,
 instances ``u_slice0`` to ``u_slice3``) and one distributor (``itm_distributor``,
@@ -170,28 +170,28 @@ south         ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
 Top (``vervain_itm``)
 ^^^^^^^^^^^^^^^^^^^^^
 
-553.536 x 425.664 um, 2556 signal pins, from the routed DEF of the layout at 4da737d. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1682 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1686 shapes).
+546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at eeab6b4. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
 
 The north edge, 122 pins, west to east, x from the south-west corner:
 
 ====================================  =====  ======  =========  =======
 Pins                                  Count  Layers  From (um)  To (um)
 ====================================  =====  ======  =========  =======
-``s_axi_awvalid``, ``s_axi_awready``  2      M3      359.433    359.829
-``s_axi_awaddr[0:15]``                16     M3      360.225    366.201
-``s_axi_awprot[0:2]``                 3      M3      366.633    367.425
-``s_axi_wvalid``, ``s_axi_wready``    2      M3      367.821    368.217
-``s_axi_wdata[0:31]``                 32     M3      368.613    381.033
-``s_axi_wstrb[0:3]``                  4      M3      381.429    382.617
-``s_axi_bvalid``, ``s_axi_bready``    2      M3      383.013    383.409
-``s_axi_bresp[0:1]``                  2      M3      383.805    384.201
-``s_axi_arvalid``, ``s_axi_arready``  2      M3      384.633    385.029
-``s_axi_araddr[0:15]``                16     M3      385.425    391.401
-``s_axi_arprot[0:2]``                 3      M3      391.833    392.625
-``s_axi_rvalid``, ``s_axi_rready``    2      M3      393.021    393.417
-``s_axi_rdata[0:31]``                 32     M3      393.813    406.233
-``s_axi_rresp[0:1]``                  2      M3      406.629    407.025
-``axi_clk``, ``axi_rst_n``            2      M3      407.421    407.817
+``s_axi_awvalid``, ``s_axi_awready``  2      M3      364.977    365.373
+``s_axi_awaddr[0:15]``                16     M3      365.769    371.781
+``s_axi_awprot[0:2]``                 3      M3      372.177    372.969
+``s_axi_wvalid``, ``s_axi_wready``    2      M3      373.401    373.797
+``s_axi_wdata[0:31]``                 32     M3      374.193    386.577
+``s_axi_wstrb[0:3]``                  4      M3      386.973    388.197
+``s_axi_bvalid``, ``s_axi_bready``    2      M3      388.593    388.989
+``s_axi_bresp[0:1]``                  2      M3      389.385    389.781
+``s_axi_arvalid``, ``s_axi_arready``  2      M3      390.177    390.573
+``s_axi_araddr[0:15]``                16     M3      390.969    396.981
+``s_axi_arprot[0:2]``                 3      M3      397.377    398.169
+``s_axi_rvalid``, ``s_axi_rready``    2      M3      398.601    398.997
+``s_axi_rdata[0:31]``                 32     M3      399.393    411.777
+``s_axi_rresp[0:1]``                  2      M3      412.173    412.569
+``axi_clk``, ``axi_rst_n``            2      M3      413.001    413.397
 ====================================  =====  ======  =========  =======
 
 The west edge, 1036 pins, north to south, y from the south-west corner:
@@ -199,17 +199,17 @@ The west edge, 1036 pins, north to south, y from the south-west corner:
 ================================  =====  ======  =========  =======
 Pins                              Count  Layers  From (um)  To (um)
 ================================  =====  ======  =========  =======
-``line0_valid``, ``line0_first``  2      M4, M6  405.516    405.200
-``line0_data[0:255]``             256    M4, M6  404.796    315.216
-``line0_ready``                   1      M4      314.844    314.844
-``line1_valid``, ``line1_first``  2      M4, M6  302.604    302.288
-``line1_data[0:255]``             256    M4, M6  301.884    212.304
-``line1_ready``                   1      M4      211.932    211.932
-``line2_valid``, ``line2_first``  2      M4, M6  199.692    199.376
-``line2_data[0:255]``             256    M4, M6  198.972    109.392
-``line2_ready``                   1      M4      109.020    109.020
-``line3_valid``, ``line3_first``  2      M4, M6  96.780     96.464
-``line3_data[0:255]``             256    M4, M6  96.060     6.480
+``line0_valid``, ``line0_first``  2      M4, M6  400.140    399.824
+``line0_data[0:255]``             256    M4, M6  399.468    311.184
+``line0_ready``                   1      M4      310.812    310.812
+``line1_valid``, ``line1_first``  2      M4, M6  298.572    298.256
+``line1_data[0:255]``             256    M4, M6  297.900    209.616
+``line1_ready``                   1      M4      209.244    209.244
+``line2_valid``, ``line2_first``  2      M4, M6  197.004    196.688
+``line2_data[0:255]``             256    M4, M6  196.332    108.048
+``line2_ready``                   1      M4      107.676    107.676
+``line3_valid``, ``line3_first``  2      M4, M6  95.436     95.120
+``line3_data[0:255]``             256    M4, M6  94.764     6.480
 ``line3_ready``                   1      M4      6.108      6.108
 ================================  =====  ======  =========  =======
 
@@ -218,30 +218,30 @@ The east edge, 1296 pins, north to south, y from the south-west corner:
 ==================================  =====  ======  =========  =======
 Pins                                Count  Layers  From (um)  To (um)
 ==================================  =====  ======  =========  =======
-``plane0_valid``, ``plane0_first``  2      M4, M6  425.532    425.296
-``plane0_data[0:127]``              128    M4, M6  425.004    391.696
-``plane0_status[0:31]``             32     M4, M6  391.404    383.248
-``plane1_valid``, ``plane1_first``  2      M4, M6  383.004    382.736
-``plane1_data[0:127]``              128    M4, M6  382.476    349.136
-``plane1_status[0:31]``             32     M4, M6  348.876    340.752
-``plane2_valid``, ``plane2_first``  2      M4, M6  340.476    340.240
-``plane2_data[0:127]``              128    M4, M6  339.948    306.640
-``plane2_status[0:31]``             32     M4, M6  306.348    298.192
-``plane3_valid``, ``plane3_first``  2      M4, M6  297.948    297.680
-``plane3_data[0:127]``              128    M4, M6  297.420    264.080
-``plane3_status[0:31]``             32     M4, M6  263.820    255.696
-``plane4_valid``, ``plane4_first``  2      M4, M6  170.124    169.872
-``plane4_data[0:127]``              128    M4, M6  169.596    136.208
-``plane4_status[0:31]``             32     M4, M6  135.948    127.824
-``plane5_valid``, ``plane5_first``  2      M4, M6  127.548    127.312
-``plane5_data[0:127]``              128    M4, M6  127.020    93.648
-``plane5_status[0:31]``             32     M4, M6  93.372     85.264
-``plane6_valid``, ``plane6_first``  2      M4, M6  84.972     84.752
-``plane6_data[0:127]``              128    M4, M6  84.444     51.088
-``plane6_status[0:31]``             32     M4, M6  50.844     42.704
-``plane7_valid``, ``plane7_first``  2      M4, M6  42.444     42.192
-``plane7_data[0:127]``              128    M4, M6  41.916     8.528
-``plane7_status[0:31]``             32     M4, M6  8.268      0.144
+``plane0_valid``, ``plane0_first``  2      M4, M6  420.156    419.920
+``plane0_data[0:127]``              128    M4, M6  419.628    386.704
+``plane0_status[0:31]``             32     M4, M6  386.460    378.448
+``plane1_valid``, ``plane1_first``  2      M4, M6  378.156    377.936
+``plane1_data[0:127]``              128    M4, M6  377.628    344.720
+``plane1_status[0:31]``             32     M4, M6  344.460    336.400
+``plane2_valid``, ``plane2_first``  2      M4, M6  336.156    335.888
+``plane2_data[0:127]``              128    M4, M6  335.676    302.736
+``plane2_status[0:31]``             32     M4, M6  302.460    294.416
+``plane3_valid``, ``plane3_first``  2      M4, M6  294.156    293.904
+``plane3_data[0:127]``              128    M4, M6  293.676    260.752
+``plane3_status[0:31]``             32     M4, M6  260.460    252.432
+``plane4_valid``, ``plane4_first``  2      M4, M6  167.388    167.120
+``plane4_data[0:127]``              128    M4, M6  166.908    134.032
+``plane4_status[0:31]``             32     M4, M6  133.788    125.776
+``plane5_valid``, ``plane5_first``  2      M4, M6  125.532    125.264
+``plane5_data[0:127]``              128    M4, M6  125.004    92.176
+``plane5_status[0:31]``             32     M4, M6  91.932     83.920
+``plane6_valid``, ``plane6_first``  2      M4, M6  83.628     83.408
+``plane6_data[0:127]``              128    M4, M6  83.100     50.256
+``plane6_status[0:31]``             32     M4, M6  50.028     42.000
+``plane7_valid``, ``plane7_first``  2      M4, M6  41.772     41.488
+``plane7_data[0:127]``              128    M4, M6  41.244     8.400
+``plane7_status[0:31]``             32     M4, M6  8.124      0.144
 ==================================  =====  ======  =========  =======
 
 The south edge, 102 pins, west to east, x from the south-west corner:
@@ -249,15 +249,15 @@ The south edge, 102 pins, west to east, x from the south-west corner:
 ==============================================  =====  ======  =========  =======
 Pins                                            Count  Layers  From (um)  To (um)
 ==============================================  =====  ======  =========  =======
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``  4      M3      363.429    364.617
-``scan_in[0:48]``                               49     M3      365.013    384.201
-``scan_out[0:48]``                              49     M3      384.633    403.821
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``  4      M3      368.973    370.197
+``scan_in[0:48]``                               49     M3      370.593    389.781
+``scan_out[0:48]``                              49     M3      390.177    409.401
 ==============================================  =====  ======  =========  =======
 
 Port slice (``itm_slice``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-371.712 x 91.008 um, 751 signal pins, from the routed DEF of the layout at 4b568b7. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
+377.280 x 89.664 um, 751 signal pins, from the routed DEF of the layout at eeab6b4. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
 
 The north edge has no signal pin.
 
@@ -266,8 +266,8 @@ The west edge, 259 pins, north to south, y from the south-west corner:
 ==========================  =====  ======  =========  =======
 Pins                        Count  Layers  From (um)  To (um)
 ==========================  =====  ======  =========  =======
-``in_valid``, ``in_first``  2      M4, M6  90.300     89.936
-``in_data[0:255]``          256    M4, M6  89.580     1.040
+``in_valid``, ``in_first``  2      M4, M6  88.956     88.592
+``in_data[0:255]``          256    M4, M6  88.284     1.040
 ``in_ready``                1      M4      0.732      0.732
 ==========================  =====  ======  =========  =======
 
@@ -276,18 +276,18 @@ The east edge, 492 pins, north to south, y from the south-west corner:
 ==============================================  =====  ======  =========  =======
 Pins                                            Count  Layers  From (um)  To (um)
 ==============================================  =====  ======  =========  =======
-``cell_valid``, ``cell_first``, ``cell_pad``    3      M4, M6  90.396     90.012
-``cell_data[0:255]``                            256    M4, M6  89.808     42.924
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``  4      M4, M6  42.768     42.204
-``scan_in[0:9]``                                10     M4, M6  42.064     40.428
-``scan_out[0:9]``                               10     M4, M6  40.272     38.652
-``reg_req``, ``reg_write``                      2      M4, M6  38.480     38.268
-``reg_addr[0:11]``                              12     M4, M6  38.096     36.156
-``reg_wdata[0:31]``                             32     M4, M6  35.984     30.444
-``reg_ack``                                     1      M6      30.224     30.224
-``reg_rdata[0:31]``                             32     M4, M6  30.060     24.528
-``frame_start``, ``frame_go``                   2      M4, M6  24.348     24.144
-``backlog[0:127]``                              128    M4, M6  23.964     0.656
+``cell_valid``, ``cell_first``, ``cell_pad``    3      M4, M6  89.052     88.668
+``cell_data[0:255]``                            256    M4, M6  88.464     42.300
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``  4      M4, M6  42.128     41.580
+``scan_in[0:9]``                                10     M4, M6  41.424     39.852
+``scan_out[0:9]``                               10     M4, M6  39.632     38.076
+``reg_req``, ``reg_write``                      2      M4, M6  37.904     37.740
+``reg_addr[0:11]``                              12     M4, M6  37.520     35.628
+``reg_wdata[0:31]``                             32     M4, M6  35.408     29.964
+``reg_ack``                                     1      M6      29.776     29.776
+``reg_rdata[0:31]``                             32     M4, M6  29.628     24.208
+``frame_start``, ``frame_go``                   2      M4, M6  24.012     23.824
+``backlog[0:127]``                              128    M4, M6  23.628     0.656
 ==============================================  =====  ======  =========  =======
 
 The south edge has no signal pin.
@@ -295,7 +295,7 @@ The south edge has no signal pin.
 Distributor (``itm_distributor``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-90.048 x 399.744 um, 2949 signal pins, from the routed DEF of the layout at 394ae61. Supply pins: ``VDD`` on M6 (74 shapes), ``VSS`` on M6 (74 shapes).
+79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at eeab6b4. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
 
 The north edge has no signal pin.
 
@@ -304,30 +304,30 @@ The west edge, 1653 pins, north to south, y from the south-west corner:
 ==================================================  =====  ======  =========  =======
 Pins                                                Count  Layers  From (um)  To (um)
 ==================================================  =====  ======  =========  =======
-``slice0_valid``, ``slice0_first``, ``slice0_pad``  3      M4, M6  399.132    398.748
-``slice0_data[0:255]``                              256    M4, M6  398.544    351.660
-``slice0_frame_start``, ``slice0_frame_go``         2      M4, M6  333.072    332.892
-``slice0_backlog[0:127]``                           128    M4, M6  332.752    309.372
-``slice1_valid``, ``slice1_first``, ``slice1_pad``  3      M4, M6  296.220    295.836
-``slice1_data[0:255]``                              256    M4, M6  295.632    248.748
-``slice1_frame_start``, ``slice1_frame_go``         2      M4, M6  230.160    229.980
-``slice1_backlog[0:127]``                           128    M4, M6  229.840    206.460
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``      4      M4, M6  205.740    205.392
-``scan_in[0:6]``                                    7      M4, M6  205.260    204.540
-``scan_out[0:6]``                                   7      M4, M6  204.432    203.664
-``reg_req``, ``reg_write``                          2      M4, M6  203.532    203.408
-``reg_addr[0:11]``                                  12     M4, M6  203.292    201.936
-``reg_wdata[0:31]``                                 32     M4, M6  201.852    198.032
-``reg_ack``                                         1      M4      197.916    197.916
-``reg_rdata[0:31]``                                 32     M4, M6  197.776    193.980
-``slice2_valid``, ``slice2_first``, ``slice2_pad``  3      M4, M6  193.308    192.924
-``slice2_data[0:255]``                              256    M4, M6  192.720    145.836
-``slice2_frame_start``, ``slice2_frame_go``         2      M4, M6  127.248    127.068
-``slice2_backlog[0:127]``                           128    M4, M6  126.928    103.548
-``slice3_valid``, ``slice3_first``, ``slice3_pad``  3      M4, M6  90.396     90.012
-``slice3_data[0:255]``                              256    M4, M6  89.808     42.924
-``slice3_frame_start``, ``slice3_frame_go``         2      M4, M6  24.336     24.156
-``slice3_backlog[0:127]``                           128    M4, M6  24.016     0.636
+``slice0_valid``, ``slice0_first``, ``slice0_pad``  3      M4, M6  393.756    393.372
+``slice0_data[0:255]``                              256    M4, M6  393.168    347.004
+``slice0_frame_start``, ``slice0_frame_go``         2      M4, M6  328.720    328.524
+``slice0_backlog[0:127]``                           128    M4, M6  328.336    305.340
+``slice1_valid``, ``slice1_first``, ``slice1_pad``  3      M4, M6  292.188    291.804
+``slice1_data[0:255]``                              256    M4, M6  291.600    245.436
+``slice1_frame_start``, ``slice1_frame_go``         2      M4, M6  227.152    226.956
+``slice1_backlog[0:127]``                           128    M4, M6  226.768    203.772
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``      4      M4, M6  203.052    202.704
+``scan_in[0:6]``                                    7      M4, M6  202.572    201.852
+``scan_out[0:6]``                                   7      M4, M6  201.744    200.976
+``reg_req``, ``reg_write``                          2      M4, M6  200.844    200.720
+``reg_addr[0:11]``                                  12     M4, M6  200.604    199.248
+``reg_wdata[0:31]``                                 32     M4, M6  199.164    195.344
+``reg_ack``                                         1      M4      195.228    195.228
+``reg_rdata[0:31]``                                 32     M4, M6  195.088    191.292
+``slice2_valid``, ``slice2_first``, ``slice2_pad``  3      M4, M6  190.620    190.236
+``slice2_data[0:255]``                              256    M4, M6  190.032    143.868
+``slice2_frame_start``, ``slice2_frame_go``         2      M4, M6  125.584    125.388
+``slice2_backlog[0:127]``                           128    M4, M6  125.200    102.204
+``slice3_valid``, ``slice3_first``, ``slice3_pad``  3      M4, M6  89.052     88.668
+``slice3_data[0:255]``                              256    M4, M6  88.464     42.300
+``slice3_frame_start``, ``slice3_frame_go``         2      M4, M6  24.016     23.820
+``slice3_backlog[0:127]``                           128    M4, M6  23.632     0.636
 ==================================================  =====  ======  =========  =======
 
 The east edge, 1296 pins, north to south, y from the south-west corner:
@@ -335,30 +335,30 @@ The east edge, 1296 pins, north to south, y from the south-west corner:
 ==================================  =====  ======  =========  =======
 Pins                                Count  Layers  From (um)  To (um)
 ==================================  =====  ======  =========  =======
-``plane0_valid``, ``plane0_first``  2      M4, M6  398.892    398.608
-``plane0_data[0:127]``              128    M4, M6  398.316    361.616
-``plane0_status[0:31]``             32     M4, M6  361.308    352.400
-``plane1_valid``, ``plane1_first``  2      M4, M6  348.636    348.304
-``plane1_data[0:127]``              128    M4, M6  348.060    311.376
-``plane1_status[0:31]``             32     M4, M6  311.052    302.096
-``plane2_valid``, ``plane2_first``  2      M4, M6  298.428    298.128
-``plane2_data[0:127]``              128    M4, M6  297.852    261.136
-``plane2_status[0:31]``             32     M4, M6  260.844    251.920
-``plane3_valid``, ``plane3_first``  2      M4, M6  248.172    247.888
-``plane3_data[0:127]``              128    M4, M6  247.596    210.896
-``plane3_status[0:31]``             32     M4, M6  210.588    201.680
-``plane4_valid``, ``plane4_first``  2      M4, M6  197.964    197.648
-``plane4_data[0:127]``              128    M4, M6  197.388    160.656
-``plane4_status[0:31]``             32     M4, M6  160.380    151.440
-``plane5_valid``, ``plane5_first``  2      M4, M6  147.708    147.408
-``plane5_data[0:127]``              128    M4, M6  147.132    110.416
-``plane5_status[0:31]``             32     M4, M6  110.124    101.200
-``plane6_valid``, ``plane6_first``  2      M4, M6  97.500     97.168
-``plane6_data[0:127]``              128    M4, M6  96.924     60.240
-``plane6_status[0:31]``             32     M4, M6  59.916     50.960
-``plane7_valid``, ``plane7_first``  2      M4, M6  47.244     46.928
-``plane7_data[0:127]``              128    M4, M6  46.668     9.936
-``plane7_status[0:31]``             32     M4, M6  9.660      0.720
+``plane0_valid``, ``plane0_first``  2      M6      393.488    393.232
+``plane0_data[0:127]``              128    M6      392.912    356.240
+``plane0_status[0:31]``             32     M6      355.920    347.344
+``plane1_valid``, ``plane1_first``  2      M6      344.016    343.696
+``plane1_data[0:127]``              128    M6      343.440    306.768
+``plane1_status[0:31]``             32     M6      306.448    297.488
+``plane2_valid``, ``plane2_first``  2      M6      294.544    294.288
+``plane2_data[0:127]``              128    M6      293.968    257.296
+``plane2_status[0:31]``             32     M6      257.040    248.080
+``plane3_valid``, ``plane3_first``  2      M6      245.072    244.880
+``plane3_data[0:127]``              128    M6      244.816    207.824
+``plane3_status[0:31]``             32     M6      207.504    198.608
+``plane4_valid``, ``plane4_first``  2      M6      196.112    195.152
+``plane4_data[0:127]``              128    M6      195.088    158.480
+``plane4_status[0:31]``             32     M6      158.416    149.136
+``plane5_valid``, ``plane5_first``  2      M6      146.128    145.872
+``plane5_data[0:127]``              128    M6      145.552    108.752
+``plane5_status[0:31]``             32     M6      108.624    99.664
+``plane6_valid``, ``plane6_first``  2      M6      96.720     96.400
+``plane6_data[0:127]``              128    M6      96.144     59.472
+``plane6_status[0:31]``             32     M6      59.152     50.320
+``plane7_valid``, ``plane7_first``  2      M6      47.248     46.928
+``plane7_data[0:127]``              128    M6      46.672     9.936
+``plane7_status[0:31]``             32     M6      9.680      0.720
 ==================================  =====  ======  =========  =======
 
 The south edge has no signal pin.
@@ -370,12 +370,12 @@ Keep-out
 --------
 
 The middle fifth of the east edge carries no pin. A keep-out there, a tenth of the die
-width deep, is left for the fabric SerDes PLL: x = 498.2 to 553.5 um and y = 170.3 to
-255.4 um, with its edges moved onto the block's site and row grid. The block puts no
+width deep, is left for the fabric SerDes PLL: x = 491.8 to 546.4 um and y = 167.5 to
+252.3 um, with its edges moved onto the block's site and row grid and clear of its M6 straps. The block puts no
 cell, macro or signal wire in it on M1 to M7 (a placement blockage and routing blockages
 on M1 to M7 cover it), so the chip may place the PLL there and route it on M1 to M7. The
-block's own M8 and M9 supply straps do cross it (14 on M8 and 9 on M9 in the route of
-4da737d). The chip must not place anything that needs M8 or M9 there, and the PLL must
+block's own M8 and M9 supply straps do cross it (13 on M8 and 8 on M9 in the route of
+eeab6b4). The chip must not place anything that needs M8 or M9 there, and the PLL must
 allow for these straps above it.
 
 
@@ -397,25 +397,25 @@ change of ``scan_en`` between shift and capture is not timed.
 =============  =============================  =====  ===========  =====  =========
 Bits i         Level                          Chain  Clock        Flops  Wire (um)
 =============  =============================  =====  ===========  =====  =========
-0, 10, 20, 30  ``itm_slice`` (4b568b7)        0      ``clk``      1,015  1,597
-1, 11, 21, 31  ``itm_slice`` (4b568b7)        1      ``clk``      1,015  2,050
-2, 12, 22, 32  ``itm_slice`` (4b568b7)        2      ``clk``      1,015  2,130
-3, 13, 23, 33  ``itm_slice`` (4b568b7)        3      ``clk``      1,015  2,024
-4, 14, 24, 34  ``itm_slice`` (4b568b7)        4      ``clk``      1,014  1,994
-5, 15, 25, 35  ``itm_slice`` (4b568b7)        5      ``clk``      1,015  1,968
-6, 16, 26, 36  ``itm_slice`` (4b568b7)        6      ``clk``      1,015  1,996
-7, 17, 27, 37  ``itm_slice`` (4b568b7)        7      ``clk``      1,015  2,000
-8, 18, 28, 38  ``itm_slice`` (4b568b7)        8      ``clk``      1,015  2,014
-9, 19, 29, 39  ``itm_slice`` (4b568b7)        9      ``clk``      1,014  2,121
-40             ``itm_distributor`` (394ae61)  0      ``clk``      965    2,107
-41             ``itm_distributor`` (394ae61)  1      ``clk``      965    1,818
-42             ``itm_distributor`` (394ae61)  2      ``clk``      965    1,977
-43             ``itm_distributor`` (394ae61)  3      ``clk``      965    1,807
-44             ``itm_distributor`` (394ae61)  4      ``clk``      965    1,903
-45             ``itm_distributor`` (394ae61)  5      ``clk``      965    2,039
-46             ``itm_distributor`` (394ae61)  6      ``clk``      964    2,171
-47             ``vervain_itm`` (4da737d)      47     ``clk``      459    1,271
-48             ``vervain_itm`` (4da737d)      48     ``axi_clk``  249    1,170
+0, 10, 20, 30  ``itm_slice`` (eeab6b4)        0      ``clk``      1,015  1,775
+1, 11, 21, 31  ``itm_slice`` (eeab6b4)        1      ``clk``      1,015  2,055
+2, 12, 22, 32  ``itm_slice`` (eeab6b4)        2      ``clk``      1,015  2,065
+3, 13, 23, 33  ``itm_slice`` (eeab6b4)        3      ``clk``      1,015  1,909
+4, 14, 24, 34  ``itm_slice`` (eeab6b4)        4      ``clk``      1,014  1,959
+5, 15, 25, 35  ``itm_slice`` (eeab6b4)        5      ``clk``      1,015  2,003
+6, 16, 26, 36  ``itm_slice`` (eeab6b4)        6      ``clk``      1,015  2,028
+7, 17, 27, 37  ``itm_slice`` (eeab6b4)        7      ``clk``      1,015  2,003
+8, 18, 28, 38  ``itm_slice`` (eeab6b4)        8      ``clk``      1,015  2,030
+9, 19, 29, 39  ``itm_slice`` (eeab6b4)        9      ``clk``      1,014  2,122
+40             ``itm_distributor`` (eeab6b4)  0      ``clk``      965    2,084
+41             ``itm_distributor`` (eeab6b4)  1      ``clk``      965    1,859
+42             ``itm_distributor`` (eeab6b4)  2      ``clk``      965    1,829
+43             ``itm_distributor`` (eeab6b4)  3      ``clk``      965    1,614
+44             ``itm_distributor`` (eeab6b4)  4      ``clk``      965    1,863
+45             ``itm_distributor`` (eeab6b4)  5      ``clk``      965    1,657
+46             ``itm_distributor`` (eeab6b4)  6      ``clk``      964    1,750
+47             ``vervain_itm`` (eeab6b4)      47     ``clk``      459    1,159
+48             ``vervain_itm`` (eeab6b4)      48     ``axi_clk``  249    1,389
 =============  =============================  =====  ===========  =====  =========
 
 The 49 chains hold 48,054 flops. The wire column is the chain's stitched length inside its level.
@@ -602,15 +602,14 @@ while any stay.
 
 .. figure:: images/vervain_itm.png
 
-   ``vervain_itm`` routed at 4da737d, 553.5 x 425.7 um, with the partitions drawn as
+   ``vervain_itm`` routed at eeab6b4, 546.4 x 420.3 um, with the partitions drawn as
    their abstracts.
 
 .. figure:: images/itm_slice.png
 
-   ``itm_slice`` routed at 4b568b7, 371.7 x 91.0 um. Its route leaves no router marker.
+   ``itm_slice`` routed at eeab6b4, 377.3 x 89.7 um. Its route leaves no router marker.
 
 .. figure:: images/itm_distributor.png
 
-   ``itm_distributor`` routed at 394ae61, 90.0 x 399.7 um. Its route leaves 54 router
-   markers (49 shorts, 2 cut spacing and 3 end-of-line faults), all in the read data band
-   of plane 3's FIFO at mid-height.
+   ``itm_distributor`` routed at eeab6b4, 79.3 x 394.4 um, the FIFO column at the east
+   edge. Its route leaves no router marker.
