@@ -11,17 +11,16 @@ set_output_delay {*}$outside -min -32 [get_ports slice*_frame_start]
 # Plane status is the one written exception to the port rule: each word is decoded
 # onto the bitmap register enables between the pin and the register, to save a
 # cycle on the backlog path. The top's wire from its east pins to the distributor,
-# around the keep-out, takes up to 0.2 ns, so with the chip's 0.625 ns outside the
-# decode keeps 420 ps inside.
-set_input_delay {*}$outside -max 830 [get_ports plane*_status*]
+# around the keep-out, took up to 0.226 ns, so with the chip's 0.625 ns outside the
+# decode keeps 390 ps inside.
+set_input_delay {*}$outside -max 860 [get_ports plane*_status*]
 
-# The link registers stand beside their pins and keep 375 ps inside, so that the
-# top's buffered wire to the east edge, up to 0.25 ns around the keep-out, fits
-# beside the chip's 0.625 ns outside.
-set_output_delay {*}$outside -max 875 [get_ports {plane*_valid plane*_first plane*_data*}]
+# The link registers keep 360 ps inside, so that the top's buffered wire to the east
+# edge, up to 0.25 ns around the keep-out, fits beside the chip's 0.625 ns outside.
+set_output_delay {*}$outside -max 890 [get_ports {plane*_valid plane*_first plane*_data*}]
 
 # Plane side. The status words can reach the pins 30 ps before the distributor's mean,
-# but the 420 ps inside leave no room to pad them there: at -30 ps the clock-tree stage
+# but the 390 ps inside leave no room to pad them there: at -30 ps the clock-tree stage
 # ended 8 ps short of hold on 32 bitmap registers. They keep a minimum of 0, and the
 # top pads the rest in its east region, where the status wires have a budget of 160 ps.
 set_output_delay {*}$outside -min 5 [get_ports {plane*_valid plane*_first plane*_data*}]

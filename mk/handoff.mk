@@ -53,12 +53,14 @@ $(foreach l,$(HANDOFF_LEVELS),$(foreach v,$(HANDOFF_VIEWS_$(l)),\
 # The netlist with taps, fill and supply ports, and each mode's constraints as one file
 define handoff_level
 $(HANDOFF_OUT)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/final.odb flow/handoff_netlist.tcl
+	@mkdir -p $$(@D)
 	$$(call timing_session,flow/handoff_netlist.tcl,$(HANDOFF_OUT)/log/$(1)_netlist.log,\
 	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_OUT=$(HANDOFF_OUT)/$(1) FLOW_THREADS=$(HANDOFF_THREADS))
 
 $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1).$(m).sdc): $(HANDOFF_OUT)/$(1)/$(1).%.sdc: \
   $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).spef constraints/$(1).%.sdc $(HANDOFF_SDC_FILES) \
   flow/handoff_sdc.tcl $(call HANDOFF_BLOCK_LIBS_$(1),SS)
+	@mkdir -p $$(@D)
 	$$(call timing_session,flow/handoff_sdc.tcl,$(HANDOFF_OUT)/log/$(1)_$$*_sdc.log,\
 	  FLOW_LEVEL=$(1) FLOW_MODE=$$* FLOW_BUILD=$(BUILD) FLOW_OUT=$(HANDOFF_OUT)/$(1) \
 	  FLOW_THREADS=$(HANDOFF_THREADS) $(HANDOFF_BLOCKS_$(1)))

@@ -18,12 +18,12 @@ sdc = ["constraints/itm_distributor.shift.sdc"]
 
 # Port budgets of the partition: every port is a register through at most a buffer,
 # with 0.75 ns of the 1.25 ns period outside. On the plane side the top's wire to the
-# east edge runs around the keep-out: the links keep 0.375 ns inside and the status
-# inputs, decoded straight into the bitmap registers, 0.42 ns. The minimums follow the
+# east edge runs around the keep-out: the links keep 0.36 ns inside and the status
+# inputs, decoded straight into the bitmap registers, 0.39 ns. The minimums follow the
 # launching side, as the specification's timing budgets derive them.
 [[timing.port]]
 name = "plane*_status*"
-input_ns = [0.0, 0.83]
+input_ns = [0.0, 0.86]
 
 [[timing.port]]
 name = "slice*_data*"
@@ -47,15 +47,15 @@ output_ns = [-0.032, 0.75]
 
 [[timing.port]]
 name = "plane*_valid"
-output_ns = [0.005, 0.875]
+output_ns = [0.005, 0.89]
 
 [[timing.port]]
 name = "plane*_first"
-output_ns = [0.005, 0.875]
+output_ns = [0.005, 0.89]
 
 [[timing.port]]
 name = "plane*_data*"
-output_ns = [0.005, 0.875]
+output_ns = [0.005, 0.89]
 
 [[timing.port]]
 name = "reg_req"
