@@ -128,7 +128,7 @@ commit, which its make target reports.
        exactly its bound.
      - minor
      - The status ports are a written exception to the port rule and decode straight into the
-       bitmap registers with 0.42 ns inside, so the path takes 3 edges.
+       bitmap registers with 0.39 ns inside, so the path takes 3 edges.
      - Latency simulation (``make latency``). Distributor unit test, backlog path from the
        status pins to the slice backlog ports.
    * - R10
@@ -213,3 +213,82 @@ commit, which its make target reports.
      - AW and W are accepted only together, in one cycle, with one shared ready.
      - Top register-path unit test (``make top-unit``), AW and W in different cycles and
        each reset with a transfer outstanding. Bench ``axi_reset``, ``core_reset`` and ``regs``.
+
+Review of the distributor at 52%, the plane budgets and the SRAM clocks
+----------------------------------------------------------------------
+
+The distributor's floorplan was redone to reach 52% starting utilization (FIFO column at
+the east edge), the plane-side budgets and the partitions' minimum port delays changed,
+and the SRAMs got clock buffers of their own. One reviewer with no part in these changes,
+given only the requirements and the changed plan, worked cases through them under the
+same rules (T1 to T9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan still gave the status decode 0.465 ns inside in four places while the route
+       table used 420 ps. Constrained from the old figure and the new top share,
+       0.625 + 0.205 + 0.465 = 1.295 ns, 45 ps over the period.
+     - serious
+     - One figure everywhere: 0.39 ns inside, 0.86 ns outside, 0.235 ns for the top's wire.
+     - Distributor sign-off port budgets; ``make budget-match``.
+   * - T2
+     - The budget table gave every partition port 0.5 ns inside, but the links keep less,
+       and the top's share for them was stated nowhere.
+     - minor
+     - The links' row is in the table: 0.36 ns inside, 0.89 ns outside, 0.265 ns for the top.
+     - Distributor sign-off port budgets; ``make budget-match``.
+   * - T3
+     - The minimum-delay rule leaves each boundary hold margin between 0 and 5 ps by
+       construction (``frame_go`` 0.7 ps, ``cell_first`` 1.0 ps), with no term for OCV on the
+       top's clock branches.
+     - minor
+     - Not changed in the derivation. Boundary hold is judged where it is real: flat timing at
+       FF with 5% OCV and every partition routed in place, and the budget check at FF.
+     - ``make flat-timing-check``; ``make budget-match`` (hold at FF).
+   * - T4
+     - The plan said nothing of the SRAM clock buffers; a buffer beside a FIFO clock pin
+       cannot stand inside the 3 um keep-out in front of its face.
+     - minor
+     - The clocking section gives the buffers, their place outside the keep-out and their
+       feed one buffer below the registers' branch.
+     - Each partition's clock report (SRAM clock arrival against the register mean); sign-off
+       clocks check.
+   * - T5
+     - The top's status wire beside the keep-out was never derived: plane 3's lowest pin to a
+       port above the keep-out is at least 119.6 um, 111 to 126 ps, against 140 ps left.
+     - minor
+     - The budget check measured the top's wires (up to 0.226 ns on status), and the status
+       share was raised to 0.235 ns.
+     - ``make budget-match``; the top's sign-off timing.
+   * - T6
+     - The route table counts status and link wires on M6 only, but at least 129 um of a
+       plane 0 status route runs vertically on M5, 15 to 25 ps more.
+     - minor
+     - Not changed; the estimate stands beside the routed result.
+     - Distributor sign-off timing on extracted wires.
+   * - T7
+     - The mid-height cut at y = 197.2 um was labelled as between the FIFOs of planes 3 and
+       4, but lies 4.4 um inside plane 4's FIFO.
+     - minor
+     - Label corrected.
+     - Specification only.
+   * - T8
+     - The clocks section said the partition port budgets apply in func only; the minimum
+       delays are read in both modes.
+     - minor
+     - Both modes, in the clocks section.
+     - Specification only.
+   * - T9
+     - The floorplan comparison gave a tightest area of 121% beside "no overflow" without
+       naming the measure.
+     - minor
+     - Named as the router's own estimate.
+     - Specification only.

@@ -128,14 +128,14 @@ Ports                                      Dir    Clock        Outside      Reas
 =========================================  =====  ===========  ===========  ================================
 every input and output of the slice        both   ``clk``      0.75 ns      port register rule
 every other distributor port               both   ``clk``      0.75 ns      port register rule
-plane links of the distributor             out    ``clk``      0.875 ns     top's wire round the keep-out
-``plane<p>_status`` of the distributor     in     ``clk``      0.83 ns      decoded before its register
+plane links of the distributor             out    ``clk``      0.89 ns      top's wire round the keep-out
+``plane<p>_status`` of the distributor     in     ``clk``      0.86 ns      decoded before its register
 =========================================  =====  ===========  ===========  ================================
 
 The status ports are the one written exception to the port rule: each word is decoded
 onto the bitmap register enables between the pin and the register, which saves a cycle on
-the backlog path and leaves 0.42 ns inside. The plane links keep 0.375 ns inside, so that
-the top's wire from the distributor's east pins to its own, up to 0.25 ns round the
+the backlog path and leaves 0.39 ns inside. The plane links keep 0.36 ns inside, so that
+the top's wire from the distributor's east pins to its own, up to 0.265 ns round the
 keep-out, fits beside the chip's 0.625 ns.
 
 ``line<s>_ready`` comes from a slice register through buffers only. The requirements give

@@ -91,8 +91,9 @@ func       1.25 ns       2.50 ns       0            0
 shift      10 ns         10 ns         1            1
 =========  ============  ============  ===========  =============
 
-The I/O delays and the partition port budgets apply in func only. In shift mode every
-clock runs at 100 MHz, and only the scan paths matter.
+The I/O delays of the top's ports apply in func only. The partition port budgets are read
+in both modes, since hold does not depend on the period. In shift mode every clock runs at
+100 MHz, and only the scan paths matter.
 
 
 Resets
@@ -492,8 +493,9 @@ Distributor track and repeater budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three kinds of cut decide whether the distributor routes. Across the column, each plane's
-link and status bits cross its macro on M6. At mid-height (y = 197.2 um, between the
-FIFOs of planes 3 and 4) every bus that reaches all eight planes runs north to south. At
+link and status bits cross its macro on M6. At mid-height (y = 197.2 um, 4.4 um inside
+the FIFO of plane 4, which blocks only M1 to M4 there) every bus that reaches all eight
+planes runs north to south. At
 each FIFO's pin face, 521 signal pins leave on M4, with the 256 read data pins in a
 12.2 um band at the foot of the macro and the 256 write data pins in a second band above
 it.
@@ -568,8 +570,8 @@ mid-height, M3 beside the column         95%                     88%            
 mid-height, M5 beside the column         94%                     83%                     76%
 mid-height, M5 over the column           54%                     21%                     9%
 gcell edges short of tracks              202                     0                       0
-tightest area                            182%                    142%                    121%
-die above 100%                           43.6%                   55.0%                   28.4%
+tightest area (router's estimate)        182%                    142%                    121%
+die above 100% (router's estimate)       43.6%                   55.0%                   28.4%
 wire length                              1.13 m                  1.43 m                  0.87 m
 global route after the clock tree        1,359 edges short       89 to 211 edges short   no overflow
 detailed route                           not run                 136,222 markers, with   0 markers
@@ -619,15 +621,16 @@ slice bus, input register to the farthest FIFO write pin         390      M5    
 backlog, bitmap register to the farthest slice backlog register  239      M5     2         384        237   840 of 1,250
 read data, FIFO pin to the link stage register                   69       M4     0         0          10    924 of 1,250
 slice port, pin to the crossbar input register                   57       M6     0         0          64    360 of 500
-plane link, link register to its pin                             118      M6     1         1,024      93    150 of 375
-plane status, pin to the farthest bitmap register of its plane   245      M6     1         96         213   130 of 420
+plane link, link register to its pin                             118      M6     1         1,024      93    135 of 360
+plane status, pin to the farthest bitmap register of its plane   245      M6     1         96         213   100 of 390
 ===============================================================  =======  =====  ========  =========  ====  ============
 
 Every route fits. The slice bus keeps 659 ps for its two gate levels. The tightest are the
-plane ports: the status decode keeps 130 ps of its 420 ps because the bitmap registers
-stand far from their pins, and each link keeps 150 ps of its 375 ps. The placement's worst
-setup paths are indeed the status paths of plane 0 (+69.1 ps with ideal clocks), and after
-routing the worst is a link output (``plane5_data[78]``, +32.3 ps). The repeaters come to
+plane ports: the status decode keeps 100 ps of its 390 ps because the bitmap registers
+stand far from their pins, and each link keeps 135 ps of its 360 ps. With the earlier
+budgets of 420 and 375 ps (commit ede2fd4) the placement's worst setup paths were indeed
+the status paths of plane 0 (+69.1 ps with ideal clocks), and after routing the worst was a
+link output (``plane5_data[78]``, +32.3 ps). The repeaters come to
 about 4,600 BUFx4 by this count, 2.6% of the rows' area.
 
 The east column's figures come from the placement of the layout at 1968855, routed again
@@ -698,8 +701,8 @@ plane links                        0.625 ns out  SerDes at the die edge
 plane status                       0.625 ns in   SerDes at the die edge
 AXI4-Lite                          1.0 ns        of its 2.5 ns period, in and out
 partition ports                    0.75 ns       outside the partition, 0.5 ns left inside
-distributor plane links            0.375 ns      inside the distributor, 0.875 ns outside
-distributor ``plane<p>_status``    0.42 ns       inside the distributor (written exception)
+distributor plane links            0.36 ns       inside the distributor, 0.89 ns outside
+distributor ``plane<p>_status``    0.39 ns       inside the distributor (written exception)
 =================================  ============  ==================================================
 
 Minimum delays at the top's ports are 0 ns, and those of the partition ports are derived
@@ -711,18 +714,26 @@ budgets must hold in all four slice contexts.
 
 On the plane side the top's wire runs from the distributor's east pins across the 72 um
 east region and, for the planes beside the keep-out, around it. The budget check between
-the levels measured up to 0.23 ns on a link and 0.2 ns on a status bit on the earlier
-routed top, so the distributor keeps less than 0.5 ns there. Its link registers stand
-beside their pins and keep 0.375 ns inside (0.875 ns outside), which leaves the top
-1.25 − 0.625 − 0.375 = 0.25 ns. The status exception gives the distributor 0.42 ns from
-its status port to the bitmap register, for the decode of valid and segment onto the
-register enables. Its input delay is then 1.25 − 0.42 = 0.83 ns, of which 0.625 ns is
-outside the top, which leaves 0.205 ns for the top's buffered wire.
+the levels measured up to 0.25 ns on a link and 0.226 ns on a status bit on the routed
+tops, so the distributor keeps less than 0.5 ns there. Its link registers keep 0.36 ns
+inside (0.89 ns outside), which leaves the top 1.25 − 0.625 − 0.36 = 0.265 ns. The status
+exception gives the distributor 0.39 ns from its status port to the bitmap register, for
+the decode of valid and segment onto the register enables. Its input delay is then
+1.25 − 0.39 = 0.86 ns, of which 0.625 ns is outside the top, which leaves 0.235 ns for the
+top's buffered wire.
 
 The clock has 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV on cells and nets.
 Each partition builds its own clock tree. The top's trunk runs up the 12 um channel from
 the ``clk`` pin on the south edge and balances each partition's pin arrival plus its
 insertion delay, aiming at 30 ps between partitions at SS.
+
+Each SRAM clock pin gets a clock buffer of its own, placed beside the pin (outside the
+3 um keep-out in front of a FIFO's pin face) and fed from the net above the nearest
+ungated register leaf, so the SRAMs are clocked one buffer below the same branch as the
+registers around them. Hung on a register leaf instead, an SRAM clock pin (25 fF) dragged
+that leaf's wire to the macro, and one distributor leaf had 69.6 ps of slew at TT. The
+clock report of each partition lists every SRAM clock pin's arrival against the register
+mean.
 
 The paths to watch are the 128-way select, the queue table's 128:1 reads, the link-memory
 hop (SRAM clock-to-out of 218 ps, then the bank mux, then the address setup), and the
@@ -814,10 +825,10 @@ budgets.
 The line side, the scan inputs and the register bus start at the top, whose ports count
 from the top's mean and whose stations sit close to the partitions, so their minimums
 are negative and the partitions pad these paths themselves. The status inputs would need −30 ps
-as well, but the distributor has only 0.42 ns inside for them. At −30 ps its clock-tree
+as well, but the distributor has only 0.39 ns inside for them. At −30 ps its clock-tree
 stage left 32 bitmap registers 8 ps short of hold, so the status ports keep 0 and the
 top's own hold repair pads the difference in its east region, where the status wires
-have 0.205 ns.
+have 0.235 ns.
 
 Flat timing across the levels, with every partition routed in place, is what shows that
 the budgets hold. ``make flat-timing-check`` reads its report and fails if any boundary,
