@@ -173,6 +173,53 @@ detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 # Timing after the ECO on fresh parasitics
 extract_for_timing
 puts $report "nets rerouted: $touched"
+
+# The hold buffers of the repair and their new wires can break a slew or load limit in
+# their turn (seven in the distributor), so slew and load get one more round on the
+# wires as now routed.
+set electrical [electrical_misses]
+if {$electrical > 0} {
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 5
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_for_timing
+  puts $report "slew and load round: $electrical misses, nets rerouted: $touched"
+}
 puts $report [format "after: setup %.1f ps, hold %.1f ps, %d slew, load and fanout misses" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [electrical_misses]]
 close $report
