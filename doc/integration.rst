@@ -170,7 +170,7 @@ south         ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
 Top (``vervain_itm``)
 ^^^^^^^^^^^^^^^^^^^^^
 
-546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at eeab6b4. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
+546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at 566c4ff. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
 
 The north edge, 122 pins, west to east, x from the south-west corner:
 
@@ -257,7 +257,7 @@ Pins                                            Count  Layers  From (um)  To (um
 Port slice (``itm_slice``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-377.280 x 89.664 um, 751 signal pins, from the routed DEF of the layout at eeab6b4. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
+377.280 x 89.664 um, 751 signal pins, from the routed DEF of the layout at 566c4ff. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
 
 The north edge has no signal pin.
 
@@ -295,7 +295,7 @@ The south edge has no signal pin.
 Distributor (``itm_distributor``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at eeab6b4. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
+79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at 566c4ff. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
 
 The north edge has no signal pin.
 
@@ -375,7 +375,7 @@ width deep, is left for the fabric SerDes PLL: x = 491.8 to 546.4 um and y = 167
 cell, macro or signal wire in it on M1 to M7 (a placement blockage and routing blockages
 on M1 to M7 cover it), so the chip may place the PLL there and route it on M1 to M7. The
 block's own M8 and M9 supply straps do cross it (13 on M8 and 8 on M9 in the route of
-eeab6b4). The chip must not place anything that needs M8 or M9 there, and the PLL must
+566c4ff). The chip must not place anything that needs M8 or M9 there, and the PLL must
 allow for these straps above it.
 
 
@@ -397,25 +397,25 @@ change of ``scan_en`` between shift and capture is not timed.
 =============  =============================  =====  ===========  =====  =========
 Bits i         Level                          Chain  Clock        Flops  Wire (um)
 =============  =============================  =====  ===========  =====  =========
-0, 10, 20, 30  ``itm_slice`` (eeab6b4)        0      ``clk``      1,015  1,775
-1, 11, 21, 31  ``itm_slice`` (eeab6b4)        1      ``clk``      1,015  2,055
-2, 12, 22, 32  ``itm_slice`` (eeab6b4)        2      ``clk``      1,015  2,065
-3, 13, 23, 33  ``itm_slice`` (eeab6b4)        3      ``clk``      1,015  1,909
-4, 14, 24, 34  ``itm_slice`` (eeab6b4)        4      ``clk``      1,014  1,959
-5, 15, 25, 35  ``itm_slice`` (eeab6b4)        5      ``clk``      1,015  2,003
-6, 16, 26, 36  ``itm_slice`` (eeab6b4)        6      ``clk``      1,015  2,028
-7, 17, 27, 37  ``itm_slice`` (eeab6b4)        7      ``clk``      1,015  2,003
-8, 18, 28, 38  ``itm_slice`` (eeab6b4)        8      ``clk``      1,015  2,030
-9, 19, 29, 39  ``itm_slice`` (eeab6b4)        9      ``clk``      1,014  2,122
-40             ``itm_distributor`` (eeab6b4)  0      ``clk``      965    2,084
-41             ``itm_distributor`` (eeab6b4)  1      ``clk``      965    1,859
-42             ``itm_distributor`` (eeab6b4)  2      ``clk``      965    1,829
-43             ``itm_distributor`` (eeab6b4)  3      ``clk``      965    1,614
-44             ``itm_distributor`` (eeab6b4)  4      ``clk``      965    1,863
-45             ``itm_distributor`` (eeab6b4)  5      ``clk``      965    1,657
-46             ``itm_distributor`` (eeab6b4)  6      ``clk``      964    1,750
-47             ``vervain_itm`` (eeab6b4)      47     ``clk``      459    1,159
-48             ``vervain_itm`` (eeab6b4)      48     ``axi_clk``  249    1,389
+0, 10, 20, 30  ``itm_slice`` (566c4ff)        0      ``clk``      1,015  1,775
+1, 11, 21, 31  ``itm_slice`` (566c4ff)        1      ``clk``      1,015  2,055
+2, 12, 22, 32  ``itm_slice`` (566c4ff)        2      ``clk``      1,015  2,065
+3, 13, 23, 33  ``itm_slice`` (566c4ff)        3      ``clk``      1,015  1,909
+4, 14, 24, 34  ``itm_slice`` (566c4ff)        4      ``clk``      1,014  1,959
+5, 15, 25, 35  ``itm_slice`` (566c4ff)        5      ``clk``      1,015  2,003
+6, 16, 26, 36  ``itm_slice`` (566c4ff)        6      ``clk``      1,015  2,028
+7, 17, 27, 37  ``itm_slice`` (566c4ff)        7      ``clk``      1,015  2,003
+8, 18, 28, 38  ``itm_slice`` (566c4ff)        8      ``clk``      1,015  2,030
+9, 19, 29, 39  ``itm_slice`` (566c4ff)        9      ``clk``      1,014  2,122
+40             ``itm_distributor`` (566c4ff)  0      ``clk``      965    1,748
+41             ``itm_distributor`` (566c4ff)  1      ``clk``      965    1,863
+42             ``itm_distributor`` (566c4ff)  2      ``clk``      965    2,091
+43             ``itm_distributor`` (566c4ff)  3      ``clk``      965    1,854
+44             ``itm_distributor`` (566c4ff)  4      ``clk``      965    1,933
+45             ``itm_distributor`` (566c4ff)  5      ``clk``      965    1,684
+46             ``itm_distributor`` (566c4ff)  6      ``clk``      964    1,758
+47             ``vervain_itm`` (566c4ff)      47     ``clk``      459    1,184
+48             ``vervain_itm`` (566c4ff)      48     ``axi_clk``  249    1,304
 =============  =============================  =====  ===========  =====  =========
 
 The 49 chains hold 48,054 flops. The wire column is the chain's stitched length inside its level.
@@ -602,14 +602,14 @@ while any stay.
 
 .. figure:: images/vervain_itm.png
 
-   ``vervain_itm`` routed at eeab6b4, 546.4 x 420.3 um, with the partitions drawn as
+   ``vervain_itm`` routed at 566c4ff, 546.4 x 420.3 um, with the partitions drawn as
    their abstracts.
 
 .. figure:: images/itm_slice.png
 
-   ``itm_slice`` routed at eeab6b4, 377.3 x 89.7 um. Its route leaves no router marker.
+   ``itm_slice`` routed at 566c4ff, 377.3 x 89.7 um. Its route leaves no router marker.
 
 .. figure:: images/itm_distributor.png
 
-   ``itm_distributor`` routed at eeab6b4, 79.3 x 394.4 um, the FIFO column at the east
+   ``itm_distributor`` routed at 566c4ff, 79.3 x 394.4 um, the FIFO column at the east
    edge. Its route leaves no router marker.

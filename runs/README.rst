@@ -63,6 +63,9 @@ Commit   Level           Synth  Logic  Clock Hold  Repeaters Ports Remap Tie Cel
 4b568b7  itm_slice       29,556 29,202 1,878 8,600 6,634     31    0     1   46,346 4,752      469,112
 394ae61  itm_distributor 20,054 19,790 396   5,733 14,890    215   98    0   41,122 6,636      533,215
 4da737d  vervain_itm     1,881  1,877  79    1,525 5,839     1,107 0     0   10,427 11,916     1,818,265
+566c4ff  itm_slice       29,556 29,219 1,889 10,204 6,376    31    13    1   47,733 4,872      465,345
+566c4ff  itm_distributor 20,021 19,430 366   5,266 11,815    202   473   0   37,552 3,641      395,649
+566c4ff  vervain_itm     1,881  1,877  80    802   6,103     1,140 0     0   10,002 11,729     1,775,725
 ======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
 
 The repeaters split into ``rebuffer``, ``load_slew``, ``max_length`` and ``wire`` cells as
