@@ -3,6 +3,8 @@
 # what that command does not measure. It runs outside CI and takes about two hours.
 SIGNOFF_LEVELS := itm_slice itm_distributor vervain_itm
 SIGNOFF_JOBS ?= 4
+# --record here renews runs/signoff.csv from the runs
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := signoff-floorplan bus-table-layout scan-shift scan-shift-top x-after-reset latency \
 	flat-timing-check signoff-thresholds model-test level-checks integration-tables-check
 
@@ -27,7 +29,7 @@ signoff-levels:
 	exit $$status
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-own:
 	$(MAKE) --no-print-directory -k BUS_TABLE_REQUIRE=1 $(SIGNOFF_OWN)
