@@ -10,7 +10,7 @@ register hub and stations, and the reset synchronizers. The design is in ASAP7 a
 (SS, 0.63 V, 100 C), in two levels: four `itm_slice` partitions and one `itm_distributor`
 partition under the top `vervain_itm`, with 48 SRAMs.
 
-![Routed top (4da737d, make readme-picture): four slices stacked on the west, the distributor, and the plane-side region with the keep-out on the east edge](doc/images/vervain_itm.png)
+![Routed top (566c4ff, make readme-picture): four slices stacked on the west, the distributor beside them, and the plane-side region with the keep-out on the east edge](doc/images/vervain_itm.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration reads
@@ -18,60 +18,47 @@ are in [doc/interface.rst](doc/interface.rst), and chip integration reads
 
 ## Status
 
-Not signed off as a whole. Every level has a routed layout, a GDS and a whole sign-off run:
+TOP_STATUS
 
 * `itm_slice` is signed off: `signoff run signoff/itm_slice.toml` ends in SIGNOFF PASS on its
-  layout routed at 4b568b7, with the configuration of aacf43a. The later flow changes leave
-  the slice's stages as they were (its cells keep no padding, and the shared files only
-  moved code).
-* `itm_distributor` fails its sign-off (`signoff run signoff/itm_distributor.toml`, 22 checks
-  passed) on 54 router markers over the read data band of plane 3's FIFO (routing, drc and
-  lvs), on clock slew at TT and on 33 slew limits (electrical), and its starting
-  utilization is 45% against 52%. Its timing, power, IR, bench, gate-level runs, coverage
-  and equivalence pass.
-* `vervain_itm` is routed on the partitions' routed views with no router marker. Its whole
-  sign-off run (`signoff run signoff/vervain_itm.toml`, layout of 4da737d) passes 28 checks
-  and fails one, levels, because the distributor's own run fails.
-* Flat timing across the levels, with every partition instance routed in place, meets
-  every boundary check at SS and FF.
+  layout of 566c4ff (run at d559984, recorded in runs/signoff.csv).
+* `itm_distributor` is signed off: `signoff run signoff/itm_distributor.toml` ends in SIGNOFF
+  PASS on its layout of 566c4ff at 52% starting utilization, with its FIFO column at the
+  east edge (runs/distributor_52.rst).
+* TOP_LINE
+* Flat timing across the levels, with every partition instance routed in place in all four
+  slice contexts, meets every boundary check at SS and FF.
 
 Every open item is in [signoff/pending](signoff/pending), and the run records are in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst) (this round: runs/closure_52.rst).
 
 RTL freeze: the RTL is frozen at 385c677, the last commit that changed `rtl/`. From here an
 RTL change needs a reason from a report, a review finding or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| line rate per slice (`bench_slice_cells_per_kcycle`) | at least 500 | 500 | bench `test=workload`, CI check at da02cde |
-| 128-port traffic (recorded only) | none | 500 | bench `test=spread128`, CI check at da02cde |
-| cell latency, slice output register to plane link | at most 8 cycles | 5 | `make latency`, CI at 1bf3a96 |
-| backlog latency, status pin to select register | at most 4 cycles | 3 | `make latency`, CI at 1bf3a96 |
-| RTL line and branch coverage | at least 90% | 99.5%, 99.5% | sign-off coverage check, CI check at da02cde |
-| mutants caught, all and control | 85%, 70% | 97% (29 of 30), 90% (18 of 20) | sign-off mutant check, CI check at da02cde |
-| synthesized cells: slice, distributor, top own | 66,000, 57,000, 36,000 | 29,556, 20,054, 1,880 | `make synth`, 4b568b7 |
-| cells after routing: slice, distributor, top own | none | 46,346, 41,122, 10,427 | `flow/cells.py` on the final netlists |
-| starting utilization of each partition | 52% | slice 52.0%, distributor 45.0% (open) | `make signoff-floorplan` |
-| die outline | 1.3 : 1 | 553.5 x 425.7 um (1.300), 235,620 um2 | `make signoff-floorplan` on the routed top |
-| slice setup at SS, hold at FF (extracted, 5% OCV) | at least 0 | +76.3 ps, +4.7 ps | slice sign-off, layout of 4b568b7 |
-| slice static drop | at most 1.0% | 0.56% | slice sign-off, 4b568b7 |
-| slice DRC, router markers | stock classes only, 0 | 0, 0 | slice sign-off, 4b568b7 |
-| slice clock slew at TT, port-register skew | 60 ps, 5% or 30 ps | 52.8 ps, 37 ps within 62.5 | slice sign-off, 4b568b7 |
-| distributor setup at SS, hold at FF | at least 0 | +38.7 ps, +8.7 ps | distributor sign-off at da02cde, layout of 394ae61 |
-| distributor static drop | at most 1.0% | 0.31% | distributor sign-off |
-| distributor router markers, DRC | 0, stock classes only | 55, 3 (open) | distributor sign-off |
-| distributor clock slew at TT | 60 ps | 69.6 ps (open) | distributor sign-off |
-| top setup at SS, hold at FF | at least 0 | +31.3 ps, +8.4 ps | top sign-off, layout of 4da737d |
-| top static drop, router markers, DRC | 2.0%, 0, stock classes only | 1.62%, 0, 0 | top sign-off, layout of 4da737d |
-| top clock slew at TT | 60 ps | 37.0 ps | top sign-off |
-| flat timing across the levels, boundary paths | at least 0 | setup +44.0 ps (SS), hold +26.5 ps (FF) | `make flat-timing`, layout of 4da737d |
-| partitions' register clock means at SS | within 30 ps | 695 to 712 ps (17 ps) | top clock report, layout of 4da737d |
+| line rate per slice (`bench_slice_cells_per_kcycle`) | at least 500 | 500 | sign-off bench, every level at d559984 |
+| 128-port traffic (recorded only) | none | 500 | bench `test=spread128`, sign-off bench at d559984 |
+| cell latency, slice output register to plane link | at most 8 cycles | 5 | `make latency` at d559984 |
+| backlog latency, status pin to select register | at most 4 cycles | 3 | `make latency` at d559984 |
+| RTL line and branch coverage: slice, distributor | at least 90% | 99.2% and 99.1%, 100% and 100% | partition sign-off runs at d559984 |
+| mutants caught, all and control: slice, distributor | 85%, 70% | 90% and 90%, 86.7% and 100% | partition sign-off runs at d559984 |
+| synthesized cells: slice, distributor, top own | 66,000, 57,000, 36,000 | 29,556, 20,021, 1,881 | `make synth` at 566c4ff |
+| cells after routing: slice, distributor, top own | none | 47,733, 37,552, 10,002 | `make routed-cells`, layouts of 566c4ff |
+| starting utilization of each partition | 52% | slice 52.0%, distributor 52.0% | `make signoff-floorplan`, layouts of 566c4ff |
+| die outline | 1.3 : 1, at most 229,700 um2 | 546.432 x 420.288 um (1.300), 229,659 um2 | `make signoff-floorplan` on the routed top of 566c4ff |
+| slice setup at SS, hold at FF (extracted, 5% OCV) | at least 0 | +16.7 ps, +10.9 ps | slice sign-off, layout of 566c4ff |
+| slice static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.68%, 0, 0 | slice sign-off |
+| slice clock slew at TT | 60 ps | 59.5 ps | slice sign-off |
+| distributor setup at SS, hold at FF | at least 0 | +3.3 ps, +13.7 ps | distributor sign-off, layout of 566c4ff |
+| distributor static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.26%, 0, 0 | distributor sign-off |
+| distributor clock slew at TT | 60 ps | 38.2 ps | distributor sign-off |
+TOP_ROWS
+| flat timing across the levels, boundary paths | at least 0 | setup +63.4 ps (SS), hold +36.8 ps (FF) | `make flat-timing-check`, layouts of 566c4ff |
 | keep-out after route | empty | empty, covered by placement and M1-M7 routing blockages | `make signoff-floorplan` |
-| SLVT share: slice, distributor, top | under 25% | 3.4%, 8.6%, 6.5% | `make signoff-thresholds` |
+| SLVT share: slice, distributor, top | under 25% | 4.7%, 8.3%, 4.4% | `make signoff-thresholds` |
 | bus table against the routed top | every bus as listed | 0 faults | `make bus-table-layout BUS_TABLE_REQUIRE=1` |
-
-At 52% utilization in both partitions the die would be 546.4 x 420.3 um (229,659 um2),
-from `flow/sizes.py` on the synthesized netlists of the frozen RTL.
+| port budgets between the levels | every pair covered | 3,978 pairs, setup and hold | `make budget-match`, layouts of 566c4ff |
 
 ## Running
 
