@@ -215,7 +215,7 @@ commit, which its make target reports.
        each reset with a transfer outstanding. Bench ``axi_reset``, ``core_reset`` and ``regs``.
 
 Review of the distributor at 52%, the plane budgets and the SRAM clocks
-----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 The distributor's floorplan was redone to reach 52% starting utilization (FIFO column at
 the east edge), the plane-side budgets and the partitions' minimum port delays changed,

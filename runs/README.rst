@@ -41,6 +41,15 @@ f79cf1a          itm_distributor clock tree   +9.1    0     +12.0  --        -- 
 ca7aeaf          itm_distributor clock tree   +9.0    0     +12.0  --        --    4,861       port_minimums.rst
 f79cf1a          itm_slice       clock tree   +46.2   0     +12.0  --        --    6,680       port_minimums.rst
 ca7aeaf          itm_slice       clock tree   +33.9   0     +12.0  --        --    6,722       port_minimums.rst
+7a5f0bc          itm_distributor global route --      --    --     89 to 211 --    --          distributor_52.rst
+7a5f0bc          itm_distributor route        -247.7  -644  --     121       136k  --          distributor_52.rst
+1968855          itm_distributor route        +32.3   0     +8.9   0         0     --          distributor_52.rst
+566c4ff          itm_slice       route        +3.3    0     +11.8  0         0     --          closure_52.rst
+566c4ff          itm_distributor route        +10.3   0     +14.5  0         0     --          closure_52.rst
+566c4ff          vervain_itm     route        +42.1   0     +15.4  0         0     --          closure_52.rst
+566c4ff          all             flat timing  +48.5   0     +11.8  --        --    --          closure_52.rst
+d559984          itm_slice       sign-off     +16.7   0     +10.9  0         0     6,813       closure_52.rst
+d559984          itm_distributor sign-off     +3.3    0     +13.7  0         0     4,769       closure_52.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
 
 Cells after routing
@@ -57,16 +66,16 @@ A look at the clock nets of the three DEFs found every added cell on them named 
 clock tree's, and no cell name is left over. Cells is the total that ``flow/cells.py`` gives
 on the final netlist, so taps, endcaps and fillers stand apart. No decap cell is placed.
 
-======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
-Commit   Level           Synth  Logic  Clock Hold  Repeaters Ports Remap Tie Cells  Tap/endcap Fill
-======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
-4b568b7  itm_slice       29,556 29,202 1,878 8,600 6,634     31    0     1   46,346 4,752      469,112
-394ae61  itm_distributor 20,054 19,790 396   5,733 14,890    215   98    0   41,122 6,636      533,215
-4da737d  vervain_itm     1,881  1,877  79    1,525 5,839     1,107 0     0   10,427 11,916     1,818,265
-566c4ff  itm_slice       29,556 29,219 1,889 10,204 6,376    31    13    1   47,733 4,872      465,345
-566c4ff  itm_distributor 20,021 19,430 366   5,266 11,815    202   473   0   37,552 3,641      395,649
-566c4ff  vervain_itm     1,881  1,877  80    802   6,103     1,140 0     0   10,002 11,729     1,775,725
-======== =============== ====== ====== ===== ===== ========= ===== ===== === ====== ========== =========
+======== =============== ====== ====== ===== ====== ========= ===== ===== === ====== ========== =========
+Commit   Level           Synth  Logic  Clock Hold   Repeaters Ports Remap Tie Cells  Tap/endcap Fill
+======== =============== ====== ====== ===== ====== ========= ===== ===== === ====== ========== =========
+4b568b7  itm_slice       29,556 29,202 1,878 8,600  6,634     31    0     1   46,346 4,752      469,112
+394ae61  itm_distributor 20,054 19,790 396   5,733  14,890    215   98    0   41,122 6,636      533,215
+4da737d  vervain_itm     1,881  1,877  79    1,525  5,839     1,107 0     0   10,427 11,916     1,818,265
+566c4ff  itm_slice       29,556 29,219 1,889 10,204 6,376     31    13    1   47,733 4,872      465,345
+566c4ff  itm_distributor 20,021 19,430 366   5,266  11,815    202   473   0   37,552 3,641      395,649
+566c4ff  vervain_itm     1,881  1,877  80    802    6,103     1,140 0     0   10,002 11,729     1,775,725
+======== =============== ====== ====== ===== ====== ========= ===== ===== === ====== ========== =========
 
 The repeaters split into ``rebuffer``, ``load_slew``, ``max_length`` and ``wire`` cells as
 4,914, 644, 1,076 and 0 in the slice, 10,740, 1,921, 2,228 and 1 in the distributor, and
