@@ -3,7 +3,8 @@
 # what that command does not measure. It runs outside CI and takes about two hours.
 SIGNOFF_LEVELS := itm_slice itm_distributor vervain_itm
 SIGNOFF_JOBS ?= 4
-# --record here renews runs/signoff.csv from the runs
+# --record renews runs/signoff.csv from the runs, and --release judges a release against it
+# (one or the other: the command refuses both at once)
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := signoff-floorplan bus-table-layout scan-shift scan-shift-top x-after-reset latency \
 	flat-timing-check signoff-thresholds model-test level-checks integration-tables-check

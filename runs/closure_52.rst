@@ -90,6 +90,23 @@ repeater counts were written from it (``make bus-table-repeaters``), the floorpl
 scan rules pass on all three final DEFs, the scan shift runs through all 49 chains, and
 no control output is unknown after reset.
 
+From a clean clone
+------------------
+
+``make signoff`` ran in a clone of b6ae668 with an empty build folder. Its layouts, from
+synthesis to GDS and views, came out byte for byte equal to the working build's three
+final DEFs. Its sign-off runs had been started with ``--record --release``, which the
+command refuses together (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so they did not run. The project's own checks
+of that ``make signoff`` passed on the clean build: the floorplan and scan rules on all
+three final DEFs, the bus table against the routed top (0 faults), scan shift through
+all 49 chains, no unknown control output after reset, both latencies, and flat timing.
+
+In the same clone, pulled to 575845e (the partitions' record, no flow change), ``signoff
+run signoff/NAME.toml --release`` ended in SIGNOFF PASS for both partitions, with their
+figures within the record (``record 16 of 16``). The ``lock`` check had nothing to compare
+there and reads N/A.
+
 Left
 ----
 
