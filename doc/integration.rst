@@ -467,12 +467,13 @@ because their drops add:
 =====================  ==========  ==========  ================================================
 Level                  Share       Measured    Run
 =====================  ==========  ==========  ================================================
-``itm_slice``          1.0%        0.56%       slice sign-off, layout of 4b568b7
-``itm_distributor``    1.0%        0.31%       distributor sign-off at da02cde, layout 394ae61
-``vervain_itm`` grid   2.0%        1.62%       top sign-off, layout of 4da737d
+``itm_slice``          1.0%        0.68%       slice sign-off at d559984, layout of 566c4ff
+``itm_distributor``    1.0%        0.26%       distributor sign-off at d559984, layout 566c4ff
+``vervain_itm`` grid   2.0%        2.24%       top sign-off at 8048609, layout of 566c4ff (open)
 =====================  ==========  ==========  ================================================
 
-The worst path from the M9 straps to a cell therefore drops at most 2.18% (1.62% + 0.56%).
+The worst path from the M9 straps to a cell therefore drops at most 2.92% (2.24% + 0.68%),
+under the 3% limit, but the top's grid is over its 2.0% share, which stays open.
 The drop analysis counts the SRAMs at 4 mW per ``fakeram_256x128``, 3 mW per
 ``fakeram7_64x256`` and 1.5 mW per ``fakeram7_256x34``, 164 mW over the block's 48 macros.
 
@@ -483,10 +484,9 @@ typical timing view and are estimates:
 ======================  ==========  =================  =======================
 Level                   Total       Of it in SRAMs     Copies
 ======================  ==========  =================  =======================
-``itm_slice``           69.5 mW     58.5 mW            4
-``itm_distributor``     66.3 mW     44.2 mW            1
-top's own logic         3.3 mW      --                 1
-block                   347.7 mW    278.4 mW           one subsystem
+``itm_slice``           69.2 mW     58.5 mW            4
+``itm_distributor``     64.1 mW     43.5 mW            1
+block                   344.3 mW    --                 one subsystem, top's run
 ======================  ==========  =================  =======================
 
 
@@ -519,13 +519,10 @@ derates to them, as to any cell, while their setup and hold arcs already hold th
 derated paths inside. The constraint files name internal register pins as reference
 pins, so they belong with the netlist, not with the abstract.
 
-The slice is signed off (SIGNOFF PASS with the configuration of aacf43a on its layout of
-4b568b7). The distributor's detailed route leaves 54 router markers over the read data
-band of plane 3's FIFO. Its extraction keeps the parasitics despite their shorts, so its
-views are close, but its layout is not clean and it is not signed off; its floorplan is
-being redone, and all of its views will be written again. The top is routed on these
-views with no router marker and passes every check of its sign-off run but the one on its
-levels.
+Both partitions are signed off (SIGNOFF PASS at d559984 on their layouts of 566c4ff), and
+their views come from those layouts. The top is routed on these views with no router
+marker and passes every check of its sign-off run but its static IR drop (2.24% against
+its 2.0% share).
 
 
 Checks between the levels
@@ -579,16 +576,16 @@ What was run on the released layouts
 Run: each level's whole sign-off (setup and hold in both modes at SS and FF with 5% OCV
 on extracted parasitics, clocks, electrical rules, IR drop, DRC and LVS of each level,
 bench, equivalence, coverage and mutants); flat timing across the levels with every
-partition instance routed in place (route of 4da737d: every boundary check met, +44.0 ps
-setup at SS and +26.5 ps hold at FF at the worst boundary, +22.4 ps and +8.1 ps over all
+partition instance routed in place (layouts of 566c4ff: every boundary check met, +63.4 ps
+setup at SS and +36.8 ps hold at FF at the worst boundary, +48.5 ps and +11.8 ps over all
 paths); the floorplan and scan rules on the routed DEFs; the bus table against the routed
 top; and the two checks between the levels above.
 
 Not run: DRC and LVS of the block merged into the chip, timing with the chip's own clock
 tree and the real skew between ``clk`` and ``axi_clk``, IR drop and electromigration on
 the chip's own grid and bumps, crosstalk, flat timing in shift mode, and a capture mode.
-The distributor's layout is not clean, so DRC and LVS of the block as a whole rest on
-the slice's and the top's runs and fail for the distributor.
+DRC and LVS of each level pass in its own run; the block merged into the chip was not
+checked.
 
 
 Routed layouts

@@ -114,4 +114,30 @@ The slice's clock slew at TT is 59.5 ps against 60 ps, and the distributor's set
 SS 3.3 ps: both pass, with little room. ``make port-timing`` still fails: every level's
 timing views give clock-to-output arcs up to 20.9 ps (slice) and 36.0 ps (distributor)
 earlier than the timer on the routed netlist, along the wire from each output's last
-buffer to its pin. That is open in signoff/pending. The top's whole run is below.
+buffer to its pin. That is open in signoff/pending.
+
+The top
+-------
+
+``signoff run signoff/vervain_itm.toml -j 6 --record`` at 8048609, on the top routed at
+566c4ff over the partitions' signed-off views, ended in FAIL on its static IR drop alone::
+
+    FAIL  ir           0 of 2 items passed, 2683 s
+            fail drop/VDD: 2.2446 % (at most 2), 15.7 mV at u_slice0 (194.574, 355.293)
+            fail drop/VSS: 2.2374 % (at most 2), 15.7 mV at u_slice3 (194.574, 50.205)
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL vervain_itm (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +62.2 ps at SS and hold +14.3 ps at FF, clock slew 35.3 ps at TT, 0 router markers
+and 0 DRC, 344.3 mW, coverage 99.5% and 99.5%, mutants 29 of 30 and 18 of 20, and the die
+of 229,659 um2 within its goal. The same grid (M7 every 5.4 um, four 2 um M8 and M9 straps
+per rail in each 50 um bump pitch) read 1.62% on the 553.5 um die of 4da737d. The drop is
+worst halfway along the top and bottom slices, and the split gives the top 2.0% of the 3%
+(the slice's own run reads 0.68%, so the sum is 2.92%). It stays open
+(``vervain_itm:ir``).
+
+An earlier start of the same run, beside the two partitions' release runs and CI, was
+stopped by the kernel for lack of memory five minutes in; its log just ends. The run above
+had the machine to itself.
+

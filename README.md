@@ -18,14 +18,20 @@ are in [doc/interface.rst](doc/interface.rst), and chip integration reads
 
 ## Status
 
-TOP_STATUS
+Not signed off as a whole: both partitions pass their sign-off, and the top's whole run
+passes every check but its static IR drop, which is 2.24% against the 2.0% that the
+specification's split gives the top.
 
 * `itm_slice` is signed off: `signoff run signoff/itm_slice.toml` ends in SIGNOFF PASS on its
   layout of 566c4ff (run at d559984, recorded in runs/signoff.csv).
 * `itm_distributor` is signed off: `signoff run signoff/itm_distributor.toml` ends in SIGNOFF
   PASS on its layout of 566c4ff at 52% starting utilization, with its FIFO column at the
   east edge (runs/distributor_52.rst).
-* TOP_LINE
+* `vervain_itm` is routed on the partitions' signed-off views at 546.432 x 420.288 um
+  (229,659 um2, within the 229,700 um2 goal), with no router marker and the keep-out empty.
+  Its whole sign-off run (`signoff run signoff/vervain_itm.toml --record`, layout of
+  566c4ff) fails only `ir`: 2.24% on each rail at the middle of `u_slice0` and `u_slice3`,
+  where the same grid read 1.62% on the earlier, wider die (signoff/pending).
 * Flat timing across the levels, with every partition instance routed in place in all four
   slice contexts, meets every boundary check at SS and FF.
 
@@ -41,8 +47,8 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | 128-port traffic (recorded only) | none | 500 | bench `test=spread128`, sign-off bench at d559984 |
 | cell latency, slice output register to plane link | at most 8 cycles | 5 | `make latency` at d559984 |
 | backlog latency, status pin to select register | at most 4 cycles | 3 | `make latency` at d559984 |
-| RTL line and branch coverage: slice, distributor | at least 90% | 99.2% and 99.1%, 100% and 100% | partition sign-off runs at d559984 |
-| mutants caught, all and control: slice, distributor | 85%, 70% | 90% and 90%, 86.7% and 100% | partition sign-off runs at d559984 |
+| RTL line and branch coverage: slice, distributor, top | at least 90% | 99.2% and 99.1%, 100% and 100%, 99.5% and 99.5% | sign-off runs at d559984 (partitions) and 8048609 (top) |
+| mutants caught, all and control: slice, distributor, top | 85%, 70% | 90% and 90%, 86.7% and 100%, 96.7% and 90% | sign-off runs at d559984 (partitions) and 8048609 (top) |
 | synthesized cells: slice, distributor, top own | 66,000, 57,000, 36,000 | 29,556, 20,021, 1,881 | `make synth` at 566c4ff |
 | cells after routing: slice, distributor, top own | none | 47,733, 37,552, 10,002 | `make routed-cells`, layouts of 566c4ff |
 | starting utilization of each partition | 52% | slice 52.0%, distributor 52.0% | `make signoff-floorplan`, layouts of 566c4ff |
@@ -53,7 +59,9 @@ RTL change needs a reason from a report, a review finding or a failing test.
 | distributor setup at SS, hold at FF | at least 0 | +3.3 ps, +13.7 ps | distributor sign-off, layout of 566c4ff |
 | distributor static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.26%, 0, 0 | distributor sign-off |
 | distributor clock slew at TT | 60 ps | 38.2 ps | distributor sign-off |
-TOP_ROWS
+| top setup at SS, hold at FF | at least 0 | +62.2 ps, +14.3 ps | top sign-off, layout of 566c4ff |
+| top static drop, router markers, DRC | 2.0%, 0, stock classes only | 2.24% (open), 0, 0 | top sign-off |
+| top clock slew at TT | 60 ps | 35.3 ps | top sign-off |
 | flat timing across the levels, boundary paths | at least 0 | setup +63.4 ps (SS), hold +36.8 ps (FF) | `make flat-timing-check`, layouts of 566c4ff |
 | keep-out after route | empty | empty, covered by placement and M1-M7 routing blockages | `make signoff-floorplan` |
 | SLVT share: slice, distributor, top | under 25% | 4.7%, 8.3%, 4.4% | `make signoff-thresholds` |
