@@ -34,6 +34,10 @@ specification's split gives the top.
   where the same grid read 1.62% on the earlier, wider die (signoff/pending).
 * Flat timing across the levels, with every partition instance routed in place in all four
   slice contexts, meets every boundary check at SS and FF.
+* `make signoff` from a clean clone with an empty build folder rebuilt all three final DEFs
+  byte for byte, and the project's own checks passed there. Both partitions also pass
+  `signoff run --release` in that clone. No release is recorded yet, since the top does not
+  pass.
 
 Every open item is in [signoff/pending](signoff/pending), and the run records are in
 [runs/](runs/README.rst) (this round: runs/closure_52.rst).
