@@ -11,9 +11,9 @@ wiring. This note lists what the chip must provide and what it gets. The behavio
 ports is given in the interface document (Vervain-ITM interface), and every bus between the
 levels in the bus plan (Top-level bus plan), which is handed off beside this note.
 
-Figures below name the layout they were read from: the slice routed at 4b568b7, the
-distributor at 394ae61 and the top at 4da737d. The pin order and the scan chain tables are
-generated from those layouts, and the hand-off writes them again from the layouts that
+Figures below name the layout they were read from: every level routed at 566c4ff, unless
+a figure says otherwise. The pin order and the scan chain tables are generated from those
+layouts, and the hand-off writes them again from the layouts that
 it hands off.
 
 
@@ -39,19 +39,20 @@ synchronously.
 
 The block builds its own trees. The chip's tree sees each clock pin as one sink, behind
 which the registers clock this long after the pin (the registers' mean, from the clock
-reports of the top's route at 4da737d, ``make clock-report``):
+reports of the routes at 566c4ff, ``make clock-report``: each partition's pin arrival in
+the top plus its own register mean):
 
 ==========================  ==========  ==========
 Registers                   SS          FF
 ==========================  ==========  ==========
-top's own, on ``clk``       696.8 ps    373.6 ps
-slices                      695 to 712  388 to 403
-distributor                 706.7 ps    387.9 ps
+top's own, on ``clk``       701.5 ps    374.5 ps
+slices                      715 to 724  395 to 401
+distributor                 695.1 ps    380.1 ps
 ==========================  ==========  ==========
 
 The top balances each partition's clock pin against its own registers at SS, so the
-levels' means lie within 17 ps of one another there. At FF the slices' registers clock up
-to 29 ps after the top's own. The
+levels' means lie within 29 ps of one another there (30 ps is the aim). At FF the slices'
+registers clock up to 26 ps after the top's own. The
 ``axi_clk`` registers are delayed at their root until they meet the core registers' mean.
 
 
