@@ -20,13 +20,31 @@ set_wire_rc -clock -layer M5
 
 # SRAMs leave the tree while it is built. The builder would put them on a macro
 # tree of their own, clocked well before the registers around them; they are hung
-# on the nearest register leaf afterwards. Partitions stay sinks, so that the tree
-# balances their pin arrival plus their own insertion delay.
+# on the nearest register leaf afterwards. An SRAM behind its own clock gate leaves
+# with the gate. Partitions stay sinks, so that the tree balances their pin arrival
+# plus their own insertion delay.
+proc sram_clock_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
+    return [$inst findITerm clk]
+  }
+  if {[string match ICG* $master]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      foreach iterm [$gated getITerms] {
+        if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+          return $iterm
+        }
+      }
+    }
+  }
+  return NULL
+}
 set block [ord::get_db_block]
 set root [$block findNet clk]
 set held {}
 foreach iterm [$root getITerms] {
-  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+  if {[sram_clock_pin [$iterm getInst]] ne "NULL"} {
     lappend held $iterm
     $iterm disconnect
   }
@@ -108,7 +126,7 @@ if {[llength $held] > 0 && [dict size $leaf_drivers] == 0} {
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set index 0
 foreach iterm $held {
-  set box [$iterm getBBox]
+  set box [[sram_clock_pin [$iterm getInst]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -122,6 +140,16 @@ foreach iterm $held {
     }
   }
   set feed [driver_input_net $best]
+
+  # A gate takes the buffer's place beside the SRAM's pin
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $iterm connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "clock: [$gate getName] beside its SRAM, fed from [$feed getName], [format %.1f [expr {$best_distance / 1000.0}]] um from the nearest leaf driver"
+    continue
+  }
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -134,6 +162,9 @@ foreach iterm $held {
   incr index
 }
 detailed_placement
+
+# Scan chains in the order of the tree
+source flow/scan_restitch.tcl
 
 # Mean arrival at SS of a clock's registers
 proc mean_register_latency {clock} {
@@ -247,26 +278,65 @@ foreach port [all_inputs -no_clocks] {
   insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
 }
 
-# An output port driven straight from a partition's pin gets a buffer of its own too
+# Output drivers at their pins. The timing views leave out part of the wire from a
+# port's last driver to its pin, so each output's driver stands at the pin and the net
+# between them is kept from repair. A driver that also feeds other logic, or is no
+# buffer or inverter, gets a port buffer at the pin instead.
+set core [$block getCoreArea]
+set port_drivers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set driver NULL
+  set loads 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && [$master isBlock] && ![string match fakeram* [$master getName]]} {
-      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
     }
   }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [$driver getMaster]
+  if {$loads > 0 || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]] || [$driver isDoNotTouch]} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [$driver getMaster]
+  }
+  set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
+  lappend port_drivers $driver
+}
+detailed_placement
+
+# Timing repair moves cells along late paths, port drivers too, so they are locked
+foreach driver $port_drivers {
+  $driver setPlacementStatus LOCKED
 }
 
 # Slew and load. Case analysis leaves the scan enable and test mode nets without
 # slews, so they are repaired with it lifted, with a margin and a bound on wire
-# length for the routes to come.
+# length for the routes to come. A bound of 60 um buffered 3,623 distributor wires,
+# often with delay cells, and setup repair then took most of those buffers out again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 60
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 180
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
@@ -297,7 +367,7 @@ while {[llength $nets]} {
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup_margin 10 -hold_margin 12
+repair_timing_to_margin -setup_margin 10 -hold_margin 12
 detailed_placement
 check_placement -verbose
 

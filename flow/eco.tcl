@@ -48,6 +48,7 @@ puts $report [format "before: setup %.1f ps, hold %.1f ps, %d slew, load and fan
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0} {
   puts $report "nothing to repair"
   close $report
+  source flow/vt_recover.tcl
   write_db $out/eco.odb
   exit
 }
@@ -228,4 +229,5 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $out/eco.rpt
 }
 
+source flow/vt_recover.tcl
 write_db $out/eco.odb

@@ -16,8 +16,12 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
 }
 
 # Global placement, timed; the cells fill about a quarter of the room beside the
-# macros, so a moderate density keeps each unit together without crowding pins
-global_placement -timing_driven -density $::env(FLOW_DENSITY) -pad_left $padding -pad_right $padding
+# macros, so a moderate density keeps each unit together without crowding pins.
+# Its timing iterations only weigh nets: the buffers that they insert are not kept,
+# since at a low overflow they stayed in (22% more cell area in the distributor), almost
+# all on paths with 50 ps or more to spare once placed.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(FLOW_DENSITY) \
+  -pad_left $padding -pad_right $padding
 
 # Scan chains, stitched by location now that every flop has a place
 source flow/scan_stitch.tcl

@@ -37,7 +37,7 @@ repair_design -slew_margin 10 -cap_margin 5
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -setup_margin 10 -hold_margin 12
+repair_timing_to_margin -setup_margin 10 -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -51,7 +51,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_timing -setup_margin 10 -hold_margin 12
+  repair_timing_to_margin -setup_margin 10 -hold_margin 12
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
