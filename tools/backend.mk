@@ -47,7 +47,7 @@ backend: gds timing-views clock-report flat-timing
 
 # Rules of one level
 define backend_rules
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $$(VIEWS_$(1)) $(ROUTER_HOOKS)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_order.py flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $$(VIEWS_$(1)) $(ROUTER_HOOKS)
 	$$(call layout_stage,$(1),cts,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/cts_timing.rpt
 
@@ -63,7 +63,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb flow/route.tcl flow/corners.tcl f
 	$$(call layout_stage,$(1),route,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	grep -E 'MET|VIOLATED|tns' $(BUILD)/$(1)/route_timing.rpt
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $(ROUTER_HOOKS)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/vt_recover.tcl flow/corners.tcl flow/padding.tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).ports.sdc) $(BACKEND_SDC) $(ROUTER_HOOKS)
 	$$(call layout_stage,$(1),eco,FLOW_THREADS=$(BACKEND_THREADS) $(HOOKS) $(BLOCKS_$(1)))
 	head -3 $(BUILD)/$(1)/eco.rpt
 

@@ -15,9 +15,9 @@ proc extract_despite_faults {args} {
   extract_parasitics {*}$args -allow_connection_faults
 }
 
-# Timing repair on the extracted wires of a detailed route
+# Timing repair on the extracted wires of a detailed route; hold padding stops at the margin
 proc repair_routed {args} {
-  repair_routed_timing {*}$args
+  repair_routed_timing {*}$args -hold_args {-hold_missed_only}
 }
 
 # Router markers counted again into a report, without routing
@@ -25,9 +25,16 @@ proc count_router_markers {report} {
   detailed_route -check_only -output_drc $report
 }
 
-# Timing repair that moves no cell already placed
+# Timing repair that moves no cell already placed; hold padding stops at the margin
 proc repair_timing_in_place {args} {
-  repair_timing {*}$args -skip_cell_moves
+  repair_timing {*}$args -skip_cell_moves -hold_missed_only
+}
+
+# Timing repair whose hold padding stops at the margin. By default the router's repair
+# pads ends that already meet the margin, and a distributor ECO that found one end short
+# added 1,759 hold buffers.
+proc repair_timing_to_margin {args} {
+  repair_timing {*}$args -hold_missed_only
 }
 
 # Wiring faults by metal, as a count
