@@ -25,14 +25,24 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 1000 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# Scan, clocked by clk in both modes (the axi_clk chain shifts with clk in shift mode).
-# Each mode's constraints set the scan ports' outside share (scan_outside).
+# Scan. Chain 48 holds the top's axi_clk flops and is timed on axi_clk, the others on
+# clk. Each mode's constraints set the scan ports' outside share (scan_outside).
 set_input_delay {*}$core -max 750 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max $scan_outside [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_outside [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 48} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max $scan_outside [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $scan_outside [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$axi -max $scan_outside [get_ports {scan_in[48]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$axi -max $scan_outside [get_ports {scan_out[48]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[48]}]
 
 # The core and AXI resets are asynchronous pins, each sampled by the first flop of
 # its synchronizer: they are held to one period of their clock, and have no hold.
