@@ -232,6 +232,7 @@ module itm_distributor
     ) u_fifo (
       .clk           (clk),
       .rst_n         (reset_n),
+      .scan_en       (scan_en),
       .test_mode     (test_mode),
       .arrival_phase (arrival_phase),
       .cell_start    (cell_start[p]),

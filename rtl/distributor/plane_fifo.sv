@@ -9,6 +9,7 @@ module plane_fifo
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               test_mode,
   input  logic [3:0]         arrival_phase,
   input  logic               cell_start,
@@ -61,12 +62,13 @@ module plane_fifo
   assign memory_address = writing ? {write_pointer, write_second} : {read_pointer, read_second};
 
   sram_64x256 u_memory (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (writing),
-    .addr  (memory_address),
-    .wdata (cell_data),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_enable),
+    .we      (writing),
+    .addr    (memory_address),
+    .wdata   (cell_data),
+    .rdata   (read_data)
   );
 
 endmodule

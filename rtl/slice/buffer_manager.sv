@@ -9,6 +9,7 @@ module buffer_manager
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              test_mode,
   input  logic              even_cycle,
 
@@ -339,12 +340,13 @@ module buffer_manager
     end
 
     sram_256x34 u_link (
-      .clk   (clk),
-      .ce    (ce && !test_mode),
-      .we    (!even_cycle),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (link_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ce && !test_mode),
+      .we      (!even_cycle),
+      .addr    (addr),
+      .wdata   (wdata),
+      .rdata   (link_rdata[b])
     );
   end
 

@@ -3,6 +3,7 @@ module cell_buffer
   import itm_pkg::*;
 (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                test_mode,
   input  logic                even_cycle,
 
@@ -30,12 +31,13 @@ module cell_buffer
   for (genvar g = 0; g < 2; g++) begin : gen_group
     for (genvar i = 0; i < 4; i++) begin : gen_quarter
       sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (access && address_cell[CELL_W-1] == 1'(g) && !test_mode),
-        .we    (even_cycle),
-        .addr  (address_cell[ROW_W-1:0]),
-        .wdata (write_data[i*QUARTER_W +: QUARTER_W]),
-        .rdata (group_rdata[g][i*QUARTER_W +: QUARTER_W])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (access && address_cell[CELL_W-1] == 1'(g) && !test_mode),
+        .we      (even_cycle),
+        .addr    (address_cell[ROW_W-1:0]),
+        .wdata   (write_data[i*QUARTER_W +: QUARTER_W]),
+        .rdata   (group_rdata[g][i*QUARTER_W +: QUARTER_W])
       );
     end
   end

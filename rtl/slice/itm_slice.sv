@@ -140,6 +140,7 @@ module itm_slice
 
   cell_buffer u_cell_buffer (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .even_cycle  (even_cycle),
     .write_valid (write_valid),
@@ -219,6 +220,7 @@ module itm_slice
   buffer_manager u_buffer_manager (
     .clk             (clk),
     .rst_n             (manager_reset_n),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .even_cycle      (even_cycle),
     .alloc_cell      (alloc_cell),
