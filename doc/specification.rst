@@ -336,8 +336,12 @@ That is 4 x 10 + 8 = 48 macros. Every macro has its pins on the left edge on M4 
 M1 to M4 only. Each ships a single timing view, so sign-off derates them by 10%, and the
 figures that depend on them are estimates. ``fakeram7_64x256`` ships no model, so the
 project has its own in rtl/models. Every macro is single-port and read-first, and its
-read data is valid only in the cycle after the read. In test mode every chip enable is
-held low, so the memories keep their contents and drive no unknown value during scan.
+read data is valid only in the cycle after the read. Each macro's clock is gated by its
+chip enable (see Scan and clock gating), so after a cycle without access its read data
+holds the last word read, where an ungated model makes it unknown. The RTL uses read data
+only in the cycle after its read, so this is not seen at the ports. In test mode every
+chip enable is held low, so the memories keep their contents and drive no unknown value
+during scan.
 
 Cell buffer depth
 ~~~~~~~~~~~~~~~~~
@@ -698,6 +702,38 @@ Macro                  Power     Count  Total
 That is 35 mW in each slice, 24 mW in the distributor, and 164 mW over the 48 macros.
 SLVT cells stay under 25% of the cells at every level, checked by a script of our own.
 
+SRAM clock power
+~~~~~~~~~~~~~~~~
+
+The macros' Liberty views charge 1.345 pJ on each edge of the clock pin, rising and
+falling alike, with no condition on ``ce_in``. A macro that is clocked in every cycle
+therefore draws 2.15 mW at 800 MHz at TT whether it is accessed or not, and the 48 macros
+draw 103 mW. The other pins cost far less. The tables charge 0.013 pJ for each transition
+of an address, control or write data pin, and the timer we sign off with books nothing
+at all for the ``addr_in`` and ``wd_in`` buses. Each macro leaks 0.13 mW.
+
+At the workload of release 1.0 the clock edges were most of the power that the timer
+gives for each partition's own cells and macros (the fixed SRAM allowance above aside):
+
+===========  ==============  =================  ======================================
+Level        Timer's power   SRAM clock edges   Clock edges with the chip enable high
+===========  ==============  =================  ======================================
+slice        34.2 mW         21.5 mW            31% to 41% (cell), 38% (link)
+distributor  40.1 mW         17.2 mW            76% (plane FIFOs)
+===========  ==============  =================  ======================================
+
+The share with the chip enable high is the duty of each macro's ``ce_in`` in the
+workload's activity. We therefore gate each macro's clock with its chip enable (see Scan
+and clock gating), which removes the edges of the idle cycles, about 13.6 mW in each slice
+and 4.2 mW in the distributor, or 59 mW over the block. These figures rest on the SRAM
+models and are estimates. ``make power-split`` gives the split of a level's power from
+the inputs of its sign-off power check.
+
+We do not hold the address and write data still in idle cycles. The timer charges
+nothing for those pins, and the nets into them switch 0.55 mW in a slice and 1.6 mW in
+the distributor in all, of which only the idle cycles' part could be saved, while holding
+them would take a gate on every bit of each group.
+
 
 Timing budgets
 --------------
@@ -872,6 +908,20 @@ buffers only.
 Clock gates are ICGs behind the ``clock_gate`` wrapper, one per queue-table entry (for
 length, tail and head), per FIFO and per counter bank, with ``scan_en`` on the test
 enable. ``test_mode`` is used only to hold the SRAM chip enables low.
+
+Each SRAM wrapper also holds a gate in front of its macro's clock pin, which makes 10 in
+each slice and 8 in the distributor, 48 in all. The enable is the macro's chip enable, so
+the macro sees a clock edge only in a cycle with an access. The write enable needs no part
+in it, because a macro never writes with its chip enable low (the cell buffer and the link
+memory drive the write enable from the cycle parity, so it is often high in idle
+cycles). The reason for these gates is the macros' clock-pin energy (see SRAM clock power).
+
+The test enable of these gates is ``scan_en`` as well. In shift the macros are then
+clocked with their chip enables held low, so they keep their contents, and their pins are
+timed in the shift mode like every other clock pin. In capture ``scan_en`` is low and the
+chip enable keeps the gate closed, so the read data into the scan flops holds still. A test
+enable tied low would stop the macros' clocks for the whole of test mode and leave their
+pins without a clock in the shift mode's timing.
 
 
 Verification
