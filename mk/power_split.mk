@@ -18,3 +18,18 @@ power-split:
 	$(PYTHON) scripts/power_split.py $(POWER_SPLIT_OUT)/split.tsv --signoff $(POWER_FROM) \
 	  --limits signoff/$(POWER_LEVEL).limits.toml > $(POWER_SPLIT_OUT)/split.txt; \
 	  status=$$?; cat $(POWER_SPLIT_OUT)/split.txt; exit $$status
+
+# Input toggles of every SRAM in cycles with and without an access, in the workload run that gives
+# sign-off its activity (the bench's own files, with a counter bound into each SRAM wrapper)
+SRAM_IDLE_OUT = $(BUILD)/power_split/idle
+
+.PHONY: power-idle
+
+power-idle: $(BENCH_OUT)/files.f scripts/sram_idle_count.sv
+	@mkdir -p $(SRAM_IDLE_OUT)
+	verilator $(VERILATOR_BENCH_FLAGS) --top-module vervain_itm_tb -Mdir $(SRAM_IDLE_OUT)/obj -o bench \
+	  -f $(BENCH_OUT)/files.f $(ROOT)/scripts/sram_idle_count.sv > $(SRAM_IDLE_OUT)/build.log 2>&1 \
+	  || { tail -30 $(SRAM_IDLE_OUT)/build.log; exit 1; }
+	$(SRAM_IDLE_OUT)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(SRAM_IDLE_OUT)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(SRAM_IDLE_OUT)/workload.log || { tail -20 $(SRAM_IDLE_OUT)/workload.log; exit 1; }
+	grep '^SRAM ' $(SRAM_IDLE_OUT)/workload.log | tee $(SRAM_IDLE_OUT)/counts.txt
