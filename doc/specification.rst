@@ -729,10 +729,12 @@ and 4.2 mW in the distributor, or 59 mW over the block. These figures rest on th
 models and are estimates. ``make power-split`` gives the split of a level's power from
 the inputs of its sign-off power check.
 
-We do not hold the address and write data still in idle cycles. The timer charges
-nothing for those pins, and the nets into them switch 0.55 mW in a slice and 1.6 mW in
-the distributor in all, of which only the idle cycles' part could be saved, while holding
-them would take a gate on every bit of each group.
+We do not hold the address and write data still in idle cycles. The cell buffer drives
+the same address and write data into both groups, so about half of its write data
+toggles and 60% of its address toggles reach a macro with no access (``make power-idle``
+counts them in the workload run). The timer charges nothing for those pins, though, and
+the nets into them switch 0.35 mW in a slice and 0.08 mW in the distributor in idle
+cycles, which would not pay for a gate on every bit of each group.
 
 
 Timing budgets
