@@ -1,5 +1,9 @@
+# Layout pictures show the macros, partitions, placement rows and pin edges, with the signal
+# routing left out. PICTURE_DIR can point elsewhere to draw them for review.
+PICTURE_DIR ?= doc/images
+
 # The README's layout picture, drawn from the top's routed DEF with the partitions' LEF views
-README_PICTURE := doc/images/vervain_itm.png
+README_PICTURE := $(PICTURE_DIR)/vervain_itm.png
 
 .PHONY: readme-picture
 
@@ -22,11 +26,11 @@ layout-pictures: readme-picture $(foreach p,$(PARTITIONS),layout-picture-$(p))
 define layout_picture_rules
 .PHONY: layout-picture-$(1)
 layout-picture-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/route_drc.rpt flow/picture.tcl flow/picture_markers.py
-	@mkdir -p doc/images
+	@mkdir -p $(PICTURE_DIR)
 	cd $(ROOT) && FLOW_DEF=$(BUILD)/$(1)/final.def FLOW_IMAGE=$(BUILD)/$(1)/layout.png \
 	  FLOW_IMAGE_SIZE=$(LAYOUT_PICTURE_SIZE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/layout_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/picture_markers.py --def $(BUILD)/$(1)/final.def --drc $(BUILD)/$(1)/route_drc.rpt \
-	  --image $(BUILD)/$(1)/layout.png --out doc/images/$(1).png
+	  --image $(BUILD)/$(1)/layout.png --out $(PICTURE_DIR)/$(1).png
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call layout_picture_rules,$(p))))
