@@ -141,14 +141,17 @@ foreach iterm $held {
   }
   set feed [driver_input_net $best]
 
-  # A gate takes the buffer's place beside the SRAM's pin
+  # An SRAM's own clock gate goes beside its pin, ahead of the buffer. The gate in the
+  # RTL (ICGx1) drove the pin's 25 fF with 390 ps of slew at SS, and 190 ps of delay.
   set gate [$iterm getInst]
-  if {[string match ICG* [[$gate getMaster] getName]]} {
+  set pin [sram_clock_pin $gate]
+  if {$pin ne $iterm} {
     $iterm connect $feed
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    puts "clock: [$gate getName] beside its SRAM, fed from [$feed getName], [format %.1f [expr {$best_distance / 1000.0}]] um from the nearest leaf driver"
-    continue
+    set feed [$pin getNet]
+    $pin disconnect
+    set iterm $pin
   }
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
