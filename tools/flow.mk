@@ -18,7 +18,12 @@ LEVELS := itm_slice itm_distributor vervain_itm
 
 # The router's result changes with its thread count. The distributor's kept layout was
 # placed and routed at 6 threads, and only closed that far there, so its stages keep 6.
-THREADS_itm_distributor := FLOW_THREADS=6
+SETTINGS_itm_distributor := FLOW_THREADS=6
+
+# The slice's global route overflowed at a placement density of 0.55 once the scan chains
+# follow the clock tree and each SRAM's clock gate stands at its pin; at 0.50 it closed
+# (first overflow 43,421 tracks, none left).
+SETTINGS_itm_slice := FLOW_DENSITY=0.50
 PARTITIONS := itm_slice itm_distributor
 
 COMMON_RTL := rtl/common/itm_pkg.sv $(sort $(filter-out rtl/common/itm_pkg.sv,$(wildcard rtl/common/*.sv)))
@@ -39,7 +44,7 @@ SIZES := $(BUILD)/flow/sizes.tcl
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
 	cd $(ROOT) && FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_SIZES=$(SIZES) \
-	  FLOW_THREADS=$(FLOW_THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_CHECK_SETUP=stop $(3) $(THREADS_$(1)) \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_DENSITY=$(FLOW_DENSITY) FLOW_CHECK_SETUP=stop $(3) $(SETTINGS_$(1)) \
 	  $(LAYPNR) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@if grep -E '\[WARNING STA-[0-9]+\] .*not found' $(BUILD)/$(1)/$(2).log; then \
