@@ -292,3 +292,91 @@ same rules (T1 to T9).
      - minor
      - Named as the router's own estimate.
      - Specification only.
+
+
+Review of the scan order, the repair margins and the port drivers
+-----------------------------------------------------------------
+
+Before the flow was changed for release 1.1, one reviewer with no part in the plan read
+its parts on the scan order, the hold and repeater counts and the views' output arcs
+against the specification's sections on scan, clocking and port budgets. The reviewer
+also ran read-only timing on the 1.0 layouts (U1 to U10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The shift check simulated the placed netlist with the placement's chain list, so
+       chains ordered again at the clock tree would have gone unchecked. In the 1.0 slice, 40
+       scan links also run through inverter pairs, which a clean-up over buffers alone misses.
+     - serious
+     - The new order rewrites the chain list, the shift check simulates the routed netlist,
+       and the trace and clean-up follow inverters as well as buffers.
+     - ``make scan-shift scan-shift-top``, with the broken slice copy failing.
+   * - U2
+     - Plain tree order (leaf groups, depth first) took the 1.0 slice's chains from 20.5 mm to
+       208 mm and left chain ends up to 405 um from their scan_out pins, because a queue entry's
+       head gate clocks 33 flops spread across the slice.
+     - serious
+     - The chains follow a walk by location that pays 6 um for each tree level that two
+       neighbours do not share (39 mm in the slice at the clock-tree stage).
+     - The chain list's lengths; ``make flat-timing-check budget-match``.
+   * - U3
+     - With each chain's flop set kept, 256 of the slice's 385 gate groups stay split over
+       several chains, which leaves at least 1,420 gate crossings and about 2,200 hold buffers.
+     - serious
+     - One walk per clock domain, cut into the same chains with the same lengths, so the
+       chains' flop sets change.
+     - ``make hold-report``.
+   * - U4
+     - Hold repair pads past its margin: 3,562 of the 1.0 slice's 4,856 buffered scan links keep
+       25 ps or more. The flow times func mode only, so a margin of its own for scan inputs in
+       shift mode cannot be set.
+     - serious
+     - Every hold repair stops at its margin (12 ps before routing, 8 ps after). The margins
+       themselves are unchanged.
+     - ``make hold-report``; sign-off hold at FF in both modes.
+   * - U5
+     - Most repeaters come from the timed global placement, which keeps its own buffering
+       (9,265 of the distributor's 9,633 rebuffers are there after it), and the tree stage's
+       60 um wire bound added 1,323 buffers whatever the slack.
+     - serious
+     - Global placement keeps none of its buffers, and the wire bound is 180 um.
+     - ``make routed-cells``.
+   * - U6
+     - The repeater counts that the plan started from belong to older layouts. The 1.0 layouts
+       hold 9,633 and 4,812 rebuffers.
+     - minor
+     - Before-and-after tables count the 1.0 layouts again.
+     - ``make routed-cells``.
+   * - U7
+     - A driver moved to its pin before repair is not the last driver at the end, because
+       later repairs add hold buffers and repeaters between it and the pin.
+     - serious
+     - The port net and its driver are kept from repair, and the driver is locked at the pin.
+     - ``make port-timing``.
+   * - U8
+     - The distributor's FIFO macros stand flush with the east core edge, so no driver of a
+       plane output can stand closer than 33 um to its pin.
+     - serious
+     - Not changed in the floorplan. The plane outputs' arcs stay in the pending list with
+       their figure.
+     - ``make port-timing``.
+   * - U9
+     - Moving output drivers changes clock-to-pin at FF, from which the minimum port delays are
+       derived.
+     - minor
+     - The port hold check, the budget match and flat timing run on the new layouts.
+     - ``make port-hold budget-match flat-timing-check``.
+   * - U10
+     - ``s_axi_wready``'s view arc equals the port's slack, not its arrival, and chain 48 is on
+       ``axi_clk`` while the top's constraints timed every scan port on ``clk``.
+     - minor
+     - Chain 48's ports are timed on ``axi_clk``. The ``s_axi_wready`` arc stays listed.
+     - ``make port-timing``.

@@ -907,6 +907,41 @@ synchronizer's first stage, which samples a raw reset pin, is put at the start o
 so that no chain ends on it. The partitions' chains reach the top's scan ports through
 buffers only.
 
+Once the clock tree is built, the flow orders the chains again so that neighbours share
+as much of the tree as they can (flow/scan_restitch.tcl). It walks all flops of a clock
+domain by location, adding 6 um to a step for each level of the tree that the two flops
+do not share, and cuts the walk into the same chains, each with its own ports and number
+of flops. The chains' flop sets change, their lengths and inversions do not.
+
+Hold on a scan link
+~~~~~~~~~~~~~~~~~~~
+
+A scan link is a flop's QN straight into its neighbour's SI. At FF it holds without a
+delay cell when
+
+   clock-to-QN  >=  SI hold  +  8 ps uncertainty  +  repair margin  +  skew
+
+with the skew taken after common-path credit, so with the 5% derate on the part of the
+clock path that the two flops do not share. These are the figures of the 1.0 slice in
+shift mode at FF, on its sign-off parasitics:
+
+=============================================  =======================================
+Term                                           Value
+=============================================  =======================================
+clock-to-QN of the launching SDFHx1            36 to 48 ps
+SI hold time                                   6 to 9 ps
+hold uncertainty, every mode                   8 ps
+repair margin                                  12 ps before routing, 8 ps after
+skew, neighbours on one clock leaf             under 1 ps
+skew, neighbours behind different gates        24 to 35 ps, mostly derate
+=============================================  =======================================
+
+Neighbours on one leaf meet hold with 10 ps or more to spare. Across two of the queue
+table's gates the link needs up to 35 ps more, which took two delay cells a link in 1.0,
+when the chains were stitched before the tree existed (8,445 delay cells in a slice). The
+repair margin covers what flat timing across the levels reads worse than a partition
+alone, so it stays in every mode.
+
 Clock gates are ICGs behind the ``clock_gate`` wrapper, one per queue-table entry (for
 length, tail and head), per FIFO and per counter bank, with ``scan_en`` on the test
 enable. ``test_mode`` is used only to hold the SRAM chip enables low.
