@@ -159,3 +159,18 @@ on the changed testbench: the distributor's draw now catches 28 of 30 and 20 of 
 the top's (29 of 30, 18 of 20) and the slice's (27 of 30, 18 of 20) are unchanged, with
 the same survivors as above. The release runs at 706da54 used the testbench before this
 change, so runs/release_1.0.rst keeps 26 of 30 for the distributor.
+
+After the SRAM clock gates
+--------------------------
+
+With a clock gate in each SRAM wrapper, enabled by the macro's chip enable, the draws were
+run again with ``--only lock,design,bench,coverage,mutants -j 4`` on the gated RTL (fedf2f0).
+The slice's (27 of 30, 18 of 20) and the top's (29 of 30, 18 of 20) are unchanged. The
+distributor's control draw now catches 19 of 20, against 20 of 20 before:
+
+* Survivor 101, ``read_start`` stuck at 1 in ``plane_fifo``'s ``memory_enable``. The FIFO
+  then reads its macro in every cycle. The read data is used only in the cycle after a
+  real read, so nothing at the ports changes. Before the gates, sign-off set this mutant
+  aside because it changed only an idle macro pin. The chip enable now also drives the
+  clock gate, so it counts, and it survives. The testbench is locked, and no port shows
+  the extra reads, so no test was added.
