@@ -324,8 +324,8 @@ also ran read-only timing on the 1.0 layouts (U1 to U10).
        208 mm and left chain ends up to 405 um from their scan_out pins, because a queue entry's
        head gate clocks 33 flops spread across the slice.
      - serious
-     - The chains follow a walk by location that pays 6 um for each tree level that two
-       neighbours do not share (39 mm in the slice at the clock-tree stage).
+     - The chains follow a walk by location that pays 10 um for each tree level that two
+       neighbours do not share (46 mm on the 1.0 slice's tree).
      - The chain list's lengths; ``make flat-timing-check budget-match``.
    * - U3
      - With each chain's flop set kept, 256 of the slice's 385 gate groups stay split over

@@ -909,7 +909,7 @@ buffers only.
 
 Once the clock tree is built, the flow orders the chains again so that neighbours share
 as much of the tree as they can (flow/scan_restitch.tcl). It walks all flops of a clock
-domain by location, adding 6 um to a step for each level of the tree that the two flops
+domain by location, adding 10 um to a step for each level of the tree that the two flops
 do not share, and cuts the walk into the same chains, each with its own ports and number
 of flops. The chains' flop sets change, their lengths and inversions do not.
 

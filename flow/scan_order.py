@@ -70,7 +70,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flops", required=True, help="name, port, index, x, y, first stage, clock nets from the root")
     parser.add_argument("--order", required=True, help="output: port and flop name, in chain order")
-    parser.add_argument("--penalty", type=float, default=6.0, help="um added for each clock tree level not shared")
+    parser.add_argument("--penalty", type=float, default=10.0, help="um added for each clock tree level not shared")
     parser.add_argument("--cell", type=float, default=10.0, help="um, side of the search grid")
     args = parser.parse_args()
 
