@@ -335,11 +335,14 @@ foreach driver $port_drivers {
 
 # Slew and load. Case analysis leaves the scan enable and test mode nets without
 # slews, so they are repaired with it lifted, with a margin and a bound on wire
-# length for the routes to come. A bound of 60 um buffered 3,623 distributor wires,
-# often with delay cells, and setup repair then took most of those buffers out again.
+# length for the routes to come. In a partition a bound of 60 um buffered 3,623
+# distributor wires, often with delay cells, and setup repair then took most of those
+# buffers out again, so partitions take 180 um. The top keeps 60 um: at 180 um its plane
+# status wires missed their share of the budget by up to 72 ps.
+set wire_bound [expr {$level eq "vervain_itm" ? 60 : 180}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 180
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $wire_bound
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 

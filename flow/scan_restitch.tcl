@@ -83,11 +83,14 @@ proc restitch_first_stage {inst} {
   return 0
 }
 
-# Pin that the last flop of a chain feeds on the way to scan_out: a buffer's or inverter's input, or the port
+# Input of the cell that drives a chain's scan_out port, which serves that port alone. The
+# cells between it and the chain's last flop can also feed logic, so the new last flop
+# takes their place at this pin, and those that then drive nothing go. The way back to
+# the flop must pass an even number of inverters.
 proc restitch_tail {block port} {
-  set bterm [$block findBTerm "scan_out\[$port\]"]
-  set net [$bterm getNet]
-  set tail $bterm
+  set net [[$block findBTerm "scan_out\[$port\]"] getNet]
+  set tail ""
+  set inverters 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -100,13 +103,18 @@ proc restitch_tail {block port} {
     }
     set master [[$driver getMaster] getName]
     if {[string match SDFH* $master]} {
-      return $tail
+      return [expr {$inverters % 2 ? "" : $tail}]
     }
     if {![regexp {^(BUF|HB|INV)} $master]} {
       return ""
     }
-    set tail [$driver findITerm A]
-    set net [$tail getNet]
+    if {[string match INV* $master]} {
+      incr inverters
+    }
+    if {$tail eq ""} {
+      set tail [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
