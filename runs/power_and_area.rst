@@ -1,0 +1,130 @@
+Power and area after release 1.0
+================================
+
+Release 1.0 is signed off at every level, but its layouts carried about 100,000 cells that
+do no logic work, and every SRAM drew its clock power whether it was accessed or not. This
+record gives each cause we found, its fix and the figures before and after. The "before"
+figures are the 1.0 layouts of the release clone at 706da54 (hold buffers by kind from
+``flow/hold_buffers.tcl`` on their final databases, cells from ``make routed-cells``, power
+from the 1.0 release runs split by ``make power-split``). The "after" figures are the layouts
+built in one build folder, not a clean clone, from the flow of 5f35851: the partitions at
+8 and 6 threads as the make files set, the top after them. Their sign-off runs are at the
+end. Release 1.1 has not been run.
+
+Scan inputs
+-----------
+
+The chains were stitched by location right after global placement, before the clock tree
+existed. Two neighbours on one clock leaf meet hold at FF with 10 ps or more to spare, but
+neighbours behind different clock gates (the queue table has three a entry) differ by
+24 to 35 ps after common-path credit, mostly the 5% derate on the clock path they do not
+share. Such a link took two delay cells, and 1.0's slice had 8,445 of them. On 1.0's slice,
+in shift mode at FF::
+
+    u_queue_table.gen_entry[100].desc[12] -> gen_entry[101].desc[12]/SI
+    clock-to-QN 37.3 ps, launch clock 228.6, capture 278.9 less 15.4 CRPR, library hold 8.8
+    hold buffers HB2xp67 + HB1xp67 (35.8 ps), slack +21.5 ps
+
+The clock-tree stage now orders the chains again once the tree is built
+(``flow/scan_restitch.tcl``, ``flow/scan_order.py``). It walks every flop of a clock domain
+by location, adding 10 um to a step for each tree level that the two flops do not share,
+and cuts the walk into the same chains, each with its own ports and number of flops. Three
+tries on 1.0's slice tree, counting scan inputs under the 12 ps repair margin at the
+clock-tree stage:
+
+=====================================================  ===============  ===============
+Order                                                  Chain wire (mm)  SI under 12 ps
+=====================================================  ===============  ===============
+by location (1.0), its hold buffers removed            20               4,466
+leaf groups in depth-first tree order                  208              not counted
+walk with 6, 10 and 15 um per unshared level           39, 46 and 54    648, 469 and 313
+=====================================================  ===============  ===============
+
+Two faults of the first versions were found by sign-off's netlist checks, and every
+count from those layouts is withdrawn. The first version cut each old chain's links just
+before making the new one, and since a chain's new flops come from other chains, the next
+chain's cut left 4,791 of the slice's scan inputs open (``structure``, ``undriven``). The
+second moved the pin that the old last flop fed on its way to ``scan_out``, which could be
+a repair buffer that also fed logic, so bit 177 of every FIFO's write data came from a
+scan flop (``equiv``, 8 macro inputs differ). The stage now cuts every old link first,
+stops on any open scan input, and joins the new last flop to the input of the cell that
+drives ``scan_out`` alone. ``make scan-shift`` simulates the routed netlists (it read the
+placed ones before) and passes on both partitions, and its broken copy fails.
+
+Hold buffers and repeaters
+--------------------------
+
+Four causes stood behind the rest of the added cells:
+
+* Timed global placement kept its own buffering (22% more cell area in the distributor at
+  an overflow of 0.34), nearly all on paths with 50 ps or more to spare once placed. It now
+  keeps none (``-keep_resize_below_overflow 0``).
+* The clock-tree stage bounded every wire at 60 um, which buffered 3,623 distributor wires,
+  often with delay cells, and setup repair took most of those out again. The bound is now
+  180 um.
+* The router's hold repair pads ends that already meet its margin. In one distributor ECO
+  with a single end short of 0 it added 1,759 buffers. Every hold repair now stops at its
+  margin (a hook in ``tools/router_hooks.tcl``). The margins themselves are unchanged:
+  12 ps before routing and 8 ps after.
+* The distributor's data-pin hold buffers sit on its slice data inputs, whose minimum
+  delay is counted from the early clock while the capture register takes the late one.
+  This is how the port budgets are defined, and they were not changed.
+
+Placement before repair also swapped threshold voltages on paths that met, so the ECO now
+swaps SLVT cells back to RVT or LVT wherever a path keeps 20 ps of setup
+(``flow/vt_recover.tcl``). A swap keeps the cell's footprint and needs no new route.
+
+===================================  ========  ========  ============  ============
+After routing                        Slice     Slice     Distributor   Distributor
+                                     1.0       now       1.0           now
+===================================  ========  ========  ============  ============
+cells                                47,733    37,878    37,552        32,360
+hold buffers                         10,204    1,903     5,266         1,915
+on scan inputs                       8,445     536       1,471         12
+on register data pins                1,184     1,002     3,280         1,520
+on SRAM pins                         408       302       26            67
+repeaters                            6,376     4,268     11,815        9,556
+SLVT share                           4.7%      0.8%      8.3%          2.8%
+setup at SS, flow's final report     +3.3 ps   +5.0 ps   +10.3 ps      +20.1 ps
+scan chain wire                      19.9 mm   45.0 mm   12.9 mm       14.6 mm
+===================================  ========  ========  ============  ============
+
+The slice's global route no longer closed at a placement density of 0.55 with the new
+chains and the SRAM gates, and it closes at 0.50 (first overflow 43,421 tracks, none left).
+The distributor stays above its goal of 30,000 cells: 9,556 of its repeaters are slew and
+load repair on the crossbar's 222 um data fan-out and the gates to the FIFO write pins,
+which a register copy per half of the FIFO column would cut, at the cost of 1,024 flops
+and a change of the architecture. It is listed in signoff/pending.
+
+SRAM clocks
+-----------
+
+The macros' Liberty charges 1.345 pJ on each clock edge, rise and fall, with no condition
+on the chip enable, so each macro drew 2.15 mW at 800 MHz whether accessed or not. At the
+workload the slice's SRAMs see an access in 31 to 41% of the cycles and the distributor's
+in 76%, so 13.6 mW of a slice's 69.2 mW and 4.2 mW of the distributor's 64.1 mW went to
+idle edges (``make power-split`` on the 1.0 release runs). Each SRAM wrapper now has a
+clock gate enabled by the chip enable, with ``scan_en`` on its test enable. The address
+and write data into an idle macro were counted too (``make power-idle``), and the timer
+charges those pins nothing, so they were left alone.
+
+The RTL's gate is an ICGx1, and at the macro's 25 fF clock pin it gave 390 ps of slew and
+190 ps of delay at SS, which put the distributor's SRAM clocks 130 to 150 ps after the
+register mean and took 847 hold buffers on SRAM pins. The clock-tree stage now puts the
+gate beside the pin with the SRAM's own clock buffer behind it, as before the gates.
+
+Output arcs of the views
+------------------------
+
+The views' clock-to-output arcs were early by up to 20.9 ps (slice) and 36.0 ps
+(distributor) at SS, along the wire from each output's last driver to its pin, which the
+view writer times without its resistance. The clock-tree stage now locks each output's
+driver at its pin and keeps the port net from repair (a port buffer goes in where the
+driver also feeds other logic). Moving the drivers without locking them did nothing,
+since timing repair moved them back.
+
+``make port-timing`` on the new layouts: every arc of the slice's views lies within 1.3 ps
+of the timer at SS, TT and FF, and every distributor output but the plane links within
+2.6 ps. The plane links stay early by up to 19.3 ps at SS. Their drivers cannot stand at
+the pins, since the FIFO column is flush with the east core edge and a row strip beside a
+macro needs 14 um to get taps. They stay in signoff/pending.

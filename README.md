@@ -43,8 +43,29 @@ the distributor draw's four survivors (28 of 30 now); the other two cannot be se
 ports (runs/mutants.rst). The run records are in
 [runs/](runs/README.rst).
 
-RTL freeze: the RTL is frozen at 385c677, the last commit that changed `rtl/`. From here an
-RTL change needs a reason from a report, a review finding or a failing test.
+### After 1.0
+
+Work toward release 1.1 (power and area) is on main but not released, and none of it is
+signed off yet. The record is [runs/power_and_area.rst](runs/power_and_area.rst). In short:
+
+* Scan chains are ordered again after the clock tree, so that neighbours share the tree.
+  The chains of the routed layouts shift in the simulator (`make scan-shift scan-shift-top`).
+* Hold repair stops at its margin, placement keeps none of its timing buffers, and the ECO
+  swaps SLVT cells back where setup allows. In layouts built from main (not a clean clone),
+  the slice holds 37,878 cells (47,733 in 1.0) with 536 hold buffers on scan inputs (8,445),
+  and the distributor 32,360 (37,552), above its goal of 30,000.
+* Each SRAM has a clock gate enabled by its chip enable (RTL change fedf2f0, for the
+  13.6 mW per slice and 4.2 mW in the distributor that idle clock edges cost in 1.0).
+* Output drivers stand locked at their pins, and the views' output arcs then match the
+  timer within 1.3 ps in the slice. The distributor's plane links stay early by up to
+  19.3 ps, since its FIFO column leaves no room for a driver at those pins.
+
+What is open is listed in [signoff/pending](signoff/pending), with the release runs of 1.1
+first among it.
+
+RTL freeze: the RTL is frozen at fedf2f0, which added the SRAM clock gates for the reason
+above, and changed nothing else. From here an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
