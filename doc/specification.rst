@@ -786,6 +786,27 @@ The paths to watch are the 128-way select, the queue table's 128:1 reads, the li
 hop (SRAM clock-to-out of 218 ps, then the bank mux, then the address setup), and the
 crossbar's vertical wires in the distributor.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow's timing repair aims past the sign-off's bars by these margins, on top of the
+uncertainties above, which stay in every mode:
+
+===========================  =====================  =====================  ===============
+Stage                        Setup                  Hold, partitions       Hold, top
+===========================  =====================  =====================  ===============
+clock tree, global route     10 ps                  12 ps                  4 ps
+detailed route, ECO          5 ps                   8 ps                   4 ps
+===========================  =====================  =====================  ===============
+
+The partitions' hold margin covers what flat timing across the levels reads worse than a
+partition alone, 4 to 6 ps, and the difference between the placed estimate and the routed
+wires before routing. The top times the partitions by their views, which match the
+layouts within 2.4 ps on every arc that the top's hold depends on. At 12 ps the top padded
+plane status inputs that already met the distributor's hold, past their share of the setup
+budget. Every hold repair stops at its margin. The ECO also swaps SLVT cells back to a
+slower flavour wherever setup keeps 20 ps.
+
 Minimum port delays
 ~~~~~~~~~~~~~~~~~~~
 

@@ -308,7 +308,17 @@ foreach bterm [$block getBTerms] {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set master [$driver getMaster]
-  if {$loads > 0 || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]] || [$driver isDoNotTouch]} {
+  if {$loads > 0} {
+    # The port alone moves behind the new buffer; the other loads stay on the old net
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_driver_[llength $port_drivers]]
+    set port_net [odb::dbNet_create $block port_driver_net_[llength $port_drivers]]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $port_net
+    set net $port_net
+    set master [$driver getMaster]
+  } elseif {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]] || [$driver isDoNotTouch]} {
     insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
     set net [$bterm getNet]
     foreach iterm [$net getITerms] {
@@ -369,11 +379,14 @@ while {[llength $nets]} {
 }
 
 # Setup and hold at both corners. The hold margin covers what flat timing across
-# the levels reads worse than the partition alone.
+# the levels reads worse than the partition alone. The top times the partitions by
+# views that match their layouts, and at 12 ps it padded plane status inputs that
+# already met the distributor's hold, past their share of the setup budget.
+set hold_margin [expr {$level eq "vervain_itm" ? 4 : 12}]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_to_margin -setup_margin 10 -hold_margin 12
+repair_timing_to_margin -setup_margin 10 -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

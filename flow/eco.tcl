@@ -39,7 +39,7 @@ proc electrical_misses {} {
 
 # The ECO aims past the margins that flat timing across the levels eats
 set setup_margin 5
-set hold_margin 8
+set hold_margin [expr {$level eq "vervain_itm" ? 4 : 8}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [electrical_misses]

@@ -20,6 +20,11 @@ if {$level eq "vervain_itm"} {
   set_routing_layers -signal M2-M6 -clock M2-M6
 }
 
+# Hold margins before and after the detailed route; the top's are smaller, as in the
+# clock-tree stage
+set hold_margin [expr {$level eq "vervain_itm" ? 4 : 12}]
+set routed_hold_margin [expr {$level eq "vervain_itm" ? 4 : 8}]
+
 # Global route, judged for overflow and timing before the detailed route
 global_route -congestion_report_file $out/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -37,7 +42,7 @@ repair_design -slew_margin 10 -cap_margin 5
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing_to_margin -setup_margin 10 -hold_margin 12
+repair_timing_to_margin -setup_margin 10 -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -51,7 +56,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_timing_to_margin -setup_margin 10 -hold_margin 12
+  repair_timing_to_margin -setup_margin 10 -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -71,7 +76,7 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global_route"} {
 
 # Detailed route, then repair on extracted wires
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
-repair_routed -setup_margin 5 -hold_margin 8
+repair_routed -setup_margin 5 -hold_margin $routed_hold_margin
 count_router_markers $out/route_drc.rpt
 
 # Reports on extracted wires

@@ -1,6 +1,6 @@
 # Threshold voltage back up on a routed level where setup has room, sourced by the ECO
 # before it writes its database. Needs the level's corners, constraints and extracted
-# parasitics loaded, and the variables block, out and level.
+# parasitics loaded, and the variables out and hold_margin.
 #
 # Setup repair before routing sizes every cell together and swaps threshold voltages on
 # paths that meet, which left more SLVT cells than release 1.0. A swap between flavours
@@ -8,7 +8,7 @@
 # cells whose paths keep the most room, and takes back those that then fall below the floor.
 set vt_floor 20.0
 set vt_setup_floor [expr {min($vt_floor, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
-set vt_hold_floor [expr {min(8.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+set vt_hold_floor [expr {min($hold_margin, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
 
 # Setup slack through a cell's outputs; 1e6 where no timed path runs through it, as in the
 # clock tree, whose cells keep their flavour
