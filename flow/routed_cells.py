@@ -13,7 +13,7 @@ ADDED = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload\d|clkinv_|sram_clock_buffer_\d+$)|_clock_delay\d+$")),
     ("hold", re.compile(r"^hold\d+$")),
     ("repeaters", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew)\d+$")),
-    ("port buffers", re.compile(r"^(port_buffer\d+|scan_(in|out)\d+_buffer)$")),
+    ("port buffers", re.compile(r"^(port_buffer\d+|port_driver_\d+|scan_(in|out)\d+_buffer)$")),
     ("remapped logic", re.compile(r"^remap\d+$")),
 ]
 REPEATER_KINDS = ("rebuffer", "split", "wire", "max_cap", "max_length", "load_slew")
