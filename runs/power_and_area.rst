@@ -128,3 +128,33 @@ of the timer at SS, TT and FF, and every distributor output but the plane links 
 2.6 ps. The plane links stay early by up to 19.3 ps at SS. Their drivers cannot stand at
 the pins, since the FIFO column is flush with the east core edge and a row strip beside a
 macro needs 14 um to get taps. They stay in signoff/pending.
+
+At the top every arc matches but three. ``s_axi_wready``'s late arc no longer gives the
+port's slack (it read 1.49 ns against 1.09 ns in 1.0), and chain 48's scan ports are timed
+on ``axi_clk``, whose flops form that chain. ``s_axi_arready``, ``s_axi_awready`` and
+``s_axi_wready`` now come out late by up to 19.7 ps at SS, with their drivers at their pins.
+We have not found why, and they stay in signoff/pending.
+
+The top
+-------
+
+The top was laid out again on the new partitions' views (9,279 cells of its own, 10,002 in
+1.0). Two of the changes above did not suit it. At a wire bound of 180 um its plane status
+wires missed their share of the budget by up to 72 ps, so the top keeps 60 um. With a hold
+margin of 12 ps it padded plane status inputs that already met the distributor's hold,
+because the distributor no longer pads past its margin, and those wires then missed their
+setup share by up to 36 ps. The top's margin is 4 ps, since it times the partitions by
+views that match their layouts.
+
+Checks between the levels on these layouts:
+
+===================================  =====================================================
+Check                                Result
+===================================  =====================================================
+``make scan-shift scan-shift-top``   pass, 10, 7 and 49 chains; the broken copy fails
+``make flat-timing-check``           pass, worst boundary +18.8 ps hold at FF
+``make budget-match``                2 faults: slice 3's frame_start gets the distributor's
+                                     output 0.4 ps under its 10 ps minimum at FF
+``make port-timing``                 slice passes; distributor plane links 19.3 ps early;
+                                     three top AXI outputs 19.7 ps late
+===================================  =====================================================
