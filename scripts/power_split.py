@@ -171,7 +171,9 @@ def main():
     for sibling in signoff.parent.iterdir():
         own = sibling / "report.json"
         if sibling != signoff and own.is_file():
-            partitions[sibling.name] = json.loads(own.read_text())["figures"]["power_mw"]
+            power = json.loads(own.read_text()).get("figures", {}).get("power_mw")
+            if power is not None:
+                partitions[sibling.name] = power
 
     rows = read_split(args.split)
     groups, srams = split(rows, allowance_mw, partitions)
