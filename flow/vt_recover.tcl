@@ -44,6 +44,21 @@ proc vt_neighbour_slack {inst} {
   return $worst
 }
 
+# Slowest transition at a cell's outputs. A slower flavour drives a long net with a slower
+# edge: a repeater swapped to RVT broke the 320 ps limit at SS on its net in the distributor.
+proc vt_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set vt_slew_bound 120.0
+set vt_slew_misses [sta::max_slew_violation_count]
+
 proc vt_master {inst flavour} {
   set name [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour"]
   return [[ord::get_db] findMaster $name]
@@ -73,7 +88,7 @@ foreach {flavour room} {R 40 L 15 R 25 L 8} {
       continue
     }
     set slack [vt_slack $inst]
-    if {$slack < $vt_floor + $room || $slack >= 1e6} {
+    if {$slack < $vt_floor + $room || $slack >= 1e6 || [vt_slew $inst] > $vt_slew_bound} {
       continue
     }
     set target [vt_master $inst $flavour]
@@ -100,6 +115,9 @@ foreach {flavour room} {R 40 L 15 R 25 L 8} {
   if {$setup < $vt_setup_floor - 0.05 || $hold < $vt_hold_floor - 0.05} {
     error "threshold recovery: setup $setup ps or hold $hold ps below the floor"
   }
+}
+if {[sta::max_slew_violation_count] > $vt_slew_misses} {
+  error "threshold recovery: [sta::max_slew_violation_count] slew misses after the swaps, $vt_slew_misses before"
 }
 puts $vt_report [format "after: %d SLVT, %d LVT cells" [vt_flavour_count SL] [vt_flavour_count L]]
 close $vt_report
