@@ -80,13 +80,14 @@ Commit   Level           Synth  Logic  Clock Hold   Repeaters Ports Remap Tie Ce
 566c4ff  itm_slice       29,556 29,219 1,889 10,204 6,376     31    13    1   47,733 4,872      465,345
 566c4ff  itm_distributor 20,021 19,430 366   5,266  11,815    202   473   0   37,552 3,641      395,649
 566c4ff  vervain_itm     1,881  1,877  80    802    6,103     1,140 0     0   10,002 11,729     1,775,725
-a7abbc0  itm_slice       29,652 29,386 1,874 1,903  4,268     36    410   1   37,878 4,872      484,143
-a7abbc0  itm_distributor 20,184 19,837 375   1,915  9,556     165   512   0   32,360 3,641      401,873
-a7abbc0  vervain_itm     1,881  1,878  74    174    6,038     1,115 0     0   9,279  11,729     1,776,722
+8d32c98  itm_slice       29,652 29,386 1,874 1,903  4,268     36    410   1   37,878 4,872      484,143
+8d32c98  itm_distributor 20,184 19,837 375   1,915  9,556     165   512   0   32,360 3,641      401,873
+8d32c98  vervain_itm     1,881  1,877  79    167    6,434     1,115 1     0   9,673  11,729     1,776,439
 ======== =============== ====== ====== ===== ====== ========= ===== ===== === ====== ========== =========
 
-The a7abbc0 rows are layouts built in one build folder from that commit's flow (the
-partitions' layouts are those of c8afb02, whose flow they share), not in a clean clone.
+The 8d32c98 rows are layouts built in one build folder from that commit's flow, not in a
+clean clone: the partitions routed at c8afb02 and taken through the ECO again at 8d32c98,
+and the top after them.
 Their hold buffers split by the kind of pin that they pad (``make hold-report``, against
 the 1.0 layouts of 566c4ff and 706da54):
 
@@ -94,11 +95,11 @@ the 1.0 layouts of 566c4ff and 706da54):
 Level           Layouts      Scan inputs Data pins  SRAM pins Output ports Other
 =============== ============ =========== ========== ========= ============ ===========
 itm_slice       1.0          8,445       1,184      408       98           69
-itm_slice       a7abbc0      536         1,002      302       2            61
+itm_slice       8d32c98      536         1,002      302       2            61
 itm_distributor 1.0          1,471       3,280      26        281          208
-itm_distributor a7abbc0      12          1,520      67        0            316
+itm_distributor 8d32c98      12          1,520      67        0            316
 vervain_itm     1.0          12          388        0         368          34
-vervain_itm     a7abbc0      0           150        0         0            24
+vervain_itm     8d32c98      0           154        0         0            13
 =============== ============ =========== ========== ========= ============ ===========
 
 The repeaters split into ``rebuffer``, ``load_slew``, ``max_length`` and ``wire`` cells as

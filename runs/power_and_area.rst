@@ -7,7 +7,7 @@ record gives each cause we found, its fix and the figures before and after. The 
 figures are the 1.0 layouts of the release clone at 706da54 (hold buffers by kind from
 ``flow/hold_buffers.tcl`` on their final databases, cells from ``make routed-cells``, power
 from the 1.0 release runs split by ``make power-split``). The "after" figures are the layouts
-built in one build folder, not a clean clone, from the flow of 5f35851: the partitions at
+built in one build folder, not a clean clone, from the flow of 8d32c98: the partitions at
 8 and 6 threads as the make files set, the top after them. Their sign-off runs are at the
 end. Release 1.1 has not been run.
 
@@ -84,7 +84,7 @@ on scan inputs                       8,445     536       1,471         12
 on register data pins                1,184     1,002     3,280         1,520
 on SRAM pins                         408       302       26            67
 repeaters                            6,376     4,268     11,815        9,556
-SLVT share                           4.7%      0.8%      8.3%          2.8%
+SLVT share                           4.7%      1.6%      8.3%          4.2%
 setup at SS, flow's final report     +3.3 ps   +5.0 ps   +10.3 ps      +20.1 ps
 scan chain wire                      19.9 mm   45.0 mm   12.9 mm       14.6 mm
 ===================================  ========  ========  ============  ============
@@ -132,29 +132,40 @@ macro needs 14 um to get taps. They stay in signoff/pending.
 At the top every arc matches but three. ``s_axi_wready``'s late arc no longer gives the
 port's slack (it read 1.49 ns against 1.09 ns in 1.0), and chain 48's scan ports are timed
 on ``axi_clk``, whose flops form that chain. ``s_axi_arready``, ``s_axi_awready`` and
-``s_axi_wready`` now come out late by up to 19.7 ps at SS, with their drivers at their pins.
+``s_axi_wready`` now come out late by up to 20.3 ps at SS, with their drivers at their pins.
 We have not found why, and they stay in signoff/pending.
 
 The top
 -------
 
-The top was laid out again on the new partitions' views (9,279 cells of its own, 10,002 in
-1.0). Two of the changes above did not suit it. At a wire bound of 180 um its plane status
+The top was laid out again on the new partitions' views (9,673 cells of its own, 10,002 in
+1.0, with 167 hold buffers where 1.0 had 802). Two of the changes above did not suit it. At a wire bound of 180 um its plane status
 wires missed their share of the budget by up to 72 ps, so the top keeps 60 um. With a hold
 margin of 12 ps it padded plane status inputs that already met the distributor's hold,
 because the distributor no longer pads past its margin, and those wires then missed their
 setup share by up to 36 ps. The top's margin is 4 ps, since it times the partitions by
 views that match their layouts.
 
-Checks between the levels on these layouts:
+Checks between the levels on the final layouts of these runs (partitions after the ECO of
+8d32c98, top after them):
 
 ===================================  =====================================================
 Check                                Result
 ===================================  =====================================================
 ``make scan-shift scan-shift-top``   pass, 10, 7 and 49 chains; the broken copy fails
-``make flat-timing-check``           pass, worst boundary +18.8 ps hold at FF
-``make budget-match``                2 faults: slice 3's frame_start gets the distributor's
-                                     output 0.4 ps under its 10 ps minimum at FF
+``make flat-timing-check``           pass, worst boundary +29.4 ps hold at FF
+``make budget-match``                5 faults, below
 ``make port-timing``                 slice passes; distributor plane links 19.3 ps early;
-                                     three top AXI outputs 19.7 ps late
+                                     three top AXI outputs up to 20.3 ps late
 ===================================  =====================================================
+
+The budget faults are new against 1.0, and they moved from one top layout to the next
+(one fault of 0.4 ps on the layout before this one). On this one, plane 2 and 3 status bits
+take up to 57.6 ps more than their 235 ps share of the top's wire, and plane 2 and 3 links
+up to 22.1 ps more. Each failing status path carries three delay cells that the top's hold
+repair added: the distributor no longer pads its status inputs past its own margin, so
+the hold that its minimum input delay leaves falls to the top, whose real wires are
+shorter at FF than the minimum assumes. Six of slice 0's scan ports miss their functional
+0.1 ns share by up to 49.2 ps, since the chains' ends no longer stand near the pins. Flat
+timing meets every one of these paths. Both need the minimum delays or the shares derived
+again, and stay in signoff/pending.
