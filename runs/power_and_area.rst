@@ -169,3 +169,35 @@ shorter at FF than the minimum assumes. Six of slice 0's scan ports miss their f
 0.1 ns share by up to 49.2 ps, since the chains' ends no longer stand near the pins. Flat
 timing meets every one of these paths. Both need the minimum delays or the shares derived
 again, and stay in signoff/pending.
+
+Sign-off of the partitions
+--------------------------
+
+``signoff run signoff/NAME.toml -j 4`` on the partitions' final layouts of 8d32c98, in the
+build folder (not a clean clone, and not ``--release``). Each ended in SIGNOFF FAIL with 27
+checks passed and ``record`` failed: its figures moved from runs/signoff.csv by more than
+2% (power, cell area, timed endpoints, wire length), and the file was not renewed with
+``--record``. The top was not run.
+
+==============================  ============  ============  ============  ============
+Figure                          Slice 1.0     Slice now     Distr. 1.0    Distr. now
+==============================  ============  ============  ============  ============
+setup at SS                     +16.7 ps      +31.1 ps      +3.3 ps       +23.0 ps
+hold at FF                      +10.9 ps      +6.5 ps       +13.7 ps      +8.4 ps
+clock slew at TT                59.5 ps       46.5 ps       38.2 ps       41.3 ps
+power at the workload           69.2 mW       55.5 mW       64.1 mW       59.9 mW
+of it SRAM clock edges          21.5 mW       7.9 mW        17.2 mW       13.0 mW
+static drop                     0.68%         0.55%         0.26%         0.23%
+router markers, DRC             0, 0          0, 0          0, 0          0, 0
+mutants, all and control        90%, 90%      90%, 90%      86.7%, 100%   93.3%, 95%
+==============================  ============  ============  ============  ============
+
+Both thin figures of 1.0 moved: the slice's clock slew by 13 ps and the distributor's
+setup by 20 ps. The distributor's clock slew is 3.1 ps worse than in 1.0, at a crossbar
+register, within its 60 ps limit. DRC covered the windows that the command draws, 69 of 342
+in the slice and 64 of 320 in the distributor. The first runs on these layouts found the
+open scan inputs and the scan-fed FIFO bit above, and 3 and 24 pins over the slew limit
+after the threshold swaps, and their LVS read a GDS that the build had not written again.
+Each was fixed and run again. With the top's own cells as in 1.0 (3.5 mW), the block would
+be about 4 x 55.5 + 59.9 + 3.5 = 285 mW against 344.3 mW in 1.0, an estimate until the
+top's sign-off runs.

@@ -60,8 +60,23 @@ signed off yet. The record is [runs/power_and_area.rst](runs/power_and_area.rst)
   timer within 1.3 ps in the slice. The distributor's plane links stay early by up to
   19.3 ps, since its FIFO column leaves no room for a driver at those pins.
 
-What is open is listed in [signoff/pending](signoff/pending), with the release runs of 1.1
-first among it.
+Sign-off of the partitions' new layouts (8d32c98, one build folder, not `--release`) passed
+27 checks at each, all but `record`, whose figures moved from runs/signoff.csv:
+
+| figure | slice 1.0 | slice now | distributor 1.0 | distributor now |
+|---|---|---|---|---|
+| setup at SS, hold at FF | +16.7 ps, +10.9 ps | +31.1 ps, +6.5 ps | +3.3 ps, +13.7 ps | +23.0 ps, +8.4 ps |
+| clock slew at TT | 59.5 ps | 46.5 ps | 38.2 ps | 41.3 ps |
+| power at the workload | 69.2 mW | 55.5 mW | 64.1 mW | 59.9 mW |
+| static drop | 0.68% | 0.55% | 0.26% | 0.23% |
+| cells after routing | 47,733 | 37,878 | 37,552 | 32,360 |
+| SLVT share | 4.7% | 1.6% | 8.3% | 4.2% |
+
+The top was laid out again (9,673 cells of its own, 10,002 in 1.0) but not signed off, so the
+block's power is not measured; from the partitions' runs it would be about 285 mW (344.3 mW
+in 1.0). What is open is listed in [signoff/pending](signoff/pending): the release runs of
+1.1, the distributor's cell count, the views' remaining arc misses and five budget faults
+between the levels, where flat timing meets every boundary.
 
 RTL freeze: the RTL is frozen at fedf2f0, which added the SRAM clock gates for the reason
 above, and changed nothing else. From here an RTL change needs a reason from a report, a
