@@ -51,8 +51,10 @@ foreach iterm [$root getITerms] {
 }
 
 # Tree of RVT buffers up to BUFx12, within 20 ps of skew and 60 ps of slew. A slew of
-# 60 ps at SS stays near 40 ps at TT, under the sign-off limit of 60 ps there.
-build_clock_tree 20 60 -root_buf BUFx12f_ASAP7_75t_R \
+# 60 ps at SS stays near 40 ps at TT, under the sign-off limit of 60 ps there. A level
+# may ask for less with FLOW_CLOCK_SLEW (ps at SS).
+set clock_slew [expr {[info exists ::env(FLOW_CLOCK_SLEW)] ? $::env(FLOW_CLOCK_SLEW) : 60}]
+build_clock_tree 20 $clock_slew -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
 
