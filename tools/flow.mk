@@ -18,7 +18,9 @@ LEVELS := itm_slice itm_distributor vervain_itm
 
 # The router's result changes with its thread count. The distributor's kept layout was
 # placed and routed at 6 threads, and only closed that far there, so its stages keep 6.
-SETTINGS_itm_distributor := FLOW_THREADS=6
+# Its clock tree is built to 54 ps of slew at SS, not 60: at 60 a crossbar leaf of 32
+# registers reached 41.3 ps at TT, where 1.0 had 38.2 ps; at 54 the worst is 35.8 ps.
+SETTINGS_itm_distributor := FLOW_THREADS=6 FLOW_CLOCK_SLEW=54
 
 # The slice's global route overflowed at a placement density of 0.55 once the scan chains
 # follow the clock tree and each SRAM's clock gate stands at its pin; at 0.50 it closed
