@@ -311,9 +311,21 @@ foreach bterm [$block getBTerms] {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set master [$driver getMaster]
   if {$loads > 0} {
-    # The port alone moves behind the new buffer; the other loads stay on the old net
+    # The port alone moves behind the new buffer; the other loads stay on the old net.
+    # The net on the port keeps the port's name, and the old net gives it up: the
+    # netlist writer renames a net that shares a port's name, the parasitics writer
+    # does not, so a timer that reads both gave the old net's parasitics to the port's
+    # net, where their pins are missing, and timed the old net with no wire at all
+    # (s_axi_arready, s_axi_awready and s_axi_wready came out 12 to 20 ps early against
+    # the top's view at SS).
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_driver_[llength $port_drivers]]
-    set port_net [odb::dbNet_create $block port_driver_net_[llength $port_drivers]]
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename port_driver_in_[llength $port_drivers]
+    }
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    if {$port_net eq "NULL"} {
+      error "clock tree: a net already holds the name of port [$bterm getName]"
+    }
     $bterm disconnect
     $bterm connect $port_net
     [$driver findITerm A] connect $net
