@@ -121,3 +121,12 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata", "slice0_pad", "slice1_pad", "slice2_pad", "slice3_pad"]
 reason = "registers are 32-bit words, so the two low address bits are not decoded; the one writable register holds a bit per plane (reg_wdata[7:0]); a pad cell goes to its plane like any other cell and its header carries the pad bit, so the separate pad flag is not read"
+
+# The committed hand-off views (make views) equal the ones this run's layout gives
+[[rebuilt]]
+committed = "views/itm_distributor/itm_distributor.lef"
+built = "build/itm_distributor/itm_distributor.lef"
+
+[[rebuilt]]
+committed = "views/itm_distributor/itm_distributor_*.lib"
+built = "build/itm_distributor/itm_distributor_*.lib"

@@ -111,3 +111,12 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata"]
 reason = "registers are 32-bit words, so the two low address bits are not decoded; the writable registers hold at most 7 bits (QUEUE_INDEX), and a write to a counter clears it whatever its data"
+
+# The committed hand-off views (make views) equal the ones this run's layout gives
+[[rebuilt]]
+committed = "views/itm_slice/itm_slice.lef"
+built = "build/itm_slice/itm_slice.lef"
+
+[[rebuilt]]
+committed = "views/itm_slice/itm_slice_*.lib"
+built = "build/itm_slice/itm_slice_*.lib"

@@ -98,3 +98,12 @@ reason = "asynchronous reset pins, each taken through a two-flop synchronizer"
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the AXI protection attributes are ignored, as the interface lists them: the register port treats every access alike"
+
+# The committed hand-off views (make views) equal the ones this run's layout gives
+[[rebuilt]]
+committed = "views/vervain_itm/vervain_itm.lef"
+built = "build/vervain_itm/vervain_itm.lef"
+
+[[rebuilt]]
+committed = "views/vervain_itm/vervain_itm_*.lib"
+built = "build/vervain_itm/vervain_itm_*.lib"
