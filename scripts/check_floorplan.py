@@ -20,8 +20,12 @@ MACRO_CHANNEL_MIN = 14.0
 MACRO_FLUSH = 0.1
 # chains are cut at about 1,000 flops: 5% over is still about
 CHAIN_FLOPS_MAX = 1050
-# repair can put several buffers on a top scan net on its way to a partition
-BUFFER_DEPTH = 12
+# Repeaters followed between two links of a chain. Repair can put several buffers on a
+# top scan net on its way to a partition, and the top's 60 um wire bound puts one at most
+# every 24 um or so: the run from the last flop of the top's own chain to scan_out[47]
+# holds 14 over 310 um. 40 covers a run across the die's half perimeter (967 um); a chain
+# that stops at anything else than a scan input or a scan_out port is still open.
+BUFFER_DEPTH = 40
 PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "common", "itm_pkg.sv")
 
 

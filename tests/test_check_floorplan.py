@@ -120,6 +120,35 @@ def test_chain_over_the_flop_limit_fails(tmp_path):
     assert "1052 flops" in output
 
 
+def buffered_chain_end(tmp_path, buffers):
+    # chain 0 reaches scan_out[0] through a run of buffers, as a long repeated wire does
+    with open(os.path.join(CASES, "slice_good.def")) as text:
+        good = text.read()
+    cells = [f"    - run_{i} BUFx2_ASAP7_75t_R + PLACED ( 255000 60480 ) N ;" for i in range(buffers)]
+    nets = [f"    - run_{i}_y ( run_{i} Y ) ( run_{i + 1} A ) + USE SIGNAL ;" for i in range(buffers - 1)]
+    case = good.replace("END COMPONENTS", "\n".join(cells) + "\nEND COMPONENTS")
+    case = case.replace(
+        "    - scan_out[0] ( PIN scan_out[0] ) ( chain_0_reg QN ) + USE SIGNAL ;",
+        "    - chain_0_qn ( chain_0_reg QN ) ( run_0 A ) + USE SIGNAL ;\n" + "\n".join(nets)
+        + f"\n    - scan_out[0] ( PIN scan_out[0] ) ( run_{buffers - 1} Y ) + USE SIGNAL ;")
+    path = tmp_path / f"slice_run_{buffers}.def"
+    path.write_text(case)
+    return run("slice_good", def_path=str(path))
+
+
+def test_chain_end_through_a_long_repeated_wire_passes(tmp_path):
+    # the top's own chain reaches scan_out[47] through 14 repeaters
+    code, output = buffered_chain_end(tmp_path, 20)
+    assert verdicts(output)["scan chains"] == "PASS", output
+
+
+def test_chain_end_past_the_buffer_depth_is_open(tmp_path):
+    code, output = buffered_chain_end(tmp_path, 41)
+    assert code == 1, output
+    assert verdicts(output)["scan chains"] == "FAIL", output
+    assert "scan_in[0] chain open" in output
+
+
 def test_signal_layer_above_the_plan_fails():
     code, output = run("top_good", flow="flow_m8")
     assert code == 1, output
