@@ -188,7 +188,9 @@ def level_section(level, path, commit):
 
 
 def read_chains(path):
-    """(port, clock, flops, wire length) of each chain of a level, from the placement's chain list."""
+    """(port, clock, flops, wire length) of each chain of a level, from the chain list of the
+    placement's stitch (six fields) or of the clock-tree stage's new order (eight fields: the
+    same four first, then the leaf changes along the chain before and after)."""
     chains = []
     try:
         with open(path) as handle:
@@ -199,7 +201,7 @@ def read_chains(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.split("\t")
-        if len(fields) != 6 or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) not in (6, 8) or not fields[0].isdigit() or not fields[2].isdigit():
             raise Unreadable(f"{path}:{number}: line not understood: {line!r}")
         chains.append((int(fields[0]), fields[1], int(fields[2]), float(fields[3])))
     if not chains:
