@@ -172,28 +172,28 @@ south         ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
 Top (``vervain_itm``)
 ^^^^^^^^^^^^^^^^^^^^^
 
-546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at 566c4ff. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
+546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at a7b8f03. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
 
 The north edge, 122 pins, west to east, x from the south-west corner:
 
 ====================================  =====  ======  =========  =======
 Pins                                  Count  Layers  From (um)  To (um)
 ====================================  =====  ======  =========  =======
-``s_axi_awvalid``, ``s_axi_awready``  2      M3      364.977    365.373
-``s_axi_awaddr[0:15]``                16     M3      365.769    371.781
-``s_axi_awprot[0:2]``                 3      M3      372.177    372.969
-``s_axi_wvalid``, ``s_axi_wready``    2      M3      373.401    373.797
-``s_axi_wdata[0:31]``                 32     M3      374.193    386.577
-``s_axi_wstrb[0:3]``                  4      M3      386.973    388.197
-``s_axi_bvalid``, ``s_axi_bready``    2      M3      388.593    388.989
-``s_axi_bresp[0:1]``                  2      M3      389.385    389.781
-``s_axi_arvalid``, ``s_axi_arready``  2      M3      390.177    390.573
-``s_axi_araddr[0:15]``                16     M3      390.969    396.981
-``s_axi_arprot[0:2]``                 3      M3      397.377    398.169
-``s_axi_rvalid``, ``s_axi_rready``    2      M3      398.601    398.997
-``s_axi_rdata[0:31]``                 32     M3      399.393    411.777
-``s_axi_rresp[0:1]``                  2      M3      412.173    412.569
-``axi_clk``, ``axi_rst_n``            2      M3      413.001    413.397
+``s_axi_awvalid``, ``s_axi_awready``  2      M3      365.193    365.589
+``s_axi_awaddr[0:15]``                16     M3      365.985    371.961
+``s_axi_awprot[0:2]``                 3      M3      372.393    373.185
+``s_axi_wvalid``, ``s_axi_wready``    2      M3      373.581    373.977
+``s_axi_wdata[0:31]``                 32     M3      374.373    386.793
+``s_axi_wstrb[0:3]``                  4      M3      387.189    388.377
+``s_axi_bvalid``, ``s_axi_bready``    2      M3      388.773    389.169
+``s_axi_bresp[0:1]``                  2      M3      389.565    389.961
+``s_axi_arvalid``, ``s_axi_arready``  2      M3      390.393    390.789
+``s_axi_araddr[0:15]``                16     M3      391.185    397.161
+``s_axi_arprot[0:2]``                 3      M3      397.593    398.385
+``s_axi_rvalid``, ``s_axi_rready``    2      M3      398.781    399.177
+``s_axi_rdata[0:31]``                 32     M3      399.573    411.993
+``s_axi_rresp[0:1]``                  2      M3      412.389    412.785
+``axi_clk``, ``axi_rst_n``            2      M3      413.181    413.577
 ====================================  =====  ======  =========  =======
 
 The west edge, 1036 pins, north to south, y from the south-west corner:
@@ -251,15 +251,15 @@ The south edge, 102 pins, west to east, x from the south-west corner:
 ==============================================  =====  ======  =========  =======
 Pins                                            Count  Layers  From (um)  To (um)
 ==============================================  =====  ======  =========  =======
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``  4      M3      368.973    370.197
-``scan_in[0:48]``                               49     M3      370.593    389.781
-``scan_out[0:48]``                              49     M3      390.177    409.401
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``  4      M3      369.189    370.377
+``scan_in[0:48]``                               49     M3      370.773    389.961
+``scan_out[0:48]``                              49     M3      390.393    409.581
 ==============================================  =====  ======  =========  =======
 
 Port slice (``itm_slice``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-377.280 x 89.664 um, 751 signal pins, from the routed DEF of the layout at 566c4ff. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
+377.472 x 89.664 um, 751 signal pins, from the routed DEF of the layout at a7b8f03. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
 
 The north edge has no signal pin.
 
@@ -297,7 +297,7 @@ The south edge has no signal pin.
 Distributor (``itm_distributor``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at 566c4ff. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
+79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at a7b8f03. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
 
 The north edge has no signal pin.
 
@@ -399,25 +399,25 @@ change of ``scan_en`` between shift and capture is not timed.
 =============  =============================  =====  ===========  =====  =========
 Bits i         Level                          Chain  Clock        Flops  Wire (um)
 =============  =============================  =====  ===========  =====  =========
-0, 10, 20, 30  ``itm_slice`` (566c4ff)        0      ``clk``      1,015  1,775
-1, 11, 21, 31  ``itm_slice`` (566c4ff)        1      ``clk``      1,015  2,055
-2, 12, 22, 32  ``itm_slice`` (566c4ff)        2      ``clk``      1,015  2,065
-3, 13, 23, 33  ``itm_slice`` (566c4ff)        3      ``clk``      1,015  1,909
-4, 14, 24, 34  ``itm_slice`` (566c4ff)        4      ``clk``      1,014  1,959
-5, 15, 25, 35  ``itm_slice`` (566c4ff)        5      ``clk``      1,015  2,003
-6, 16, 26, 36  ``itm_slice`` (566c4ff)        6      ``clk``      1,015  2,028
-7, 17, 27, 37  ``itm_slice`` (566c4ff)        7      ``clk``      1,015  2,003
-8, 18, 28, 38  ``itm_slice`` (566c4ff)        8      ``clk``      1,015  2,030
-9, 19, 29, 39  ``itm_slice`` (566c4ff)        9      ``clk``      1,014  2,122
-40             ``itm_distributor`` (566c4ff)  0      ``clk``      965    1,748
-41             ``itm_distributor`` (566c4ff)  1      ``clk``      965    1,863
-42             ``itm_distributor`` (566c4ff)  2      ``clk``      965    2,091
-43             ``itm_distributor`` (566c4ff)  3      ``clk``      965    1,854
-44             ``itm_distributor`` (566c4ff)  4      ``clk``      965    1,933
-45             ``itm_distributor`` (566c4ff)  5      ``clk``      965    1,684
-46             ``itm_distributor`` (566c4ff)  6      ``clk``      964    1,758
-47             ``vervain_itm`` (566c4ff)      47     ``clk``      459    1,184
-48             ``vervain_itm`` (566c4ff)      48     ``axi_clk``  249    1,304
+0, 10, 20, 30  ``itm_slice`` (a7b8f03)        0      ``clk``      1,015  1,769
+1, 11, 21, 31  ``itm_slice`` (a7b8f03)        1      ``clk``      1,015  1,848
+2, 12, 22, 32  ``itm_slice`` (a7b8f03)        2      ``clk``      1,015  1,821
+3, 13, 23, 33  ``itm_slice`` (a7b8f03)        3      ``clk``      1,015  1,790
+4, 14, 24, 34  ``itm_slice`` (a7b8f03)        4      ``clk``      1,014  3,742
+5, 15, 25, 35  ``itm_slice`` (a7b8f03)        5      ``clk``      1,015  7,040
+6, 16, 26, 36  ``itm_slice`` (a7b8f03)        6      ``clk``      1,015  6,758
+7, 17, 27, 37  ``itm_slice`` (a7b8f03)        7      ``clk``      1,015  7,254
+8, 18, 28, 38  ``itm_slice`` (a7b8f03)        8      ``clk``      1,015  7,869
+9, 19, 29, 39  ``itm_slice`` (a7b8f03)        9      ``clk``      1,014  5,067
+40             ``itm_distributor`` (a7b8f03)  0      ``clk``      965    1,604
+41             ``itm_distributor`` (a7b8f03)  1      ``clk``      965    2,468
+42             ``itm_distributor`` (a7b8f03)  2      ``clk``      965    1,926
+43             ``itm_distributor`` (a7b8f03)  3      ``clk``      965    2,155
+44             ``itm_distributor`` (a7b8f03)  4      ``clk``      965    2,215
+45             ``itm_distributor`` (a7b8f03)  5      ``clk``      965    1,591
+46             ``itm_distributor`` (a7b8f03)  6      ``clk``      964    2,433
+47             ``vervain_itm`` (a7b8f03)      47     ``clk``      459    599
+48             ``vervain_itm`` (a7b8f03)      48     ``axi_clk``  249    577
 =============  =============================  =====  ===========  =====  =========
 
 The 49 chains hold 48,054 flops. The wire column is the chain's stitched length inside its level.
