@@ -23,3 +23,20 @@ foreach {corner process} {slow SS fast FF} {
 
 # Repair keeps to the cells that synthesis was given, and adds no state
 set_dont_use {DFF* DHL* DLL* SDF* ICG*}
+
+# Slew and load repair. At the top it uses no hold buffer (HB1xp67 to HB4xp67), which
+# are delay cells: the repair took HB1xp67 for 620 of its repeaters there, the slowest
+# buffer at SS, so the long top wires from slice 0 to the scan ports and from the east
+# pins to planes 2 and 3's status inputs took more than their share of the period (make
+# budget-match), and with HB1xp67 alone kept out it took HB2xp67 instead. Hold repair
+# still uses them.
+proc repair_slew_and_load {args} {
+  set top [expr {$::env(FLOW_LEVEL) eq "vervain_itm"}]
+  if {$top} {
+    set_dont_use {HB*}
+  }
+  repair_design {*}$args
+  if {$top} {
+    unset_dont_use {HB*}
+  }
+}

@@ -366,7 +366,7 @@ foreach driver $port_drivers {
 set wire_bound [expr {$level eq "vervain_itm" ? 60 : 180}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $wire_bound
+repair_slew_and_load -slew_margin 20 -cap_margin 10 -max_wire_length $wire_bound
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 

@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
 # before setup and hold.
 if {$electrical > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 5
+  repair_slew_and_load -slew_margin 10 -cap_margin 5
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 repair_timing_in_place -setup_margin $setup_margin -hold_margin $hold_margin
@@ -195,7 +195,7 @@ if {$electrical > 0} {
     }
   }
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 5
+  repair_slew_and_load -slew_margin 10 -cap_margin 5
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   detailed_placement
   foreach inst $locked {

@@ -38,7 +38,7 @@ foreach corner {slow fast} {
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 5
+repair_slew_and_load -slew_margin 10 -cap_margin 5
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
