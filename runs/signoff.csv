@@ -1,32 +1,32 @@
 name,figure,value
 itm_distributor,bench_slice_cells_per_kcycle,500
 itm_distributor,bench_spread_cells_per_kcycle,500
-itm_distributor,cell_area_um2,4768.68
+itm_distributor,cell_area_um2,4562.87
 itm_distributor,core_area_um2,17301.2
 itm_distributor,die_area_um2,31271.8
 itm_distributor,excepted_endpoints,0
 itm_distributor,exceptions,4
-itm_distributor,hold_slack_ns,0.013726
+itm_distributor,hold_slack_ns,0.007505
 itm_distributor,period_ns,1.25
-itm_distributor,power_mw,64.1151
-itm_distributor,setup_slack_ns,0.003316
-itm_distributor,synth_cells,20021
-itm_distributor,timed_endpoints,34480
-itm_distributor,wire_length_um,823467
+itm_distributor,power_mw,59.7562
+itm_distributor,setup_slack_ns,0.026316
+itm_distributor,synth_cells,20184
+itm_distributor,timed_endpoints,30336
+itm_distributor,wire_length_um,801542
 itm_slice,bench_slice_cells_per_kcycle,500
 itm_slice,bench_spread_cells_per_kcycle,500
-itm_slice,cell_area_um2,6812.55
-itm_slice,core_area_um2,33322.6
-itm_slice,die_area_um2,33828.4
+itm_slice,cell_area_um2,6253.13
+itm_slice,core_area_um2,33341.8
+itm_slice,die_area_um2,33845.6
 itm_slice,excepted_endpoints,0
 itm_slice,exceptions,4
-itm_slice,hold_slack_ns,0.010905
+itm_slice,hold_slack_ns,0.006503
 itm_slice,period_ns,1.25
-itm_slice,power_mw,69.1854
-itm_slice,setup_slack_ns,0.016704
-itm_slice,synth_cells,29556
-itm_slice,timed_endpoints,44336
-itm_slice,wire_length_um,575296
+itm_slice,power_mw,55.5317
+itm_slice,setup_slack_ns,0.031092
+itm_slice,synth_cells,29652
+itm_slice,timed_endpoints,43166
+itm_slice,wire_length_um,618082
 vervain_itm,bench_slice_cells_per_kcycle,500
 vervain_itm,bench_spread_cells_per_kcycle,500
 vervain_itm,cell_area_um2,984.529
