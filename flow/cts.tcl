@@ -269,7 +269,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
-# An input port that meets logic, not only registers or one buffer, gets a buffer in between
+# An input port that meets logic, not only registers or one buffer, gets a buffer in
+# between. One that meets only registers gets its buffer from hold repair, unless its
+# hold is not timed (the top's resets are false paths for hold): that one gets a buffer
+# here, or the port would meet its register bare (axi_rst_n at the top)
 foreach port [all_inputs -no_clocks] {
   set net [get_nets -of_objects $port]
   set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -278,7 +281,15 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   if {[llength [lsearch -all -not -regexp $masters {^(SDF|DFF)}]] == 0} {
-    continue
+    set untimed [llength $loads]
+    foreach pin $loads {
+      if {[get_property $pin slack_min] ne "INF"} {
+        set untimed 0
+      }
+    }
+    if {!$untimed} {
+      continue
+    }
   }
   insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
 }
