@@ -140,7 +140,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 138
+     - 139
      - none
      - u_slice0 east: cell_valid, cell_first, cell_pad, cell_data; u_distributor west: slice0_valid, slice0_first, slice0_pad, slice0_data
    * - slice0 frame
@@ -160,7 +160,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 102
+     - 101
      - none
      - u_slice1 east: cell_valid, cell_first, cell_pad, cell_data; u_distributor west: slice1_valid, slice1_first, slice1_pad, slice1_data
    * - slice1 frame
@@ -200,7 +200,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 46
+     - 47
      - none
      - u_slice3 east: cell_valid, cell_first, cell_pad, cell_data; u_distributor west: slice3_valid, slice3_first, slice3_pad, slice3_data
    * - slice3 frame
@@ -261,7 +261,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 280
+     - 277
      - none
      - u_distributor east: plane1_valid, plane1_first, plane1_data; pins east: plane1_valid, plane1_first, plane1_data
    * - plane1 status
@@ -281,7 +281,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 381
+     - 386
      - none
      - u_distributor east: plane2_valid, plane2_first, plane2_data; pins east: plane2_valid, plane2_first, plane2_data
    * - plane2 status
@@ -301,7 +301,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 395
+     - 402
      - none
      - u_distributor east: plane3_valid, plane3_first, plane3_data; pins east: plane3_valid, plane3_first, plane3_data
    * - plane3 status
@@ -321,7 +321,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 322
+     - 332
      - none
      - u_distributor east: plane4_valid, plane4_first, plane4_data; pins east: plane4_valid, plane4_first, plane4_data
    * - plane4 status
@@ -341,7 +341,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 270
+     - 273
      - none
      - u_distributor east: plane5_valid, plane5_first, plane5_data; pins east: plane5_valid, plane5_first, plane5_data
    * - plane5 status
@@ -351,7 +351,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 71
+     - 72
      - none
      - pins east: plane5_status; u_distributor east: plane5_status
    * - plane6 link
@@ -361,7 +361,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 265
+     - 266
      - none
      - u_distributor east: plane6_valid, plane6_first, plane6_data; pins east: plane6_valid, plane6_first, plane6_data
    * - plane6 status
@@ -381,7 +381,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 263
+     - 266
      - none
      - u_distributor east: plane7_valid, plane7_first, plane7_data; pins east: plane7_valid, plane7_first, plane7_data
    * - plane7 status
@@ -422,7 +422,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 101
+     - 102
      - none
      - u_slice0 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice0 acknowledge
@@ -462,7 +462,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 62
+     - 61
      - none
      - u_slice2 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice2 acknowledge
@@ -472,7 +472,7 @@ stations in the channel.
      - Up the channel from the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 acknowledge station
-     - 11
+     - 9
      - none
      - u_slice2 east: reg_ack, reg_rdata
    * - slice3 request
@@ -482,7 +482,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 130
+     - 133
      - none
      - u_slice3 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice3 acknowledge
@@ -492,7 +492,7 @@ stations in the channel.
      - Up the channel from the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 acknowledge station
-     - 101
+     - 100
      - none
      - u_slice3 east: reg_ack, reg_rdata
    * - distributor request
@@ -603,7 +603,7 @@ through its own chain of reset stations.
      - North strip
      - top pins M3; wires M1-M7
      - 0
-     - 0
+     - 1
      - none
      - pins north: axi_rst_n
 
@@ -651,7 +651,7 @@ Clocks, test control and scan
      - Up the channel
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 110
+     - 109
      - none
      - pins south: scan_en, test_mode; u_slice0 east: scan_en, test_mode; u_slice1 east: scan_en, test_mode; u_slice2 east: scan_en, test_mode; u_slice3 east: scan_en, test_mode; u_distributor west: scan_en, test_mode
    * - slice0 scan
@@ -661,7 +661,7 @@ Clocks, test control and scan
      - Up the channel to the slice's east edge
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 173
+     - 172
      - none
      - pins south: scan_in[9:0], scan_out[9:0]; u_slice0 east: scan_in, scan_out
    * - slice1 scan
@@ -681,7 +681,7 @@ Clocks, test control and scan
      - Up the channel to the slice's east edge
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 80
+     - 81
      - none
      - pins south: scan_in[29:20], scan_out[29:20]; u_slice2 east: scan_in, scan_out
    * - slice3 scan
@@ -711,7 +711,7 @@ Clocks, test control and scan
      - Up the channel to the north strip
      - top pins M3; wires M1-M7
      - 0
-     - 16
+     - 17
      - none
      - pins south: scan_in[47], scan_out[47]
    * - top axi_clk scan
@@ -796,7 +796,7 @@ also checks the wire layers of every bus, that no bus wire runs over a partition
 the repeater counts. A part whose DEF does not exist is reported as not run. It then fails only when
 ``BUS_TABLE_REQUIRE=1`` is given.
 
-Both checks pass on the routed top of b42ba5c with its partitions (``make bus-table-layout
+Both checks pass on the routed top of 64549a4 with its partitions (``make bus-table-layout
 BUS_TABLE_REQUIRE=1``): every partition pin and top pin is on its edge and layer, every bus is connected
 end to end through repeaters only, its wires are on the table's layers, and the repeater column holds the
 counts that ``make bus-table-repeaters`` read from that routed DEF.

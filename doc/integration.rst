@@ -172,7 +172,7 @@ south         ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
 Top (``vervain_itm``)
 ^^^^^^^^^^^^^^^^^^^^^
 
-546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at b42ba5c. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
+546.432 x 420.288 um, 2556 signal pins, from the routed DEF of the layout at 64549a4. Supply pins: ``VDD`` on M1, M2, M6, M8, M9 (1659 shapes), ``VSS`` on M1, M2, M6, M8, M9 (1664 shapes).
 
 The north edge, 122 pins, west to east, x from the south-west corner:
 
@@ -259,7 +259,7 @@ Pins                                            Count  Layers  From (um)  To (um
 Port slice (``itm_slice``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-377.472 x 89.664 um, 751 signal pins, from the routed DEF of the layout at b42ba5c. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
+377.472 x 89.664 um, 751 signal pins, from the routed DEF of the layout at 64549a4. Supply pins: ``VDD`` on M6 (17 shapes), ``VSS`` on M6 (17 shapes).
 
 The north edge has no signal pin.
 
@@ -297,7 +297,7 @@ The south edge has no signal pin.
 Distributor (``itm_distributor``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at b42ba5c. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
+79.296 x 394.368 um, 2949 signal pins, from the routed DEF of the layout at 64549a4. Supply pins: ``VDD`` on M6 (73 shapes), ``VSS`` on M6 (73 shapes).
 
 The north edge has no signal pin.
 
@@ -399,25 +399,25 @@ change of ``scan_en`` between shift and capture is not timed.
 =============  =============================  =====  ===========  =====  =========
 Bits i         Level                          Chain  Clock        Flops  Wire (um)
 =============  =============================  =====  ===========  =====  =========
-0, 10, 20, 30  ``itm_slice`` (b42ba5c)        0      ``clk``      1,015  1,769
-1, 11, 21, 31  ``itm_slice`` (b42ba5c)        1      ``clk``      1,015  1,848
-2, 12, 22, 32  ``itm_slice`` (b42ba5c)        2      ``clk``      1,015  1,821
-3, 13, 23, 33  ``itm_slice`` (b42ba5c)        3      ``clk``      1,015  1,790
-4, 14, 24, 34  ``itm_slice`` (b42ba5c)        4      ``clk``      1,014  3,742
-5, 15, 25, 35  ``itm_slice`` (b42ba5c)        5      ``clk``      1,015  7,040
-6, 16, 26, 36  ``itm_slice`` (b42ba5c)        6      ``clk``      1,015  6,758
-7, 17, 27, 37  ``itm_slice`` (b42ba5c)        7      ``clk``      1,015  7,254
-8, 18, 28, 38  ``itm_slice`` (b42ba5c)        8      ``clk``      1,015  7,869
-9, 19, 29, 39  ``itm_slice`` (b42ba5c)        9      ``clk``      1,014  5,067
-40             ``itm_distributor`` (b42ba5c)  0      ``clk``      965    1,604
-41             ``itm_distributor`` (b42ba5c)  1      ``clk``      965    2,468
-42             ``itm_distributor`` (b42ba5c)  2      ``clk``      965    1,926
-43             ``itm_distributor`` (b42ba5c)  3      ``clk``      965    2,155
-44             ``itm_distributor`` (b42ba5c)  4      ``clk``      965    2,215
-45             ``itm_distributor`` (b42ba5c)  5      ``clk``      965    1,591
-46             ``itm_distributor`` (b42ba5c)  6      ``clk``      964    2,433
-47             ``vervain_itm`` (b42ba5c)      47     ``clk``      459    599
-48             ``vervain_itm`` (b42ba5c)      48     ``axi_clk``  249    577
+0, 10, 20, 30  ``itm_slice`` (64549a4)        0      ``clk``      1,015  1,769
+1, 11, 21, 31  ``itm_slice`` (64549a4)        1      ``clk``      1,015  1,848
+2, 12, 22, 32  ``itm_slice`` (64549a4)        2      ``clk``      1,015  1,821
+3, 13, 23, 33  ``itm_slice`` (64549a4)        3      ``clk``      1,015  1,790
+4, 14, 24, 34  ``itm_slice`` (64549a4)        4      ``clk``      1,014  3,742
+5, 15, 25, 35  ``itm_slice`` (64549a4)        5      ``clk``      1,015  7,040
+6, 16, 26, 36  ``itm_slice`` (64549a4)        6      ``clk``      1,015  6,758
+7, 17, 27, 37  ``itm_slice`` (64549a4)        7      ``clk``      1,015  7,254
+8, 18, 28, 38  ``itm_slice`` (64549a4)        8      ``clk``      1,015  7,869
+9, 19, 29, 39  ``itm_slice`` (64549a4)        9      ``clk``      1,014  5,067
+40             ``itm_distributor`` (64549a4)  0      ``clk``      965    1,604
+41             ``itm_distributor`` (64549a4)  1      ``clk``      965    2,468
+42             ``itm_distributor`` (64549a4)  2      ``clk``      965    1,926
+43             ``itm_distributor`` (64549a4)  3      ``clk``      965    2,155
+44             ``itm_distributor`` (64549a4)  4      ``clk``      965    2,215
+45             ``itm_distributor`` (64549a4)  5      ``clk``      965    1,591
+46             ``itm_distributor`` (64549a4)  6      ``clk``      964    2,433
+47             ``vervain_itm`` (64549a4)      47     ``clk``      459    599
+48             ``vervain_itm`` (64549a4)      48     ``axi_clk``  249    577
 =============  =============================  =====  ===========  =====  =========
 
 The 49 chains hold 48,054 flops. The wire column is the chain's stitched length inside its level.
