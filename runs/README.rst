@@ -83,11 +83,17 @@ Commit   Level           Synth  Logic  Clock Hold   Repeaters Ports Remap Tie Ce
 8d32c98  itm_slice       29,652 29,386 1,874 1,903  4,268     36    410   1   37,878 4,872      484,143
 8d32c98  itm_distributor 20,184 19,837 375   1,915  9,556     165   512   0   32,360 3,641      401,873
 8d32c98  vervain_itm     1,881  1,877  79    167    6,434     1,115 1     0   9,673  11,729     1,776,439
+64549a4  itm_slice       29,652 29,386 1,874 1,903  4,268     36    410   1   37,878 4,872      484,143
+64549a4  itm_distributor 20,184 19,893 358   2,002  9,675     166   420   0   32,514 3,641      400,747
+64549a4  vervain_itm     1,881  1,878  82    145    5,742     1,122 0     0   8,969  11,729     1,777,533
 ======== =============== ====== ====== ===== ====== ========= ===== ===== === ====== ========== =========
 
 The 8d32c98 rows are layouts built in one build folder from that commit's flow, not in a
 clean clone: the partitions routed at c8afb02 and taken through the ECO again at 8d32c98,
-and the top after them.
+and the top after them. The 64549a4 rows are the layouts that a clean build of 64549a4
+makes: its slice is that of 8d32c98, its distributor has the tighter clock tree of 50eb1a0,
+and its top the port net names of a7b8f03, the repair of b42ba5c and the reset port's
+buffer of 64549a4 (runs/power_and_area.rst, second round).
 Their hold buffers split by the kind of pin that they pad (``make hold-report``, against
 the 1.0 layouts of 566c4ff and 706da54):
 
@@ -100,6 +106,9 @@ itm_distributor 1.0          1,471       3,280      26        281          208
 itm_distributor 8d32c98      12          1,520      67        0            316
 vervain_itm     1.0          12          388        0         368          34
 vervain_itm     8d32c98      0           154        0         0            13
+itm_slice       64549a4      536         1,002      302       2            61
+itm_distributor 64549a4      14          1,425      129       0            434
+vervain_itm     64549a4      0           69         0         0            76
 =============== ============ =========== ========== ========= ============ ===========
 
 The repeaters split into ``rebuffer``, ``load_slew``, ``max_length`` and ``wire`` cells as

@@ -201,3 +201,90 @@ after the threshold swaps, and their LVS read a GDS that the build had not writt
 Each was fixed and run again. With the top's own cells as in 1.0 (3.5 mW), the block would
 be about 4 x 55.5 + 59.9 + 3.5 = 285 mW against 344.3 mW in 1.0, an estimate until the
 top's sign-off runs.
+
+Second round: the distributor's clock, the port nets and the top
+----------------------------------------------------------------
+
+After the runs above, four causes were found and fixed, and the partitions were signed
+off again.
+
+* **Distributor clock slew.** At the tree stage's target of 60 ps at SS, a crossbar leaf
+  of 32 registers reached 41.3 ps at TT, 3.1 ps worse than 1.0. The target is now read
+  from ``FLOW_CLOCK_SLEW`` (571d196), and the distributor builds its tree to 54 ps
+  (50eb1a0): its worst pin is 35.8 ps at TT in sign-off, with 0 router markers, 32,514
+  cells and setup at +26.3 ps.
+* **Port net names.** When the clock-tree stage moved an output behind a port buffer, the
+  netlist writer renamed the old net and the parasitics writer did not, so the timer on
+  the netlist and parasitics timed the top's ``s_axi_arready``, ``s_axi_awready`` and
+  ``s_axi_wready`` 12 to 20 ps early against the view. The port's name now stays on the
+  net at the port, and the old net is ``port_driver_in_N`` (a7b8f03). Every arc of the
+  top's views then matches the timer within 1.6 ps, and of the slice's within 1.4 ps
+  (``make port-timing``).
+* **Hold buffers used as repeaters at the top.** The top's slew and load repair took
+  HB1xp67, the slowest buffer at SS, for 620 repeaters. Slice 0's scan ports and planes 2
+  and 3's status inputs then missed their share of the period by up to 32.1 ps (``make
+  budget-match``, 3 faults). The top now repairs slew and load with the HB cells set
+  don't-use (b42ba5c). One fault is left: plane 2's status bit 16 takes 277.0 ps at SS
+  through five BUFx2 and BUFx3, 22.8 ps over its share, on a wire that goes round the
+  keep-out. The top held 8,937 cells of its own (10,002 in 1.0), with 145 hold buffers,
+  none on a scan input.
+* **The AXI reset's port buffer.** The record run of the top on the layout of b42ba5c
+  (below) failed sign-off's electrical check on one port: ``axi_rst_n`` met its
+  synchronizer's first flop with no buffer between. The clock-tree stage gave a port
+  buffer only to inputs that meet logic, and left inputs that meet only registers to hold
+  repair; the top's resets are false paths for hold, so no repair reached this one, and
+  in earlier tops a repeater of the slew repair happened to stand there. Such an input
+  whose hold is not timed now gets its buffer at the clock-tree stage (64549a4). The
+  partitions' layouts are unchanged byte for byte, and the top holds 8,969 cells.
+* **Floorplan check on long chains.** The top's own chain reaches ``scan_out[47]``
+  through 14 repeaters over 310 um, which the floorplan check, following at most 12,
+  called open. It now follows up to 40 (3d5a203), and its tests hold a 20-buffer run that
+  passes and a 41-buffer run that is open.
+
+Three tries to bring the distributor under 30,000 cells, each judged on a routed layout
+in a scratch build folder:
+
+================================================  ============  ==============
+Try                                               Cells         Setup at SS
+================================================  ============  ==============
+the four causes of the first round (8d32c98)      32,360        +23.0 ps
+slew and load repair without HB1xp67              31,890        +20.2 ps
+slew and load repair without any HB cell          32,649        not read
+================================================  ============  ==============
+
+The first is the layout of this record's first round; the second and third were not
+kept, since neither reaches the goal, and the second gives 6 ps of setup for 2% of the
+cells. What is left is slew and load repair (5,953 cells) and rebuffering (3,722) on the
+crossbar's 222 um data fan-out and the gates to the FIFO write pins. A register copy per
+half of the FIFO column would cut it, at the cost of 1,024 flops and a change of the
+architecture, which this release does not make. The goal stays missed and listed.
+
+Whole sign-off runs on the partitions' layouts of a7b8f03 (``signoff run signoff/NAME.toml
+-j 6 --record``, one build folder, not ``--release``): ``itm_slice`` SIGNOFF PASS, 28
+checks passed; ``itm_distributor`` SIGNOFF PASS, 28 checks passed. Their figures are in
+runs/signoff.csv, and the layouts of b42ba5c are the same files (same DEF sha256), since
+b42ba5c changes only the top.
+
+=====================================  ============  ============  ============  ============
+Figure                                 Slice 1.0     Slice now     Distr. 1.0    Distr. now
+=====================================  ============  ============  ============  ============
+setup at SS                            +16.7 ps      +31.1 ps      +3.3 ps       +26.3 ps
+hold at FF                             +10.9 ps      +6.5 ps       +13.7 ps      +7.5 ps
+clock slew at TT                       59.5 ps       46.5 ps       38.2 ps       35.8 ps
+power at the workload                  69.2 mW       55.5 mW       64.1 mW       59.8 mW
+of it macros                           58.5 mW       44.7 mW       43.5 mW       39.2 mW
+of it registers                        4.2 mW        4.2 mW        6.8 mW        6.9 mW
+of it combinational logic              4.0 mW        4.1 mW        11.2 mW       11.0 mW
+of it clock tree                       2.4 mW        2.5 mW        2.6 mW        2.7 mW
+static drop                            0.68%         0.55%         0.26%         0.23%
+coverage, lines and branches           99.2, 99.1%   99.2, 99.1%   100, 100%     100, 100%
+mutants, all and control               90%, 90%      90%, 90%      86.7%, 100%   93.3%, 95%
+cells after routing                    47,733        37,878        37,552        32,514
+=====================================  ============  ============  ============  ============
+
+The distributor's control mutants fell from 100% to 95% (19 of 20). The survivor holds
+``plane_fifo``'s read enable on, so the FIFO reads its macro in every cycle; since the SRAM
+clock gates, the chip enable also drives the macro's clock gate, so sign-off counts the
+mutant, and no port shows the extra reads (runs/mutants.rst, "After the SRAM clock gates").
+The testbench is locked, so no check was added. It is a figure given back against 1.0,
+listed in signoff/pending.

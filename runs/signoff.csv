@@ -29,16 +29,16 @@ itm_slice,timed_endpoints,43166
 itm_slice,wire_length_um,618082
 vervain_itm,bench_slice_cells_per_kcycle,500
 vervain_itm,bench_spread_cells_per_kcycle,500
-vervain_itm,cell_area_um2,984.529
+vervain_itm,cell_area_um2,888.316
 vervain_itm,core_area_um2,229564
 vervain_itm,die_area_um2,229659
 vervain_itm,excepted_endpoints,8
 vervain_itm,exceptions,8
-vervain_itm,hold_slack_ns,0.014335
+vervain_itm,hold_slack_ns,0.005916
 vervain_itm,max_delays_ns,3.75
 vervain_itm,period_ns,1.25
-vervain_itm,power_mw,344.32
-vervain_itm,setup_slack_ns,0.062239
+vervain_itm,power_mw,285.101
+vervain_itm,setup_slack_ns,0.076504
 vervain_itm,synth_cells,1881
 vervain_itm,timed_endpoints,11076
-vervain_itm,wire_length_um,227708
+vervain_itm,wire_length_um,229490
