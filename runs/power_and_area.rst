@@ -226,7 +226,7 @@ off again.
   budget-match``, 3 faults). The top now repairs slew and load with the HB cells set
   don't-use (b42ba5c). One fault is left: plane 2's status bit 16 takes 277.0 ps at SS
   through five BUFx2 and BUFx3, 22.8 ps over its share, on a wire that goes round the
-  keep-out. The top held 8,937 cells of its own (10,002 in 1.0), with 145 hold buffers,
+  keep-out (273.2 ps and 13.0 ps on the layout of 64549a4, below). The top held 8,937 cells of its own (10,002 in 1.0), with 145 hold buffers,
   none on a scan input.
 * **The AXI reset's port buffer.** The record run of the top on the layout of b42ba5c
   (below) failed sign-off's electrical check on one port: ``axi_rst_n`` met its
