@@ -11,9 +11,10 @@ wiring. This note lists what the chip must provide and what it gets. The behavio
 ports is given in the interface document (Vervain-ITM interface), and every bus between the
 levels in the bus plan (Top-level bus plan), which is handed off beside this note.
 
-Figures below name the layout they were read from: every level routed at 566c4ff, unless
-a figure says otherwise. Release 1.0 (commit 706da54) rebuilt these layouts from a clean
-clone byte for byte, so the figures hold for the released layouts. The pin order and the scan chain tables are generated from those
+Figures below name the layout they were read from. Release 1.1 (commit ecb4493) laid out
+every level again: its release clone rebuilt the layouts of 64549a4 byte for byte, and
+the figures that name 64549a4 hold for the released layouts. Figures that name 566c4ff
+come from the layouts of release 1.0 and were not read again on the layouts of 1.1. The pin order and the scan chain tables are generated from those
 layouts, and the hand-off writes them again from the layouts that
 it hands off.
 
@@ -40,20 +41,20 @@ synchronously.
 
 The block builds its own trees. The chip's tree sees each clock pin as one sink, behind
 which the registers clock this long after the pin (the registers' mean, from the clock
-reports of the routes at 566c4ff, ``make clock-report``: each partition's pin arrival in
+reports of the routes at 64549a4, ``make clock-report``: each partition's pin arrival in
 the top plus its own register mean):
 
 ==========================  ==========  ==========
 Registers                   SS          FF
 ==========================  ==========  ==========
-top's own, on ``clk``       701.5 ps    374.5 ps
-slices                      715 to 724  395 to 401
-distributor                 695.1 ps    380.1 ps
+top's own, on ``clk``       686.2 ps    370.5 ps
+slices                      700 to 710  388 to 395
+distributor                 711.4 ps    389.8 ps
 ==========================  ==========  ==========
 
 The top balances each partition's clock pin against its own registers at SS, so the
-levels' means lie within 29 ps of one another there (30 ps is the aim). At FF the slices'
-registers clock up to 26 ps after the top's own. The
+levels' means lie within 26 ps of one another there (30 ps is the aim). At FF the slices'
+registers clock up to 25 ps after the top's own. The
 ``axi_clk`` registers are delayed at their root until they meet the core registers' mean.
 
 
@@ -475,27 +476,31 @@ because their drops add:
 =====================  ==========  ==========  ================================================
 Level                  Share       Measured    Run
 =====================  ==========  ==========  ================================================
-``itm_slice``          1.0%        0.68%       slice release run at 706da54
-``itm_distributor``    1.0%        0.26%       distributor release run at 706da54
-``vervain_itm`` grid   2.0%        0.64%       top release run at 706da54
+``itm_slice``          1.0%        0.55%       slice release run at ecb4493
+``itm_distributor``    1.0%        0.23%       distributor release run at ecb4493
+``vervain_itm`` grid   2.0%        0.87%       top release run at ecb4493
 =====================  ==========  ==========  ================================================
 
-The worst path from a bump to a cell therefore drops at most 1.32% (0.64% + 0.68%), under
+The worst path from a bump to a cell therefore drops at most 1.42% (0.87% + 0.55%), under
 the 3% limit.
 The drop analysis counts the SRAMs at 4 mW per ``fakeram_256x128``, 3 mW per
 ``fakeram7_64x256`` and 1.5 mW per ``fakeram7_256x34``, 164 mW over the block's 48 macros.
 
 Power at full load comes from the testbench's sustained workload (every line at one cell
 per two cycles) at TT, from the same sign-off runs. The SRAM figures rest on their single
-typical timing view and are estimates:
+typical timing view and are estimates. Each SRAM's clock is gated by its chip enable, so
+an idle macro draws no clock power:
 
 ======================  ==========  =================  =======================
 Level                   Total       Of it in SRAMs     Copies
 ======================  ==========  =================  =======================
-``itm_slice``           69.2 mW     58.5 mW            4
-``itm_distributor``     64.1 mW     43.5 mW            1
-block                   344.3 mW    --                 one subsystem, top's run
+``itm_slice``           55.5 mW     44.7 mW            4
+``itm_distributor``     59.8 mW     39.2 mW            1
+block                   285.1 mW    --                 one subsystem, top's run
 ======================  ==========  =================  =======================
+
+Release 1.0 drew 69.2 mW in each slice, 64.1 mW in the distributor and 344.3 mW in the
+block.
 
 
 Hand-off views
@@ -527,9 +532,10 @@ derates to them, as to any cell, while their setup and hold arcs already hold th
 derated paths inside. The constraint files name internal register pins as reference
 pins, so they belong with the netlist, not with the abstract.
 
-Every level is signed off. In the release runs of release 1.0 (commit 706da54, a fresh
-clone with an empty build folder, runs/release_1.0.rst) ``signoff run --release`` ended in
-SIGNOFF PASS for ``itm_slice``, ``itm_distributor`` and ``vervain_itm``. The partitions'
+Every level is signed off. In the release runs of release 1.1 (commit ecb4493, a fresh
+clone with an empty build folder, runs/release_1.1.rst) ``signoff run --release`` ended in
+SIGNOFF PASS for ``itm_slice``, ``itm_distributor`` and ``vervain_itm``. The views are also
+committed under ``views/``, and each level's sign-off compares them with the ones it builds. The partitions'
 views come from their released layouts, and the top is routed on these views with no
 router marker.
 
@@ -559,26 +565,31 @@ does not read; setup in shift mode, whose constraints keep the functional port d
 the top's real load (it stands in the sending pin's arrival, not in the top's share); and
 the TT views against flat timing, which has been run at SS and FF only.
 
-On the released layouts (``make level-checks`` in the clean release clone at 706da54,
-runs/release_1.0.rst) every setup and hold arc of every view matches its layout within
-1 ps. The clock-to-output arcs come out early, by up to 20.9 ps in the slice's views,
-36.0 ps in the distributor's and 15.0 ps in the top's at SS, because the view writer
-leaves out part of each output pin's own wire. A chip that times the block by its views
-should allow 40 ps more at every output, or time the block flat from its netlists and
-parasitics. The top's view also gives ``s_axi_wready`` a late arc of 1.49 ns where the
-layout has 1.09 ns at SS, and relates ``scan_in[48]`` and ``scan_out[48]`` to ``axi_clk``,
-where the constraints time them on ``clk``. These differences are open (``port_timing``
-in signoff/pending).
+On the released layouts (``make level-checks`` in the clean release clone at ecb4493,
+runs/release_1.1.rst) every arc of the top's views and of the slice's matches the timer
+within 1.6 ps at SS, TT and FF, clock-to-output included: each output's driver now stands
+at its pin, where in 1.0 the view writer left out up to 36 ps of the wire from the last
+driver to the pin. A chip that times the block by the top's views therefore needs no
+allowance; 1.0 asked for 40 ps at every output. The top's ``s_axi_wready`` arc and chain
+48's clock (``axi_clk``) match as well. The distributor's view still gives its plane link
+outputs arcs up to 18.8 ps early at SS, since its FIFO column stands flush with the east
+core edge and leaves no room for their drivers at the pins. This view is read only by the
+top's own sign-off, which therefore sees those links up to 18.8 ps early; flat timing
+across the levels, which reads the distributor's netlist and parasitics, meets every
+boundary. It is open (``port_timing`` in signoff/pending).
 
-The budgets meet (``make budget-match`` in the same clone): for all 3,978 pairs the
-receiving side's budget covers the sending side's share, the top's wire and the
-difference of the two levels' register clock means, for setup at SS and for hold at FF
-in both modes. The narrowest margins are +5.7 ps for setup on the plane link outputs
-(``u_distributor/plane1_data[43]`` to ``plane1_data[43]``) and +1.7 ps for hold on the
-frame signals (``u_distributor/slice3_backlog[4]`` to ``u_slice3/backlog[4]``). The
+The budgets meet but one (``make budget-match`` in the same clone): for 3,977 of the
+3,978 pairs the receiving side's budget covers the sending side's share, the top's wire
+and the difference of the two levels' register clock means, for setup at SS, and for all
+3,978 for hold at FF in both modes. Plane 2's status bit 16 takes 269.8 ps of the top's
+wire at SS, through five buffers round the keep-out, 14.8 ps over its share (open,
+``budget_match`` in signoff/pending). The narrowest margins besides are +18.6 ps for
+setup on the plane link outputs (``u_distributor/plane3_data[21]`` to
+``plane3_data[21]``) and +11.1 ps for hold on the frame signals
+(``u_distributor/slice3_frame_start`` to ``u_slice3/frame_start``). The
 minimum port delays follow the launching side, as the specification derives them under
 Timing budgets, Minimum port delays. Flat timing of the same layouts meets every boundary
-path with more room (+63.4 ps setup at SS and +36.8 ps hold at FF at the worst boundary).
+path, the status bit above included (+42.3 ps setup at SS and +22.0 ps hold at FF at the worst boundary).
 
 
 What was run on the released layouts
@@ -587,9 +598,8 @@ What was run on the released layouts
 Run: each level's whole sign-off (setup and hold in both modes at SS and FF with 5% OCV
 on extracted parasitics, clocks, electrical rules, IR drop, DRC and LVS of each level,
 bench, equivalence, coverage and mutants); flat timing across the levels with every
-partition instance routed in place (layouts of 566c4ff: every boundary check met, +63.4 ps
-setup at SS and +36.8 ps hold at FF at the worst boundary, +48.5 ps and +11.8 ps over all
-paths); the floorplan and scan rules on the routed DEFs; the bus table against the routed
+partition instance routed in place (layouts of 64549a4: every boundary check met,
++42.3 ps setup at SS and +22.0 ps hold at FF at the worst boundary, +21.3 ps and +8.2 ps over all paths); the floorplan and scan rules on the routed DEFs; the bus table against the routed
 top; and the two checks between the levels above.
 
 Not run: DRC and LVS of the block merged into the chip, timing with the chip's own clock
@@ -602,22 +612,24 @@ checked.
 Routed layouts
 --------------
 
-The pictures show the routed layout of each level with all its metal, without the supply
-straps. All three are drawn by ``make layout-pictures`` from the final DEF of each level.
+The pictures show the routed layout of each level without the supply straps: macros
+labelled with their size (partitions with their instance name), pin edges as orange bands,
+and placement rows, cells and wires underneath. All three are drawn by ``make
+layout-pictures`` from the final DEF of each level.
 Each partition is drawn over its die, 800 pixels along its longer side, and the router
 markers of its route stage (``build/LEVEL/route_drc.rpt``) are drawn over it as red squares
 while any stay.
 
 .. figure:: images/vervain_itm.png
 
-   ``vervain_itm`` routed at 566c4ff, 546.4 x 420.3 um, with the partitions drawn as
+   ``vervain_itm`` routed at 64549a4, 546.4 x 420.3 um, with the partitions drawn as
    their abstracts.
 
 .. figure:: images/itm_slice.png
 
-   ``itm_slice`` routed at 566c4ff, 377.3 x 89.7 um. Its route leaves no router marker.
+   ``itm_slice`` routed at 64549a4, 377.3 x 89.7 um. Its route leaves no router marker.
 
 .. figure:: images/itm_distributor.png
 
-   ``itm_distributor`` routed at 566c4ff, 79.3 x 394.4 um, the FIFO column at the east
+   ``itm_distributor`` routed at 64549a4, 79.3 x 394.4 um, the FIFO column at the east
    edge. Its route leaves no router marker.

@@ -55,6 +55,15 @@ d559984          itm_distributor sign-off     +3.3    0     +13.7  0         0  
 706da54          itm_slice       release      +16.7   0     +10.9  0         0     6,813       release_1.0.rst
 706da54          itm_distributor release      +3.3    0     +13.7  0         0     4,769       release_1.0.rst
 706da54          vervain_itm     release      +62.2   0     +14.3  0         0     985         release_1.0.rst
+8d32c98          itm_slice       sign-off     +31.1   0     +6.5   0         0     6,253       power_and_area.rst
+8d32c98          itm_distributor sign-off     +23.0   0     +8.4   0         0     --          power_and_area.rst
+a7b8f03          itm_slice       sign-off     +31.1   0     +6.5   0         0     6,253       power_and_area.rst
+a7b8f03          itm_distributor sign-off     +26.3   0     +7.5   0         0     4,563       power_and_area.rst
+b42ba5c          vervain_itm     sign-off     +76.5   0     +5.9   0         --    888         power_and_area.rst
+ecb4493          itm_slice       release      +31.1   0     +6.5   0         0     6,253       release_1.1.rst
+ecb4493          itm_distributor release      +26.3   0     +7.5   0         0     4,563       release_1.1.rst
+ecb4493          vervain_itm     release      +73.0   0     +10.5  0         0     891         release_1.1.rst
+ecb4493          all             flat timing  +21.3   0     +8.2   --        --    --          release_1.1.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
 
 Cells after routing

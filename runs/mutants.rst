@@ -174,3 +174,12 @@ distributor's control draw now catches 19 of 20, against 20 of 20 before:
   aside because it changed only an idle macro pin. The chip enable now also drives the
   clock gate, so it counts, and it survives. The testbench is locked, and no port shows
   the extra reads, so no test was added.
+
+Release 1.1
+-----------
+
+The release runs of 1.1 (runs/release_1.1.rst) drew the same mutants on the same bench:
+the slice 27 of 30 and 18 of 20, the distributor 28 of 30 and 19 of 20, and the top 29 of
+30 and 18 of 20, with the survivors above (the top's: slice 3's ``result_full`` reset, the
+slice 2 cell SRAM's chip enable and plane 7's ``link_enable``). The distributor's control
+figure, 95% against 100% in 1.0, is listed in signoff/pending as given back.

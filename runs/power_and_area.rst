@@ -108,6 +108,14 @@ clock gate enabled by the chip enable, with ``scan_en`` on its test enable. The 
 and write data into an idle macro were counted too (``make power-idle``), and the timer
 charges those pins nothing, so they were left alone.
 
+This is the one RTL change of the release, and it moves the synthesized cell counts:
+synthesis of 706da54 (1.0) and of 64549a4 (the same script and constraints), compared
+by cell type in ``synth_cells.rpt``, gives the slice 29,556 and 29,652 cells
+(``flow/cells.py``): 10 more ICGx1, the rest small gates and inverters of other sizes,
+such as 74 more INVxp33 and 30 fewer INVx1. The distributor has 20,021 and 20,184: 8 more
+ICGx1, 714 more INVxp33 and 627 fewer INVxp67, and its LVT cells fall from 1,990 to 186.
+The synthesized logic was not cut.
+
 The RTL's gate is an ICGx1, and at the macro's 25 fF clock pin it gave 390 ps of slew and
 190 ps of delay at SS, which put the distributor's SRAM clocks 130 to 150 ps after the
 register mean and took 847 hold buffers on SRAM pins. The clock-tree stage now puts the
@@ -226,7 +234,7 @@ off again.
   budget-match``, 3 faults). The top now repairs slew and load with the HB cells set
   don't-use (b42ba5c). One fault is left: plane 2's status bit 16 takes 277.0 ps at SS
   through five BUFx2 and BUFx3, 22.8 ps over its share, on a wire that goes round the
-  keep-out (273.2 ps and 13.0 ps on the layout of 64549a4, below). The top held 8,937 cells of its own (10,002 in 1.0), with 145 hold buffers,
+  keep-out (269.8 ps and 14.8 ps on the layout of 64549a4 in the release clone). The top held 8,937 cells of its own (10,002 in 1.0), with 145 hold buffers,
   none on a scan input.
 * **The AXI reset's port buffer.** The record run of the top on the layout of b42ba5c
   (below) failed sign-off's electrical check on one port: ``axi_rst_n`` met its
@@ -288,3 +296,78 @@ clock gates, the chip enable also drives the macro's clock gate, so sign-off cou
 mutant, and no port shows the extra reads (runs/mutants.rst, "After the SRAM clock gates").
 The testbench is locked, so no check was added. It is a figure given back against 1.0,
 listed in signoff/pending.
+
+Power before and after, split
+-----------------------------
+
+``make power-split`` splits a level's power at the workload by kind of cell and by SRAM
+pin, from the inputs of a sign-off run's power check. Before: the partitions' layouts of
+1.0, rebuilt from a clone of ``v1.0`` (final DEFs equal to those of runs/release_1.0.rst
+byte for byte) and run through ``signoff run --only power``. After: the release runs of
+1.1 (runs/release_1.1.rst). In mW at TT:
+
+==========================  =========  =========  ===========  ===========
+Group                       Slice 1.0  Slice 1.1  Distr. 1.0   Distr. 1.1
+==========================  =========  =========  ===========  ===========
+SRAM clock edges            21.52      7.89       17.22        12.96
+SRAM address and control    0.14       0.14       0.03         0.03
+SRAM write data             0.00       0.00       0.00         0.00
+SRAM read data              0.60       0.40       1.19         1.14
+SRAM leakage                1.29       1.29       1.03         1.03
+SRAM fixed allowance        35.00      35.00      24.00        24.00
+registers                   4.20       4.23       6.83         6.88
+clock tree                  2.32       2.33       2.62         2.67
+clock gates                 0.11       0.12       0.03         0.04
+hold buffers                0.22       0.18       0.46         0.22
+repeaters and port buffers  3.34       3.35       9.05         9.06
+rest of the logic           0.46       0.60       1.66         1.73
+total                       69.19      55.53      64.12        59.76
+==========================  =========  =========  ===========  ===========
+
+The fixed allowance is the power that the configuration's ``power.macro_mw`` states for
+each SRAM beyond its Liberty (4 mW per ``fakeram_256x128``, 1.5 mW per
+``fakeram7_256x34``, 3 mW per ``fakeram7_64x256``), and no design change moves it. The
+saving is in the SRAM clock edges: 13.6 mW in each slice and 4.3 mW in the distributor.
+The hold buffers and repeaters that the layouts no longer hold were worth little power:
+the hold buffers 0.04 and 0.24 mW, and the distributor's repeaters, which are still
+there, 9.06 mW. The address, control and write data into an idle macro were not changed,
+since the timer charges their pins nothing; the nets into them cost 0.1 to 1.6 mW.
+
+The split still books part of the SRAM clock power to edges with the chip enable low
+(4.95 of the slice's 7.89 mW, 3.20 of the distributor's 12.96 mW; 13.63 and 4.22 mW in
+1.0). We did not find out whether those are edges that the gates let through or an
+artefact of reading a zero-delay activity, where the chip enable and the gated clock
+change at the same time. It is left as it is.
+
+The top's own logic draws what is left of the block's power once each partition counts
+with its own run's figure: 344.3 - 4 x 69.19 - 64.12 = 3.4 mW in 1.0, and
+285.11 - 4 x 55.53 - 59.76 = 3.2 mW in 1.1.
+
+Figures given back at the top
+-----------------------------
+
+The release runs (runs/release_1.1.rst) pass every check, but two of the top's figures
+are worse than in 1.0:
+
+* **Clock slew at TT: 37.2 ps (35.3 ps in 1.0),** at
+  ``g_partition[0].u_ack_station.data[4]``, within the 60 ps limit. The top's tree is
+  built to 60 ps at SS, as in 1.0. One try built it to 54 ps, as the distributor's
+  (``FLOW_CLOCK_SLEW``, top only, from the release clone's partitions, in a scratch
+  build): the worst pin read 37.9 ps at ``g_partition[1].u_request_station.data[24]``,
+  setup at SS fell from +73.0 to +30.4 ps, and the top held 9,013 cells. It was not
+  kept. Which leaf sets the top's worst slew, and why it moved, was not found.
+* **Static drop: 0.87% on VDD, 0.78% on VSS (0.64% in 1.0),** within the top's 2.0%
+  share; with the slice's 0.55% the worst path from a bump drops 1.42% of the 3%. The
+  worst point is ``clkbuf_2_0__f_clk``, a BUFx12f of the top's clock tree at x = 384.5 um,
+  the west end of a channel row between the slices and the distributor. The channel's
+  rows run from x = 384.4 to 394.3 um, and their M1 and M2 rails are fed only by the one
+  M5 strap of the top's 5.4 um pitch that falls in the channel, at x = 389.3 um; the
+  strap at 383.9 um stops in the slices' halo. The same command on 1.0's top (rebuilt
+  from ``v1.0``, ``signoff run --only ir``) reads 0.44% and 0.47% today (0.64% in its
+  release run, with the command of that day), its worst point a BUFx12f at the same end
+  of another channel row. The scratch top above read 0.46%, its largest buffers elsewhere.
+  The cause is the channel's grid: each channel row needs a strap near both ends. The
+  grid was not changed for this release, since it changes every route through the
+  channels.
+
+Both are listed in signoff/pending, with the distributor's control mutant draw.

@@ -18,96 +18,121 @@ are in [doc/interface.rst](doc/interface.rst), and chip integration reads
 
 ## Status
 
-Release 1.0 is commit 706da54, recorded in [runs/release_1.0.rst](runs/release_1.0.rst)
-(tag `v1.0`). At that commit, in a fresh clone with an empty build folder, every level was
-built from RTL to GDS and `signoff run signoff/NAME.toml --release` ended in SIGNOFF PASS at
-every level. All three levels are signed off:
+Release 1.1 is commit ecb4493, recorded in [runs/release_1.1.rst](runs/release_1.1.rst)
+(tag `v1.1`). At that commit, in a fresh clone with an empty build folder, every level was
+built from RTL to GDS and `signoff run signoff/NAME.toml --release` ended in
+SIGNOFF PASS at every level: `itm_slice` and `itm_distributor` with 29 checks passed each, `vervain_itm` with 31, levels and goals included. Release 1.0 is commit 706da54 (tag `v1.0`,
+[runs/release_1.0.rst](runs/release_1.0.rst)), and every "before" figure below is its.
 
-* `itm_slice`: SIGNOFF PASS, 28 checks passed, on its layout at 52% starting utilization.
-* `itm_distributor`: SIGNOFF PASS, 28 checks passed, on its layout at 52% with its FIFO
-  column at the east edge (runs/distributor_52.rst).
-* `vervain_itm`: SIGNOFF PASS, 30 checks passed, levels and goals included, on the
-  partitions' signed-off views, at 546.432 x 420.288 um (229,659 um2, within the 229,700 um2
-  goal). Its static drop, fed at the bumps, is 0.64% against its 2.0% share
-  (runs/top_drop.rst for the cause of the earlier 2.24%).
-* Flat timing across the levels, with every partition instance routed in place in all four
-  slice contexts, meets every boundary check at SS and FF, and the project's own checks
-  pass in the same clone but one.
+### What 1.1 changed
 
-One item stays open, in [signoff/pending](signoff/pending): the project's own comparison of
-the timing views with their layouts (`make port-timing`) finds the views' clock-to-output
-arcs early by up to 36.0 ps against 5 ps, so a chip that times the block by its views
-should allow 40 ps more at every output ([doc/integration.rst](doc/integration.rst)). It is
-not a check of the sign-off command. After the release, two new bench checks catch two of
-the distributor draw's four survivors (28 of 30 now); the other two cannot be seen at the
-ports (runs/mutants.rst). The run records are in
-[runs/](runs/README.rst).
+Release 1.1 takes out cells that did no logic work, cuts the power that idle SRAMs drew,
+and fixes the timing views' output arcs where the layout allows. The record of causes,
+fixes and figures is [runs/power_and_area.rst](runs/power_and_area.rst).
 
-### After 1.0
+* Scan chains are ordered again once the clock tree is built, so that neighbours share the
+  tree. Hold buffers in front of scan inputs fell from 8,445 to 536 in the slice, from
+  1,471 to 14 in the distributor and from 12 to 0 at the top. Every chain shifts in the
+  simulator on the routed netlists (`make scan-shift scan-shift-top`).
+* Hold repair stops at its margin, global placement keeps none of its timing buffers, the
+  clock-tree stage bounds wires at 180 um in the partitions, and the ECO swaps SLVT cells
+  back where setup keeps 20 ps. The top repairs slew without hold cells.
+* Each SRAM has a clock gate enabled by its chip enable (RTL change fedf2f0), since the
+  macros' Liberty charges every clock edge whether the macro is accessed or not.
+* Output drivers stand locked at their pins, and a port keeps its name on the net at the
+  port. The views' arcs of the slice and the top now match the timer within 1.6 ps.
+* The distributor's clock tree is built to 54 ps of slew at SS; the top's reset input has
+  a port buffer of its own.
+* Each level's LEF and SS, TT and FF Liberty are committed under [views/](views/README.rst),
+  and every sign-off run compares them with the ones it builds.
 
-Work toward release 1.1 (power and area) is on main but not released, and none of it is
-signed off yet. The record is [runs/power_and_area.rst](runs/power_and_area.rst). In short:
+| figure | slice 1.0 | slice 1.1 | distributor 1.0 | distributor 1.1 | top 1.0 | top 1.1 |
+|---|---|---|---|---|---|---|
+| setup at SS | +16.7 ps | +31.1 ps | +3.3 ps | +26.3 ps | +62.2 ps | +73.0 ps |
+| hold at FF | +10.9 ps | +6.5 ps | +13.7 ps | +7.5 ps | +14.3 ps | +10.5 ps |
+| clock slew at TT (limit 60 ps) | 59.5 ps | 46.5 ps | 38.2 ps | 35.8 ps | 35.3 ps | 37.2 ps |
+| power at the workload | 69.2 mW | 55.5 mW | 64.1 mW | 59.8 mW | 344.3 mW (block) | 285.1 mW (block) |
+| of it in the SRAMs | 58.5 mW | 44.7 mW | 43.5 mW | 39.2 mW | | |
+| static drop (share) | 0.68% (1.0%) | 0.55% | 0.26% (1.0%) | 0.23% | 0.64% (2.0%) | 0.87% |
+| cells after routing (top: own) | 47,733 | 37,878 | 37,552 | 32,514 | 10,002 | 8,969 |
+| hold buffers on scan inputs | 8,445 | 536 | 1,471 | 14 | 12 | 0 |
+| SLVT share | 4.7% | 1.6% | 8.3% | 4.4% | 4.4% | 0.2% |
+| router markers, DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| lines and branches covered | 99.2%, 99.1% | 99.2%, 99.1% | 100%, 100% | 100%, 100% | 99.5%, 99.5% | 99.5%, 99.5% |
+| mutants caught, all and control | 90%, 90% | 90%, 90% | 86.7%, 100% | 93.3%, 95% | 96.7%, 90% | 96.7%, 90% |
 
-* Scan chains are ordered again after the clock tree, so that neighbours share the tree.
-  The chains of the routed layouts shift in the simulator (`make scan-shift scan-shift-top`).
-* Hold repair stops at its margin, placement keeps none of its timing buffers, and the ECO
-  swaps SLVT cells back where setup allows. In layouts built from main (not a clean clone),
-  the slice holds 37,878 cells (47,733 in 1.0) with 536 hold buffers on scan inputs (8,445),
-  and the distributor 32,360 (37,552), above its goal of 30,000.
-* Each SRAM has a clock gate enabled by its chip enable (RTL change fedf2f0, for the
-  13.6 mW per slice and 4.2 mW in the distributor that idle clock edges cost in 1.0).
-* Output drivers stand locked at their pins, and the views' output arcs then match the
-  timer within 1.3 ps in the slice. The distributor's plane links stay early by up to
-  19.3 ps, since its FIFO column leaves no room for a driver at those pins.
+The block holds 192,995 cells after routing (4 x 37,878 + 32,514 + 8,969) against 238,486
+in 1.0. Both thin figures of 1.0 moved: the slice's clock slew by 13.0 ps and the
+distributor's setup by 23.0 ps. Three figures are worse than in 1.0 (below, under Open):
+the top's clock slew, the top's static drop and the distributor's control mutants.
 
-Sign-off of the partitions' new layouts (8d32c98, one build folder, not `--release`) passed
-27 checks at each, all but `record`, whose figures moved from runs/signoff.csv:
+### Closed and open
 
-| figure | slice 1.0 | slice now | distributor 1.0 | distributor now |
-|---|---|---|---|---|
-| setup at SS, hold at FF | +16.7 ps, +10.9 ps | +31.1 ps, +6.5 ps | +3.3 ps, +13.7 ps | +23.0 ps, +8.4 ps |
-| clock slew at TT | 59.5 ps | 46.5 ps | 38.2 ps | 41.3 ps |
-| power at the workload | 69.2 mW | 55.5 mW | 64.1 mW | 59.9 mW |
-| static drop | 0.68% | 0.55% | 0.26% | 0.23% |
-| cells after routing | 47,733 | 37,878 | 37,552 | 32,360 |
-| SLVT share | 4.7% | 1.6% | 8.3% | 4.2% |
+Closed in 1.1: the views' output arcs of the slice and the top (within 1.6 ps of the
+timer, 20.9 and 15.0 ps early in 1.0), with the top's `s_axi_wready` arc and chain 48's
+clock, so that a chip timing the block by the top's views needs no allowance; the targets
+for hold buffers on scan inputs (at most 1,015 in the slice and 675 in the distributor),
+for the slice's and the top's cells (at most 40,000 and 10,002), for the block's cells
+(200,000) and for power (lower at every level, the block at most 327 mW).
 
-The top was laid out again (9,673 cells of its own, 10,002 in 1.0) but not signed off, so the
-block's power is not measured; from the partitions' runs it would be about 285 mW (344.3 mW
-in 1.0). What is open is listed in [signoff/pending](signoff/pending): the release runs of
-1.1, the distributor's cell count, the views' remaining arc misses and five budget faults
-between the levels, where flat timing meets every boundary.
+Open, in [signoff/pending](signoff/pending), each with its figure and cause:
 
-RTL freeze: the RTL is frozen at fedf2f0, which added the SRAM clock gates for the reason
-above, and changed nothing else. From here an RTL change needs a reason from a report, a
-review finding or a failing test.
+* `distributor_cells`: 32,514 cells after routing against the goal of 30,000, after
+  three tries; most of the rest is slew, load and rebuffer repair on the crossbar's
+  222 um data fan-out and the FIFO write pins.
+* `port_timing`: the distributor's view gives its plane link outputs arcs up to 18.8 ps
+  early at SS, since the FIFO column leaves no room for their drivers at the pins. The top
+  is timed on this view; a chip that times the block by the top's views is not affected.
+* `budget_match`: one budget fault between the levels, plane 2's status bit 16, 14.8 ps
+  over its share of the top's wire; flat timing meets every boundary.
+* `distributor_mutants`: the distributor's control mutants are caught 19 of 20 (20 of 20
+  in 1.0); the survivor cannot be seen at the ports, and the bench is locked.
+* `top_clock_slew`: the top's clock slew at TT is 37.2 ps against 35.3 ps in 1.0, within
+  the 60 ps limit. A tree built to a tighter target gave 37.9 ps and cost 43 ps of setup.
+* `top_drop`: the top's static drop is 0.87% against 0.64% in 1.0, within its 2.0% share.
+  A large clock buffer stands at the west end of a channel row whose rails are fed from
+  one M5 strap 4.8 um away; the grid is as in 1.0, and 1.0's worst point is the same
+  kind of buffer at the same end of another row.
+
+These last two and the distributor's control mutants are figures given back against 1.0,
+which the release was not to do; they stay open until the top's tree and the channel grid
+are changed.
+
+The top's hold at FF (+14.3 ps in 1.0) and the partitions' (+10.9 and +13.7 ps) are
+smaller, since hold repair now stops at its margin; they meet as sign-off judges them.
+
+RTL freeze: the RTL is frozen at fedf2f0, which added the SRAM clock gates for the power
+report's reason and changed nothing else. From here an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| line rate per slice (`bench_slice_cells_per_kcycle`) | at least 500 | 500 | release runs of every level at 706da54 |
-| 128-port traffic (recorded only) | none | 500 | bench `test=spread128`, release runs at 706da54 |
-| cell latency, slice output register to plane link | at most 8 cycles | 5 | `make latency` at 706da54 (release clone) |
-| backlog latency, status pin to select register | at most 4 cycles | 3 | `make latency` at 706da54 (release clone) |
-| RTL line and branch coverage: slice, distributor, top | at least 90% | 99.2% and 99.1%, 100% and 100%, 99.5% and 99.5% | release runs at 706da54 |
-| mutants caught, all and control: slice, distributor, top | 85%, 70% | 90% and 90%, 86.7% and 100%, 96.7% and 90% | release runs at 706da54 |
-| synthesized cells: slice, distributor, top own | 66,000, 57,000, 36,000 | 29,556, 20,021, 1,881 | `make synth` at 566c4ff |
-| cells after routing: slice, distributor, top own | none | 47,733, 37,552, 10,002 | `make routed-cells`, layouts of 566c4ff |
-| starting utilization of each partition | 52% | slice 52.0%, distributor 51.9% | `make signoff-floorplan` at 706da54 (release clone) |
-| die outline | 1.3 : 1, at most 229,700 um2 | 546.432 x 420.288 um (1.300), 229,659 um2 | `make signoff-floorplan` at 706da54 (release clone) |
-| slice setup at SS, hold at FF (extracted, 5% OCV) | at least 0 | +16.7 ps, +10.9 ps | slice release run at 706da54 |
-| slice static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.68%, 0, 0 | slice release run |
-| slice clock slew at TT | 60 ps | 59.5 ps | slice release run |
-| distributor setup at SS, hold at FF | at least 0 | +3.3 ps, +13.7 ps | distributor release run at 706da54 |
-| distributor static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.26%, 0, 0 | distributor release run |
-| distributor clock slew at TT | 60 ps | 38.2 ps | distributor release run |
-| top setup at SS, hold at FF | at least 0 | +62.2 ps, +14.3 ps | top release run at 706da54 |
-| top static drop (fed at the bumps), router markers, DRC | 2.0%, 0, stock classes only | 0.64%, 0, 0 | top release run at 706da54 |
-| top clock slew at TT | 60 ps | 35.3 ps | top release run |
-| flat timing across the levels, boundary paths | at least 0 | setup +63.4 ps (SS), hold +36.8 ps (FF) | `make flat-timing-check` at 706da54 (release clone) |
-| keep-out after route | empty | empty, covered by placement and M1-M7 routing blockages | `make signoff-floorplan` at 706da54 (release clone) |
-| SLVT share: slice, distributor, top | under 25% | 4.7%, 8.3%, 4.4% | `make signoff-thresholds` at 706da54 (release clone) |
-| bus table against the routed top | every bus as listed | 0 faults | `make bus-table-layout BUS_TABLE_REQUIRE=1` at 706da54 (release clone) |
-| port budgets between the levels | every pair covered | 3,978 pairs, setup and hold | `make budget-match` at 706da54 (release clone) |
+| line rate per slice (`bench_slice_cells_per_kcycle`) | at least 500 | 500 | release runs of every level at ecb4493 |
+| 128-port traffic (recorded only) | none | 500 | bench `test=spread128`, release runs at ecb4493 |
+| cell latency, slice output register to plane link | at most 8 cycles | 5 | `make latency` at ecb4493 (release clone) |
+| backlog latency, status pin to select register | at most 4 cycles | 3 | `make latency` at ecb4493 (release clone) |
+| RTL line and branch coverage: slice, distributor, top | at least 90% | 99.2% and 99.1%, 100% and 100%, 99.5% and 99.5% | release runs at ecb4493 |
+| mutants caught, all and control: slice, distributor, top | 85%, 70% | 90% and 90%, 93.3% and 95%, 96.7% and 90% | release runs at ecb4493 |
+| synthesized cells: slice, distributor, top own | 66,000, 57,000, 36,000 | 29,652, 20,184, 1,881 | release runs at ecb4493 (`synth_cells`) |
+| cells after routing: slice, distributor, top own | slice 40,000, distributor 30,000, top 10,002 (release 1.1) | 37,878, 32,514 (missed), 8,969 | `make routed-cells`, layouts of 64549a4, equal to the release clone's |
+| starting utilization of each partition | 52% | slice 52.0%, distributor 51.9% | `make signoff-floorplan` at ecb4493 (release clone) |
+| die outline | 1.3 : 1, at most 229,700 um2 | 546.432 x 420.288 um (1.300), 229,659 um2 | `make signoff-floorplan` at ecb4493 (release clone) |
+| slice setup at SS, hold at FF (extracted, 5% OCV) | at least 0 | +31.1 ps, +6.5 ps | slice release run at ecb4493 |
+| slice static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.55%, 0, 0 | slice release run |
+| slice clock slew at TT | 60 ps | 46.5 ps | slice release run |
+| distributor setup at SS, hold at FF | at least 0 | +26.3 ps, +7.5 ps | distributor release run at ecb4493 |
+| distributor static drop, router markers, DRC | 1.0%, 0, stock classes only | 0.23%, 0, 0 | distributor release run |
+| distributor clock slew at TT | 60 ps | 35.8 ps | distributor release run |
+| top setup at SS, hold at FF | at least 0 | +73.0 ps, +10.5 ps | top release run at ecb4493 |
+| top static drop (fed at the bumps), router markers, DRC | 2.0%, 0, stock classes only | 0.87%, 0, 0 | top release run at ecb4493 |
+| top clock slew at TT | 60 ps | 37.2 ps | top release run |
+| power at the workload, block | at most 327 mW (release 1.1) | 285.1 mW | top release run at ecb4493 |
+| flat timing across the levels, boundary paths | at least 0 | boundaries: setup +42.3 ps (SS), hold +22.0 ps (FF); all paths +21.3 ps, +8.2 ps | `make flat-timing-check` at ecb4493 (release clone) |
+| keep-out after route | empty | empty, covered by placement and M1-M7 routing blockages | `make signoff-floorplan` at ecb4493 (release clone) |
+| SLVT share: slice, distributor, top | under 25% | 1.6%, 4.4%, 0.2% | `make signoff-thresholds` at ecb4493 (release clone) |
+| bus table against the routed top | every bus as listed | 0 faults | `make bus-table-layout BUS_TABLE_REQUIRE=1` at ecb4493 (release clone) |
+| timing views against their layouts | within 5 ps | slice and top within 1.6 ps; distributor plane links up to 18.8 ps early (open) | `make port-timing` at ecb4493 (release clone) |
+| port budgets between the levels | every pair covered | 3,978 pairs; hold in both modes met; setup: one pair 14.8 ps over (open) | `make budget-match` at ecb4493 (release clone) |
 
 ## Running
 
@@ -132,6 +157,7 @@ Other targets:
 | `make scan-shift scan-shift-top x-after-reset` | scan shift through every chain, and no unknown control output after reset |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks (about two hours, outside CI) |
 | `make handoff` | every level's GDS, LEF, SS, TT and FF views, netlists, SPEF and constraints in `build/handoff/`, with a manifest |
+| `make views`, `make views-diff` | the committed LEF and SS, TT and FF Liberty of every level under `views/`, copied from the build folder, or the files that differ from it |
 | `make level-checks` | each level's timing views against its routed layout, and the port budgets of the levels against each other |
 | `make integration-tables` | the pin order and scan chain tables of the integration notes, written from the routed layouts |
 | `make bus-table-layout`, `make bus-table-repeaters` | the bus table against the routed top, and its repeater counts written from it |
