@@ -368,6 +368,13 @@ are worse than in 1.0:
   of another channel row. The scratch top above read 0.46%, its largest buffers elsewhere.
   The cause is the channel's grid: each channel row needs a strap near both ends. The
   grid was not changed for this release, since it changes every route through the
-  channels.
+  channels. After the release, one scratch top (from the release clone's partitions, not
+  committed) put the top's M5 straps at 2.7 um in place of 5.4 um, which gives each
+  channel row two straps: its drop read 0.36% on VDD and 0.25% on VSS, at a leaf clock
+  buffer at the same channel's west end, and it routed with 0 violations and setup at
+  +69.4 ps. But its hold at FF read +0.5 ps and its clock slew at TT 41.9 ps, so it is a
+  start for the next round, not a fix. The top's worst clock slew has read 35.3, 37.2,
+  37.9 and 41.9 ps on four top layouts whose tree settings did not change; which leaf sets
+  it on each was not read.
 
 Both are listed in signoff/pending, with the distributor's control mutant draw.
