@@ -93,12 +93,16 @@ endef
 $(foreach l,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(l))))
 
 # One timing view a corner, each in a session of its own; the SS session also
-# writes the abstract LEF, which the top's floorplan and sign-off read
+# writes the abstract LEF, which the top's floorplan and sign-off read. The router
+# stamps its name and version on the first line of each view; the views are handed off
+# and committed under views/, so that line is taken out here, and the committed and
+# the built views stay equal byte for byte.
 define corner_view_rules
 $(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(BUILD)/$(1)/$(1).lef) &: $(BUILD)/$(1)/$(1).spef flow/timing_views.tcl $$(VIEWS_$(1))
 	cd $(ROOT) && FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(BACKEND_THREADS) FLOW_CORNER=$(2) $(BLOCKS_$(1)) \
 	  $$(LAYPNR) -exit flow/timing_views.tcl > $(BUILD)/$(1)/timing_views_$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/timing_views_$(2).log; exit 1; }
+	sed -i '1{/generated-by: laypnr/d}' $(BUILD)/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),$(BUILD)/$(1)/$(1).lef)
 endef
 $(foreach l,$(BACKEND_LEVELS),$(foreach c,SS TT FF,$(eval $(call corner_view_rules,$(l),$(c)))))
 
