@@ -378,3 +378,54 @@ are worse than in 1.0:
   it on each was not read.
 
 Both are listed in signoff/pending, with the distributor's control mutant draw.
+
+Causes of the two top figures, read after the release
+-----------------------------------------------------
+
+These runs are on scratch builds of main at c81fe84, whose layouts equal the release's
+byte for byte (DEF checksums of all three levels compared). Only the top was laid out
+again; none of the changes below is committed. Figures named sign-off come from
+``signoff run signoff/vervain_itm.toml --only ...`` on each scratch build; the slews of
+single leaves come from a scratch timer script at TT on the flow's parasitics, which is
+not in the project.
+
+* **Clock slew.** The release layout's worst pins (37.2 ps at TT by sign-off's clocks
+  check) all hang on one leaf, ``clknet_leaf_6_clk``: a BUFx8 at (384.7, 286.5) um driving
+  27 registers of the top's stations in the channel between the slices and the
+  distributor, a column 2.4 um wide and 47 um tall, with 54 um of wire that the router laid
+  mostly on M2 to M4. The next leaf (31 registers, 37.5 um) reads 35.0 ps. The tree builder
+  sizes each leaf driver for the tree's 60 ps at SS, and on these long, thin leaves that is
+  35 to 37 ps at TT; which leaf lands there changes with each layout, which is why the
+  figure has moved between 35.3 and 41.9 ps.
+* **Static drop.** Confirmed as given above: with the release layout the same command
+  (``--only ir``) reads 0.739% on VDD and 0.706% on VSS today, worst at
+  ``clkbuf_2_0__f_clk`` at the channel's west end (the release run's whole sign-off read
+  0.87% and 0.78%).
+
+Tries, each from the release's partitions and the top's floorplan:
+
+==================================================  ==========  ===========  =========  =========
+top change                                          drop VDD    clock slew   setup SS   hold FF
+==================================================  ==========  ===========  =========  =========
+none (release layout)                               0.739%      37.2 ps      +73.0 ps   +10.5 ps
+A: an M5 strap pair near each end of channel rows   0.159%      43.2 ps      not read   not read
+B: A, and leaf clusters at most 25 um across        0.132%      40.5 ps      not read   not read
+C: A, 25 um and at most 20 registers a leaf         not read    36.8 ps      not read   not read
+E: A, and register pins bounded to 60 ps at SS      not read    33.5 ps      +56.0 ps   -0.013 ps
+F: A, and register pins bounded to 66 ps at SS      0.117%      31.7 ps      +58.4 ps   +1.7 ps
+==================================================  ==========  ===========  =========  =========
+
+The release layout's setup and hold are its release run's, its drop and slew today's
+sign-off. Drop, setup and hold of E and F and the slew of F are sign-off's (``--only
+slack,clocks,ir,electrical``; electrical passed on F); the other slews are the script's.
+A to F routed with 0 router markers. The strap pairs fix the drop at its cause. The
+slew bound at the register pins fixes the slew, but it sizes every leaf driver up, and the
+top's registers' mean arrival at SS moved from 680.6 to 699.9 ps. The partitions' clock
+pins are then balanced to that mean again: the release layout's distributor ended 20.4 ps
+after the mean (the balancing stops within 10 ps, and its third delay buffer overshot),
+F's within 1.8 ps, so the status inputs into the distributor lost the setup that the late
+distributor had given them, and F's +58.4 ps is below 1.0's +62.2 ps. Hold at FF fell to
++1.7 ps on the AXI-to-core path from ``u_register_hub.request_wdata[1]`` into slice 1's
+request station, whose launching leaf the bound made faster. F was therefore not kept,
+and the release stands as tagged. The next round starts from F with the setup of the
+distributor's status inputs and the hold margin of that crossing as its open points.
