@@ -304,10 +304,21 @@ distributor's first cycle out of reset as cycle 0, slice s's pulses are at its p
 cycles 16k + 4s + 1, from k = 0 for slices 1 to 3 and from k = 1 for slice 0 (cycle 17).
 
 ``slice<s>_frame_go`` is high with ``slice<s>_frame_start`` when every plane FIFO can take
-one more cell on top of its level and the cells already promised to it. A cell is
-promised from the ``frame_start`` of a frame sent with ``frame_go`` high until it is
-written into the FIFO, or, for an idle frame, until the cycle in which it would have been
-written. Each plane FIFO holds 32 cells, so no cell that a slice sends is ever dropped.
+one more cell on top of its level and the cells already promised to it, and no other
+slice is owed a frame. A cell is promised from the ``frame_start`` of a frame sent with
+``frame_go`` high until it is written into the FIFO, or, for an idle frame, until the
+cycle in which it would have been written. Each plane FIFO holds 32 cells, so no cell
+that a slice sends is ever dropped.
+
+When a plane limits the frames, its room goes to the slices in turn. The first slice
+whose frame start finds too little room becomes owed a frame. Until that slice has been
+sent ``frame_go``, which it gets at its first frame start with room, every other slice's
+``frame_go`` stays low. So between a frame start of slice s with ``frame_go`` low and
+slice s's next frame with ``frame_go`` high, at most three frames of other slices are sent
+``frame_go``, and no other slice more than once. The distributor does not know which
+slices have cells, so an idle slice is owed a frame in the same way. For example, with
+plane 0 taking one cell at a time and only slices 0 and 2 busy, the two slices are
+granted in turn and take the same share of the frames.
 
 Rotation
 ~~~~~~~~

@@ -245,13 +245,15 @@ Distributor
 ~~~~~~~~~~~
 
 ``frame_scheduler`` runs one 16-cycle frame counter. It pulses
-``slice<s>_frame_start`` so that slice s's frame starts 4s cycles after slice 0's. With
-each pulse it sends ``frame_go``, which is high when every plane FIFO can take one more
-cell beyond its level and the cells already promised to it. A frame started with
-``frame_go`` high promises one cell to every plane. Each promise is released in the cycle
-where that plane's cell finishes its write, whether the slice granted the frame or left
-it idle, because the distributor learns of an idle frame only when its beats fail to
-come.
+``slice<s>_frame_start`` so that slice s's frame starts 4s cycles after slice 0's, and
+decides each pulse's ``frame_go`` by the rule in the interface document (Vervain-ITM
+interface, section "Frame schedule"). A 6-bit count per plane holds the cells already
+promised, and a one-hot register names the slice that is owed a frame: it is set at a
+frame start that finds no room while no slice is owed, and cleared when the owed slice
+is sent ``frame_go``. A frame started with ``frame_go`` high promises one cell to every
+plane. Each promise is released in the cycle where that plane's cell finishes its write,
+whether the slice granted the frame or left it idle, because the distributor learns of an
+idle frame only when its beats fail to come.
 
 ``plane_crossbar`` rotates the slices across the planes. Slice s's cell k reaches the
 distributor 20 + 4s + 2k cycles after slice 0's frame start, so in 2-cycle slot j slice s

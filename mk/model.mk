@@ -47,6 +47,9 @@ $(eval $(call model_run,frame_credit_reset_value,frame_credit,$(call model_set,P
 $(eval $(call model_run,frame_credit_immediate_request,frame_credit,$(call model_set,PLANES,1) $(call model_set,SETTLE_BEFORE_REQUEST,false),1,no credit is lost or doubled))
 $(eval $(call model_run,frame_credit_slow_answer,frame_credit,$(call model_set,PLANES,1) $(call model_set,ANSWER_WITHIN_INTERVAL,false),1,no credit is lost or doubled))
 
+# Frame starts served first come, first served, with no slice owed a frame
+$(eval $(call model_run,frame_credit_first_come,frame_credit,$(call model_set,SLICES,2) $(call model_set,PLANES,1) $(call model_set,OWED_FRAME,false),1,a refused slice waits while another slice is granted twice))
+
 .PHONY: model model_tools model_clean
 
 model: $(MODEL_LOGS)

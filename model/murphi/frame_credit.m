@@ -16,8 +16,13 @@ const
   SETTLE_BEFORE_REQUEST: true;
   ANSWER_WITHIN_INTERVAL: true;
 
+  -- Off, frame_go goes to whichever slice finds room first, and a refused slice can wait for ever
+  OWED_FRAME: true;
+
 type
   slice_t: 0..SLICES-1;
+  slice_choice_t: 0..SLICES;
+  wait_t: 0..SLICES;
   plane_t: 0..PLANES-1;
   plane_choice_t: 0..PLANES;
   frame_index_t: 0..FRAMES_OUTSTANDING-1;
@@ -71,7 +76,9 @@ var
   frame_count: array[slice_t] of frame_count_t;
   frame_number: array[slice_t] of bit_t;
 
-  -- Distributor
+  -- Distributor. owed = SLICES when no slice is owed a frame.
+  turn: slice_t;
+  owed: slice_choice_t;
   promised: array[plane_t] of promise_t;
   fifo: array[plane_t] of array[fifo_index_t] of cell_t;
   fifo_count: array[plane_t] of fifo_count_t;
@@ -96,6 +103,8 @@ var
   last_seen: array[plane_t] of array[slice_t] of cell_t;
   restart_next: array[plane_t] of array[slice_t] of boolean;
   loaded: array[plane_t] of boolean;
+  refused: array[slice_t] of boolean;
+  waited: array[slice_t] of wait_t;
 
 -- Helpers
 
@@ -219,22 +228,50 @@ begin
   end;
 end;
 
--- Frame start: frame_go when every plane FIFO has room for one more cell after the promised ones
+-- Frame starts come to the slices in turn. frame_go when every plane FIFO has room for one more cell
+-- after the promised ones and no other slice is owed a frame; the first slice refused for room is owed one.
 
-ruleset s: slice_t do
-  ruleset granted: boolean do
-    rule "frame start"
-      !in_reset & frame_count[s] < FRAMES_OUTSTANDING &
-      (forall p: plane_t do fifo_count[p] + promised[p] < FIFO_DEPTH end)
-    ==>
-    begin
+function room(): boolean;
+begin
+  return forall p: plane_t do fifo_count[p] + promised[p] < FIFO_DEPTH end;
+end;
+
+function may_go(s: slice_t): boolean;
+begin
+  return room() & (!OWED_FRAME | owed = SLICES | owed = s);
+end;
+
+ruleset granted: boolean do
+  rule "frame start"
+    !in_reset & (frame_count[turn] < FRAMES_OUTSTANDING | !may_go(turn))
+  ==>
+  var
+    s: slice_t;
+  begin
+    s := turn;
+    if may_go(s) then
       for p: plane_t do
         promised[p] := promised[p] + 1;
       end;
       frames[s][frame_count[s]].granted := granted;
       frames[s][frame_count[s]].plane := 0;
       frame_count[s] := frame_count[s] + 1;
+      owed := SLICES;
+      refused[s] := false;
+      waited[s] := 0;
+      for r: slice_t do
+        if r != s & refused[r] then
+          assert waited[r] < SLICES - 1 "a refused slice waits while another slice is granted twice";
+          waited[r] := waited[r] + 1;
+        end;
+      end;
+    else
+      if OWED_FRAME & owed = SLICES & !room() then
+        owed := s;
+      end;
+      refused[s] := true;
     end;
+    turn := (turn + 1) % SLICES;
   end;
 end;
 
@@ -393,7 +430,11 @@ ruleset cut: boolean do
   ==>
   begin
     in_reset := true;
+    turn := 0;
+    owed := SLICES;
     for s: slice_t do
+      refused[s] := false;
+      waited[s] := 0;
       for i: frame_index_t do
         undefine frames[s][i];
       end;
@@ -434,7 +475,11 @@ end;
 startstate
 begin
   in_reset := false;
+  turn := 0;
+  owed := SLICES;
   for s: slice_t do
+    refused[s] := false;
+    waited[s] := 0;
     for i: frame_index_t do
       undefine frames[s][i];
     end;

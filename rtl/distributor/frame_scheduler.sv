@@ -31,6 +31,8 @@ module frame_scheduler
   logic [PLANES-1:0][5:0]           promised;
   logic [PLANES-1:0]                room;
   logic                             all_room;
+  logic [SLICES-1:0]                owed;
+  logic [SLICES-1:0]                go_now;
   logic [SLICES-1:0]                start_now;
   logic [SLICES-1:0]                arrival_load;
   logic                             promise;
@@ -57,6 +59,24 @@ module frame_scheduler
 
   assign all_room = &room;
 
+  // A slice may go when it is owed or nobody is
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      go_now[s] = start_now[s] && all_room && ((owed & ~(SLICES'(1) << s)) == '0);
+    end
+  end
+
+  // slice owed a frame, one-hot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else if (|go_now) begin
+      owed <= '0;
+    end else if (|start_now && !all_room && owed == '0) begin
+      owed <= start_now;
+    end
+  end
+
   // frame starts and arrival loads, decoded one cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,9 +98,9 @@ module frame_scheduler
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         frame_start[s] <= start_now[s];
-        frame_go[s] <= start_now[s] && all_room;
+        frame_go[s] <= go_now[s];
         if (start_now[s]) begin
-          go_history[s] <= {go_history[s][HISTORY-2:0], all_room};
+          go_history[s] <= {go_history[s][HISTORY-2:0], go_now[s]};
         end
       end
     end
@@ -116,7 +136,7 @@ module frame_scheduler
     end
   end
 
-  assign promise = |start_now && all_room;
+  assign promise = |go_now;
 
   // promised cells
   always_ff @(posedge clk) begin

@@ -124,6 +124,8 @@ module tb;
   int   drain_percent;
   int   status_percent;
   bit   ample_credit;
+  bit   full_frames;
+  bit   slice_idle [SLICES];
 
   // Cycle count and the distributor's own reset register. Cycle 0 after a reset, where since_reset is 0,
   // is the first cycle in which the distributor's reset register is released, and the epoch moves on in
@@ -173,6 +175,12 @@ module tb;
 
   bit               status_override [PLANES];
 
+  // Planes that free each cell a fixed time after its last link beat and return its credit at once
+  int               plane_depth [PLANES];
+  int               service_min [PLANES];
+  int               service_max [PLANES];
+  int               free_due [PLANES][$];
+
   // slice drivers
   int unsigned    frame_due [SLICES][$];
   int unsigned    frame_cells [SLICES][$];
@@ -180,6 +188,7 @@ module tb;
   logic [15:0]    frame_count [SLICES];
   logic [2*BEAT_W-1:0] current_cell [SLICES];
   int             frames_granted;
+  int             slice_cells [SLICES];
   int             go_low_starts;
   int             go_high_starts;
 
@@ -220,9 +229,12 @@ module tb;
           end else begin
             go_low_starts++;
           end
-          if (frame_go[s] && $urandom_range(0, 99) < grant_percent) begin
+          if (frame_go[s] && !slice_idle[s] && $urandom_range(0, 99) < grant_percent) begin
+            int cells;
+            cells = full_frames ? FRAME_CELLS : $urandom_range(1, FRAME_CELLS);
+            slice_cells[s] += cells;
             frame_due[s].push_back(cycle + FRAME_LATENCY);
-            frame_cells[s].push_back($urandom_range(1, FRAME_CELLS));
+            frame_cells[s].push_back(cells);
             frame_number[s].push_back(frame_count[s]);
             frame_count[s] <= frame_count[s] + 16'd1;
             frames_granted++;
@@ -259,6 +271,32 @@ module tb;
             end
           end
         end
+      end
+    end
+  end
+
+  // A slice refused a frame is served before any other slice is granted twice
+  bit                waiting [SLICES];
+  logic [SLICES-1:0] granted_while_waiting [SLICES];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n || !dut_reset_n) begin
+        waiting[s] = 1'b0;
+      end else if (frame_start[s] && frame_go[s]) begin
+        waiting[s] = 1'b0;
+        for (int r = 0; r < SLICES; r++) begin
+          if (r != s && waiting[r]) begin
+            if (granted_while_waiting[r][s]) begin
+              $error("slice %0d refused a frame while slice %0d was granted twice", r, s);
+              errors++;
+            end
+            granted_while_waiting[r][s] = 1'b1;
+          end
+        end
+      end else if (frame_start[s] && !waiting[s]) begin
+        waiting[s] = 1'b1;
+        granted_while_waiting[s] = '0;
       end
     end
   end
@@ -308,7 +346,15 @@ module tb;
     end
     occupancy[p]++;
     cells_received[p]++;
-    if (occupancy[p] > PLANE_DEPTH) begin
+    if (service_max[p] > 0) begin
+      int due;
+      due = cycle + $urandom_range(service_min[p], service_max[p]);
+      if (free_due[p].size() != 0 && due < free_due[p][$]) begin
+        due = free_due[p][$];
+      end
+      free_due[p].push_back(due);
+    end
+    if (occupancy[p] > plane_depth[p]) begin
       $error("plane %0d: buffer overrun, %0d cells", p, occupancy[p]);
       errors++;
     end
@@ -345,7 +391,7 @@ module tb;
         end else if (answer_delay[p] > 0) begin
           // slow plane: the answer counts the buffer as it is when the request arrives
           answer_cycle[p].push_back(cycle + answer_delay[p]);
-          answer_credit[p].push_back(PLANE_DEPTH - occupancy[p] - owed[p]);
+          answer_credit[p].push_back(plane_depth[p] - occupancy[p] - owed[p]);
           answer_epoch[p].push_back(reset_epoch);
         end else begin
           answer_cycle[p].push_back(cycle + $urandom_range(3, 30));
@@ -379,7 +425,13 @@ module tb;
       end
 
       // draining
-      if (!drain_stop && !drain_hold[p] && occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) begin
+      if (service_max[p] > 0) begin
+        while (free_due[p].size() != 0 && cycle + 1 >= free_due[p][0]) begin
+          void'(free_due[p].pop_front());
+          occupancy[p]--;
+          owed[p]++;
+        end
+      end else if (!drain_stop && !drain_hold[p] && occupancy[p] > 0 && $urandom_range(0, 99) < drain_percent) begin
         occupancy[p]--;
         owed[p]++;
       end
@@ -395,7 +447,7 @@ module tb;
         int credit;
         credit = answer_credit[p].pop_front();
         if (credit < 0) begin
-          credit = PLANE_DEPTH - occupancy[p] - owed[p];
+          credit = plane_depth[p] - occupancy[p] - owed[p];
         end
         word[31] = 1'b1;
         word[27:24] = 4'd0;
@@ -416,7 +468,7 @@ module tb;
         word[23] = 1'b1;
         word[22:16] = 7'd127;
         stale_due[p] = 0;
-      end else if (!plane_quiet[p] && $urandom_range(0, 99) < status_percent) begin
+      end else if (!plane_quiet[p] && ((service_max[p] > 0) ? (owed[p] > 0) : ($urandom_range(0, 99) < status_percent))) begin
         int returned;
         returned = (owed[p] > 15) ? 15 : owed[p];
         owed[p] -= returned;
@@ -590,6 +642,35 @@ module tb;
     rst_n = 1'b1;
   endtask
 
+  // Runs 1,500 cycles to settle, then counts each slice's cells over 3,000 cycles. Every busy slice must
+  // take at least half the cells of the busiest.
+  task automatic shared_frames(string step);
+    int start_count [SLICES];
+    int taken [SLICES];
+    int most;
+    string counts;
+    wait_cycles(1500);
+    for (int s = 0; s < SLICES; s++) begin
+      start_count[s] = slice_cells[s];
+    end
+    wait_cycles(3000);
+    most = 0;
+    counts = "";
+    for (int s = 0; s < SLICES; s++) begin
+      taken[s] = slice_cells[s] - start_count[s];
+      most = (taken[s] > most) ? taken[s] : most;
+      counts = {counts, $sformatf(" %0d", taken[s])};
+    end
+    $display("%s: cells taken by slices 0 to 3 in 3,000 cycles:%s", step, counts);
+    check(most > 0, $sformatf("%s: no slice took a cell", step));
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slice_idle[s]) begin
+        check(2 * taken[s] >= most, $sformatf("%s: busy slice %0d took %0d cells while another took %0d", step,
+                                              s, taken[s], most));
+      end
+    end
+  endtask
+
   // test sequence
   logic [31:0] value;
   int          low_before;
@@ -614,8 +695,16 @@ module tb;
     drain_percent = 60;
     status_percent = 50;
     ample_credit = 1'b0;
+    full_frames = 1'b0;
     drain_stop = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_idle[s] = 1'b0;
+      slice_cells[s] = 0;
+    end
     for (int p = 0; p < PLANES; p++) begin
+      plane_depth[p] = PLANE_DEPTH;
+      service_min[p] = 0;
+      service_max[p] = 0;
       plane_status[p] = '0;
       occupancy[p] = 0;
       owed[p] = 0;
@@ -845,6 +934,74 @@ module tb;
     answer_delay[0] = 0;
     drain_all("two core resets");
 
+    // A plane that limits the frames shares them among the busy slices. Plane 0 holds one cell and frees
+    // it 5 cycles after its last link beat, the other planes free cells after 4 to 12 cycles, and only
+    // slices 0 and 2 have cells, eight to every frame.
+    for (int i = 0; i < 1000; i++) begin
+      int left;
+      left = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        left += occupancy[p] + owed[p];
+      end
+      if (left == 0) begin
+        break;
+      end
+      @(negedge clk);
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      check(occupancy[p] == 0 && owed[p] == 0, $sformatf("plane %0d keeps %0d cells and %0d credits", p,
+                                                        occupancy[p], owed[p]));
+      service_min[p] = (p == 0) ? 5 : 4;
+      service_max[p] = (p == 0) ? 5 : 12;
+    end
+    plane_depth[0] = 1;
+    core_reset();
+    wait_cycles(REQUEST_PERIOD + 60);
+    check(probe_running[0] == 1'b1 && probe_credit[0] == 7'd1, "plane 0 not running with 1 credit");
+    full_frames = 1'b1;
+    slice_idle[1] = 1'b1;
+    slice_idle[3] = 1'b1;
+    grant_percent = 100;
+    shared_frames("plane 0 freeing after 5 cycles, slices 0 and 2 busy");
+
+    // plane 0 freeing after 8 cycles with three busy slices, and after 21 with all four
+    service_min[0] = 8;
+    service_max[0] = 8;
+    slice_idle[1] = 1'b0;
+    shared_frames("plane 0 freeing after 8 cycles, slices 0 to 2 busy");
+    service_min[0] = 21;
+    service_max[0] = 21;
+    slice_idle[3] = 1'b0;
+    shared_frames("plane 0 freeing after 21 cycles, all slices busy");
+
+    // plane 6 holding two cells and freeing them after 5 to 8 cycles, all slices busy
+    grant_percent = 0;
+    service_min[0] = 4;
+    service_max[0] = 12;
+    wait_cycles(800);
+    drain_all("plane 0 limiting");
+    plane_depth[0] = PLANE_DEPTH;
+    plane_depth[6] = 2;
+    service_min[6] = 5;
+    service_max[6] = 8;
+    core_reset();
+    wait_cycles(REQUEST_PERIOD + 60);
+    check(probe_running[6] == 1'b1 && probe_credit[6] == 7'd2, "plane 6 not running with 2 credits");
+    grant_percent = 100;
+    shared_frames("plane 6 holding two cells, all slices busy");
+    full_frames = 1'b0;
+    grant_percent = 0;
+    wait_cycles(400);
+    drain_all("plane 6 limiting");
+    plane_depth[6] = PLANE_DEPTH;
+    for (int p = 0; p < PLANES; p++) begin
+      service_min[p] = 0;
+      service_max[p] = 0;
+      occupancy[p] -= free_due[p].size();
+      owed[p] += free_due[p].size();
+      free_due[p].delete();
+    end
+
     // test mode holds every SRAM's chip enable low, also under traffic
     grant_percent = 100;
     wait_cycles(100);
@@ -854,6 +1011,7 @@ module tb;
     @(negedge clk);
     test_mode = 1'b0;
     grant_percent = 0;
+
 
     $display("cells: %0d with latency %0d, %0d longer, %0d shorter", latency_exact, CELL_LATENCY, latency_long,
              latency_short);
