@@ -443,8 +443,9 @@ Each plane must keep to these rules for its link and status channel:
   request at all. A late answer can load a credit that counts a buffer slot twice, and
   the block cannot tell it from a valid one.
 * The absolute credit is the plane's free space for this link, in cells, less the
-  credits that it has freed but not yet returned, and at most 127. Sending the answer
-  must not cancel any return still owed, which later words then carry as usual.
+  credits that it has freed and will return in later words (the link ignores the
+  returned field of the answer), and at most 127. Sending the answer must not cancel any
+  return still owed, which later words then carry as usual.
 * Each freed cell is returned exactly once, in the returned field (0 to 15 per word, one
   word per cycle at most).
 * Pad cells take buffer space and credit like any other cell. The plane drops them after

@@ -389,21 +389,22 @@ Each link keeps a 7-bit credit counter (0 to 127). A link is in one of two state
   since the reset, and it is then running. The returned field of that word is ignored. An
   absolute word at the pins before that, or in the cycle of the request itself, is
   ignored.
-* Running. The link sends a cell only with the counter at 1 or more, and each cell takes
-  one credit when its beat 0 is sent. The returned field of every valid word is added. A
-  sum that would pass 127 stops at 127 and sets the plane's sticky bit in CREDIT_ERRORS.
-  Absolute words are ignored, apart from their returned and backlog fields.
+* Running. The link reads a cell from its FIFO only in its plane's read slot, one cycle
+  in four, and only with the counter at 1 or more at the start of that cycle. The cell
+  takes its credit in that cycle, and its beat 0 is on the link pins 3 cycles later. The
+  returned field of every valid word is added. A sum that would pass 127 stops at 127 and
+  sets the plane's sticky bit in CREDIT_ERRORS. Absolute words are ignored, apart from
+  their returned and backlog fields.
 
 A returned credit is in the counter no later than the end of the second cycle after its
-word is at the pin. A link can start a cell in a cycle only with a count of at least 1 at
-the start of that cycle.
+word is at the pin.
 
-The plane side must keep to four rules (see doc/integration.rst). It sends an absolute
-word only in answer to a request. It answers a request within 1,024 cycles, with the
-answer at the block's status pins no later than 1,024 cycles after the request was at
-the link pins, or it does not answer at all. The absolute credit is its free cell space
-less the credits that it has freed but not yet returned. An absolute word does not cancel
-any return still owed.
+The plane side must keep to four rules (integration notes, section Plane side). It sends
+an absolute word only in answer to a request. It answers a request within 1,024 cycles,
+with the answer at the block's status pins no later than 1,024 cycles after the request
+was at the link pins, or it does not answer at all. The absolute credit is its free cell
+space less the credits that it has freed and will return in later words. An absolute word
+does not cancel any return still owed.
 
 This rule makes the loaded credit exact. Credits that were in flight when the core was
 reset are lost, so the counter cannot simply restart at a fixed value. The request
@@ -448,8 +449,11 @@ both are measured by probing the named registers in a top-level simulation.
      - 4
 
 With the FIFO empty and credit in hand, a cell whose beat 0 is on ``cell_*`` in cycle u
-has its link beat 0 on ``plane<p>_*`` in cycle u + 5. A status word at the pin in cycle t
-is in the slice's backlog register from cycle t + 3.
+has its link beat 0 on ``plane<p>_*`` in cycle u + 5. Credit in hand means a running link
+with its counter at 1 or more in cycle u + 2, which is the plane's read slot for that cell.
+Without it the cell is read in the first later read slot (u + 6, u + 10, ...) that finds
+the counter at 1 or more, and its link beat 0 follows 3 cycles after that read. A status
+word at the pin in cycle t is in the slice's backlog register from cycle t + 3.
 
 
 Register bus
@@ -653,7 +657,7 @@ Where two requests can meet on one resource in one cycle, the outcome is:
      - the bit stays set
    * - register read and an event of that register
      - the order is free, so the value read may or may not include the event
-   * - credit return and a cell sent on one link
+   * - credit return and a cell read on one link
      - both apply, and the counter becomes count − 1 + returned, saturating at 127
    * - absolute credit word while the link is running
      - the absolute field is ignored, and the returned and backlog fields apply
