@@ -490,8 +490,8 @@ Address                       Target              Response
 0x6000 to 0xFFFF              none                DECERR, no access made
 ============================  ==================  =========================================
 
-The offset is the low 12 bits of the address. A read with DECERR or SLVERR returns
-``rdata`` 0.
+The offset is the low 12 bits of the address. Address bits [1:0] are ignored at every
+target. A read with DECERR or SLVERR returns ``rdata`` 0.
 
 Handshake rules:
 
@@ -502,10 +502,17 @@ Handshake rules:
   ``awvalid`` and ``wvalid`` are both high. A master that offers AW and W in different
   cycles is accepted once both are offered.
 * ``arready`` is high for one cycle, in a cycle where ``arvalid`` is high.
+* An idle slave out of reset raises its ready in the cycle after it first sees the valids
+  (both of them for a write).
 * If a read and a write are both offered while the slave is idle, the write is accepted
-  first, and the read waits for the write's response to be taken.
+  first, and the read waits for the write's response to be taken. The choice is made from
+  the valids of the cycle before the ready rises, so a read offered alone can be taken in
+  the cycle in which AW and W first appear.
+* Outside resets, ``bvalid`` or ``rvalid`` rises 2 ``axi_clk`` cycles after the handshake
+  for the top registers, DECERR and a strobe SLVERR, and 6 cycles after it for a
+  partition.
 * A write is done only with ``wstrb`` = 4'hF. Any other strobe gives SLVERR and writes
-  nothing.
+  nothing, except from 0x6000 up, where the response is DECERR.
 * ``awprot`` and ``arprot`` are ignored.
 * Every ready is low while either domain is in reset and until the core reset has been
   released at the end of the reset-station chain (see Resets).
@@ -521,6 +528,22 @@ registers: the core reset). Counters are 32 bits wide and wrap. In the type colu
 is read-only, RW read and write, RC a counter that any write clears to 0 whatever the
 data, and W1C a set of sticky bits that a write of 1 clears. Bits not listed read as 0.
 
+Each partition counter counts its event by the end of the cycle given below, so a read
+whose ``reg_req`` is at the partition's port after that cycle includes it:
+
+=====================  ============================================================  =======
+Counter                Event                                                         Cycle
+=====================  ============================================================  =======
+CELLS_IN               data beat of a cell taken at the slice port in cycle d        d + 2
+ORPHANS                beat taken at the slice port in cycle d that makes an orphan  d + 1
+                       (the stray data beat, or the header beat that follows an
+                       unfinished cell)
+FRAMES                 ``frame_start`` of a granted frame at the slice port in       t + 1
+                       cycle t
+CELLS_OUT, PADS_OUT    beat 0 of the cell on ``cell_*`` in cycle u                   u − 1
+CELLS_SENT p           link beat 0 of the cell on ``plane<p>_*`` in cycle v          v − 2
+=====================  ============================================================  =======
+
 Top registers
 ~~~~~~~~~~~~~
 
@@ -531,7 +554,9 @@ Offset  Name          Type  Reset         Contents
 ======  ============  ====  ============  ==================================================
 0x000   ID            RO    0x5649_5431   design identifier
 0x004   SCRATCH       RW    0             [31:0] free for software
-0x008   CORE_RESETS   RO    0             number of core resets seen by the AXI domain
+0x008   CORE_RESETS   RO    0             number of core resets that began while the AXI
+                                          domain was out of reset (the power-up reset is
+                                          not counted)
 0x00C   AXI_ERRORS    RO    0             number of SLVERR and DECERR responses
 ======  ============  ====  ============  ==================================================
 
@@ -542,7 +567,9 @@ Slice registers
 Offset  Name              Type  Reset  Contents
 ======  ================  ====  =====  ===========================================================
 0x000   CTRL              RW    1      [0] ingress enable (0 holds ``in_ready`` low)
-0x004   FREE_CELLS        RO    512    [9:0] cells free for the allocator
+0x004   FREE_CELLS        RO    512    [9:0] cells free for the allocator, counting a cell
+                                       that a header beat has claimed until its data beat
+                                       is written
 0x008   CELLS_IN          RC    0      cells accepted, write clears
 0x00C   CELLS_OUT         RC    0      real cells sent, write clears
 0x010   PADS_OUT          RC    0      pad cells sent, write clears
@@ -554,8 +581,8 @@ Offset  Name              Type  Reset  Contents
 0x02C   QUEUE_DESCRIPTOR  RO    0      [23:0] descriptor of the head cell of queue QUEUE_INDEX
 ======  ================  ====  =====  ===========================================================
 
-FREE_CELLS reads 512 when the slice holds no cell and no traffic is moving. The head,
-tail and descriptor of an empty queue have no meaning.
+FREE_CELLS reads 512 when the slice holds no cell and no traffic is moving.
+QUEUE_POINTERS and QUEUE_DESCRIPTOR read 0 for an empty queue.
 
 Distributor registers
 ~~~~~~~~~~~~~~~~~~~~~
