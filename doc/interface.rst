@@ -121,11 +121,13 @@ header beat. ``in_ready`` is low:
 * while the allocator has no cell ready beyond those already claimed.
 
 The allocator hands out cells from the recycle FIFO, then cells not used since reset, then
-cells from the free list. A free cell can take a few cycles to become ready, so
-``in_ready`` can be low for a few cycles while the buffer still has free cells. All 512
-cells can be filled: from an empty slice, with no frame granted, a stream of 512 cells to
-one queue is accepted in full, and ``in_ready`` then stays low until a frame has sent
-cells.
+cells from the free list. ``in_ready`` can be low for up to 18 cycles in a row while two or
+more cells are free (FREE_CELLS). The free list is popped only once the recycle FIFO is
+empty, and only in a link-memory read slot (one cycle in two) that the pointer chase leaves
+free on the bank of the list's head, and one frame's chase can hold all eight read slots of
+a frame period on that bank. All 512 cells can be filled: from an empty slice, with no
+frame granted, a stream of 512 cells to one queue is accepted in full, and ``in_ready``
+then stays low until a frame has sent cells.
 
 Because the decision is registered, ``in_ready`` may drop for a cycle between the header
 beat and the data beat of a cell, when the header has claimed the last ready cell or the
@@ -166,8 +168,8 @@ cells.
    reversal of the queue number, so it runs 0, 64, 32, 96, 16, 80, 48, 112, 8, ... and
    wraps from 127 to 0. After reset the search starts at queue 0, as if queue 127 had been
    granted last.
-2. Otherwise it takes the longest nonempty queue whose backlog bit is clear. Ties go to
-   the lowest queue number.
+2. Otherwise it takes the longest of the nonempty queues whose backlog bit is clear,
+   passing over a longer queue whose bit is set. Ties go to the lowest queue number.
 3. Otherwise the frame is idle.
 
 The round-robin position moves only when a full queue is granted. A choice is granted
@@ -185,9 +187,11 @@ grant.
 This is the padded-frame dispatch of Gao, Qiu, Zhang and Li, "An in-order packet
 switching algorithm for MMM Clos networks based on padded frames" (Journal of Electronics
 and Information Technology, 2012, in Chinese, title translated), section 2.1, with the
-backlog bitmap in the place of the middle-stage buffer threshold. The bit-reversed order
-is the binary reversal of Ni, Zhang, Chen and Xu, "An Efficient Self-routed Scheme for
-Multi-stage Switching Network" (Telecommunication Engineering, 2012), section 3.1.
+backlog bitmap in the place of the middle-stage buffer threshold. The paper chooses the
+longest queue first and then tests it against the threshold, while here the backlog bit
+is tested before the longest queue is chosen. The bit-reversed order is the binary
+reversal of Ni, Zhang, Chen and Xu, "An Efficient Self-routed Scheme for Multi-stage
+Switching Network" (Telecommunication Engineering, 2012), section 3.1.
 
 Frames and pads
 ~~~~~~~~~~~~~~~

@@ -181,8 +181,9 @@ cycle, on the same queue too, and the length and full flag take both in that cyc
 (length + 1 − n).
 
 ``queue_select`` picks the queue for the next frame. Among full queues it goes
-round-robin in bit-reversed queue order. Otherwise it takes the longest nonempty queue
-whose backlog bit is clear, with ties to the lowest number. Otherwise the frame is idle.
+round-robin in bit-reversed queue order. Otherwise it takes the longest of the nonempty
+queues whose backlog bit is clear, with ties to the lowest number. Otherwise the frame is
+idle.
 It reads a snapshot of the lengths, full flags and backlog bits taken after the previous
 grant has been applied, and it may use up to 12 cycles of pipeline. The 128-way
 comparison is the hardest timing in the slice, so select was built first. The
