@@ -121,11 +121,13 @@ header beat. ``in_ready`` is low:
 * while the allocator has no cell ready beyond those already claimed.
 
 The allocator hands out cells from the recycle FIFO, then cells not used since reset, then
-cells from the free list. A free cell can take a few cycles to become ready, so
-``in_ready`` can be low for a few cycles while the buffer still has free cells. All 512
-cells can be filled: from an empty slice, with no frame granted, a stream of 512 cells to
-one queue is accepted in full, and ``in_ready`` then stays low until a frame has sent
-cells.
+cells from the free list. ``in_ready`` can be low for up to 18 cycles in a row while two or
+more cells are free (FREE_CELLS). The free list is popped only once the recycle FIFO is
+empty, and only in a link-memory read slot (one cycle in two) that the pointer chase leaves
+free on the bank of the list's head, and one frame's chase can hold all eight read slots of
+a frame period on that bank. All 512 cells can be filled: from an empty slice, with no
+frame granted, a stream of 512 cells to one queue is accepted in full, and ``in_ready``
+then stays low until a frame has sent cells.
 
 Because the decision is registered, ``in_ready`` may drop for a cycle between the header
 beat and the data beat of a cell, when the header has claimed the last ready cell or the
@@ -166,8 +168,8 @@ cells.
    reversal of the queue number, so it runs 0, 64, 32, 96, 16, 80, 48, 112, 8, ... and
    wraps from 127 to 0. After reset the search starts at queue 0, as if queue 127 had been
    granted last.
-2. Otherwise it takes the longest nonempty queue whose backlog bit is clear. Ties go to
-   the lowest queue number.
+2. Otherwise it takes the longest of the nonempty queues whose backlog bit is clear,
+   passing over a longer queue whose bit is set. Ties go to the lowest queue number.
 3. Otherwise the frame is idle.
 
 The round-robin position moves only when a full queue is granted. A choice is granted
@@ -185,9 +187,11 @@ grant.
 This is the padded-frame dispatch of Gao, Qiu, Zhang and Li, "An in-order packet
 switching algorithm for MMM Clos networks based on padded frames" (Journal of Electronics
 and Information Technology, 2012, in Chinese, title translated), section 2.1, with the
-backlog bitmap in the place of the middle-stage buffer threshold. The bit-reversed order
-is the binary reversal of Ni, Zhang, Chen and Xu, "An Efficient Self-routed Scheme for
-Multi-stage Switching Network" (Telecommunication Engineering, 2012), section 3.1.
+backlog bitmap in the place of the middle-stage buffer threshold. The paper chooses the
+longest queue first and then tests it against the threshold, while here the backlog bit
+is tested before the longest queue is chosen. The bit-reversed order is the binary
+reversal of Ni, Zhang, Chen and Xu, "An Efficient Self-routed Scheme for Multi-stage
+Switching Network" (Telecommunication Engineering, 2012), section 3.1.
 
 Frames and pads
 ~~~~~~~~~~~~~~~
@@ -400,21 +404,22 @@ Each link keeps a 7-bit credit counter (0 to 127). A link is in one of two state
   since the reset, and it is then running. The returned field of that word is ignored. An
   absolute word at the pins before that, or in the cycle of the request itself, is
   ignored.
-* Running. The link sends a cell only with the counter at 1 or more, and each cell takes
-  one credit when its beat 0 is sent. The returned field of every valid word is added. A
-  sum that would pass 127 stops at 127 and sets the plane's sticky bit in CREDIT_ERRORS.
-  Absolute words are ignored, apart from their returned and backlog fields.
+* Running. The link reads a cell from its FIFO only in its plane's read slot, one cycle
+  in four, and only with the counter at 1 or more at the start of that cycle. The cell
+  takes its credit in that cycle, and its beat 0 is on the link pins 3 cycles later. The
+  returned field of every valid word is added. A sum that would pass 127 stops at 127 and
+  sets the plane's sticky bit in CREDIT_ERRORS. Absolute words are ignored, apart from
+  their returned and backlog fields.
 
 A returned credit is in the counter no later than the end of the second cycle after its
-word is at the pin. A link can start a cell in a cycle only with a count of at least 1 at
-the start of that cycle.
+word is at the pin.
 
-The plane side must keep to four rules (see doc/integration.rst). It sends an absolute
-word only in answer to a request. It answers a request within 1,024 cycles, with the
-answer at the block's status pins no later than 1,024 cycles after the request was at
-the link pins, or it does not answer at all. The absolute credit is its free cell space
-less the credits that it has freed but not yet returned. An absolute word does not cancel
-any return still owed.
+The plane side must keep to four rules (integration notes, section Plane side). It sends
+an absolute word only in answer to a request. It answers a request within 1,024 cycles,
+with the answer at the block's status pins no later than 1,024 cycles after the request
+was at the link pins, or it does not answer at all. The absolute credit is its free cell
+space less the credits that it has freed and will return in later words. An absolute word
+does not cancel any return still owed.
 
 This rule makes the loaded credit exact. Credits that were in flight when the core was
 reset are lost, so the counter cannot simply restart at a fixed value. The request
@@ -459,8 +464,11 @@ both are measured by probing the named registers in a top-level simulation.
      - 4
 
 With the FIFO empty and credit in hand, a cell whose beat 0 is on ``cell_*`` in cycle u
-has its link beat 0 on ``plane<p>_*`` in cycle u + 5. A status word at the pin in cycle t
-is in the slice's backlog register from cycle t + 3.
+has its link beat 0 on ``plane<p>_*`` in cycle u + 5. Credit in hand means a running link
+with its counter at 1 or more in cycle u + 2, which is the plane's read slot for that cell.
+Without it the cell is read in the first later read slot (u + 6, u + 10, ...) that finds
+the counter at 1 or more, and its link beat 0 follows 3 cycles after that read. A status
+word at the pin in cycle t is in the slice's backlog register from cycle t + 3.
 
 
 Register bus
@@ -497,8 +505,8 @@ Address                       Target              Response
 0x6000 to 0xFFFF              none                DECERR, no access made
 ============================  ==================  =========================================
 
-The offset is the low 12 bits of the address. A read with DECERR or SLVERR returns
-``rdata`` 0.
+The offset is the low 12 bits of the address. Address bits [1:0] are ignored at every
+target. A read with DECERR or SLVERR returns ``rdata`` 0.
 
 Handshake rules:
 
@@ -509,10 +517,17 @@ Handshake rules:
   ``awvalid`` and ``wvalid`` are both high. A master that offers AW and W in different
   cycles is accepted once both are offered.
 * ``arready`` is high for one cycle, in a cycle where ``arvalid`` is high.
+* An idle slave out of reset raises its ready in the cycle after it first sees the valids
+  (both of them for a write).
 * If a read and a write are both offered while the slave is idle, the write is accepted
-  first, and the read waits for the write's response to be taken.
+  first, and the read waits for the write's response to be taken. The choice is made from
+  the valids of the cycle before the ready rises, so a read offered alone can be taken in
+  the cycle in which AW and W first appear.
+* Outside resets, ``bvalid`` or ``rvalid`` rises 2 ``axi_clk`` cycles after the handshake
+  for the top registers, DECERR and a strobe SLVERR, and 6 cycles after it for a
+  partition.
 * A write is done only with ``wstrb`` = 4'hF. Any other strobe gives SLVERR and writes
-  nothing.
+  nothing, except from 0x6000 up, where the response is DECERR.
 * ``awprot`` and ``arprot`` are ignored.
 * Every ready is low while either domain is in reset and until the core reset has been
   released at the end of the reset-station chain (see Resets).
@@ -528,6 +543,22 @@ registers: the core reset). Counters are 32 bits wide and wrap. In the type colu
 is read-only, RW read and write, RC a counter that any write clears to 0 whatever the
 data, and W1C a set of sticky bits that a write of 1 clears. Bits not listed read as 0.
 
+Each partition counter counts its event by the end of the cycle given below, so a read
+whose ``reg_req`` is at the partition's port after that cycle includes it:
+
+=====================  ============================================================  =======
+Counter                Event                                                         Cycle
+=====================  ============================================================  =======
+CELLS_IN               data beat of a cell taken at the slice port in cycle d        d + 2
+ORPHANS                beat taken at the slice port in cycle d that makes an orphan  d + 1
+                       (the stray data beat, or the header beat that follows an
+                       unfinished cell)
+FRAMES                 ``frame_start`` of a granted frame at the slice port in       t + 1
+                       cycle t
+CELLS_OUT, PADS_OUT    beat 0 of the cell on ``cell_*`` in cycle u                   u − 1
+CELLS_SENT p           link beat 0 of the cell on ``plane<p>_*`` in cycle v          v − 2
+=====================  ============================================================  =======
+
 Top registers
 ~~~~~~~~~~~~~
 
@@ -538,7 +569,9 @@ Offset  Name          Type  Reset         Contents
 ======  ============  ====  ============  ==================================================
 0x000   ID            RO    0x5649_5431   design identifier
 0x004   SCRATCH       RW    0             [31:0] free for software
-0x008   CORE_RESETS   RO    0             number of core resets seen by the AXI domain
+0x008   CORE_RESETS   RO    0             number of core resets that began while the AXI
+                                          domain was out of reset (the power-up reset is
+                                          not counted)
 0x00C   AXI_ERRORS    RO    0             number of SLVERR and DECERR responses
 ======  ============  ====  ============  ==================================================
 
@@ -549,7 +582,9 @@ Slice registers
 Offset  Name              Type  Reset  Contents
 ======  ================  ====  =====  ===========================================================
 0x000   CTRL              RW    1      [0] ingress enable (0 holds ``in_ready`` low)
-0x004   FREE_CELLS        RO    512    [9:0] cells free for the allocator
+0x004   FREE_CELLS        RO    512    [9:0] cells free for the allocator, counting a cell
+                                       that a header beat has claimed until its data beat
+                                       is written
 0x008   CELLS_IN          RC    0      cells accepted, write clears
 0x00C   CELLS_OUT         RC    0      real cells sent, write clears
 0x010   PADS_OUT          RC    0      pad cells sent, write clears
@@ -561,8 +596,8 @@ Offset  Name              Type  Reset  Contents
 0x02C   QUEUE_DESCRIPTOR  RO    0      [23:0] descriptor of the head cell of queue QUEUE_INDEX
 ======  ================  ====  =====  ===========================================================
 
-FREE_CELLS reads 512 when the slice holds no cell and no traffic is moving. The head,
-tail and descriptor of an empty queue have no meaning.
+FREE_CELLS reads 512 when the slice holds no cell and no traffic is moving.
+QUEUE_POINTERS and QUEUE_DESCRIPTOR read 0 for an empty queue.
 
 Distributor registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -664,7 +699,7 @@ Where two requests can meet on one resource in one cycle, the outcome is:
      - the bit stays set
    * - register read and an event of that register
      - the order is free, so the value read may or may not include the event
-   * - credit return and a cell sent on one link
+   * - credit return and a cell read on one link
      - both apply, and the counter becomes count − 1 + returned, saturating at 127
    * - absolute credit word while the link is running
      - the absolute field is ignored, and the returned and backlog fields apply
