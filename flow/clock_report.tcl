@@ -19,10 +19,10 @@ if {$stage eq "cts"} {
 
 # Rising-edge latency of one clock pin at one corner, midway between early and late;
 # a macro's own tree, where its Liberty gives one, is added.
-proc pin_latency {pin corner} {
+proc pin_latency {pin corner {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   foreach line [split $text "\n"] {
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
       return [expr {($early + $late) / 2.0}]
     }
   }
@@ -84,6 +84,26 @@ foreach corner {slow fast} {
     if {$kind eq "ports"} {
       set worst [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
       puts $report [format "%-6s port registers lie within %.1f ps of the registers' mean" $corner $worst]
+    }
+  }
+
+  # Registers of every other clock (the top's axi_clk), under the clock's name
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    if {$name eq "clk"} {
+      continue
+    }
+    set times {}
+    foreach pin [dict get $groups registers] {
+      set time [pin_latency $pin $corner $name]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times]} {
+      puts $report [format "%-6s %-10s %6d %8.1f %8.1f %8.1f" $corner $name [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]]
     }
   }
 
