@@ -28,7 +28,7 @@ ci-function:
 # reference model and the project's own checks
 ci-model:
 	$(MAKE) --no-print-directory model-test floorplan-check-test bus-table-test bus-table-check \
-	  port-timing-test budget-match-test flat-timing-check-test latency
+	  port-timing-test budget-match-test flat-timing-check-test integration-tables-test latency
 
 ci-floorplan: $(BUILD)/itm_slice/place.odb
 	$(MAKE) --no-print-directory floorplan-check LEVEL=itm_slice

@@ -21,7 +21,7 @@ HANDOFF_SDC_FILES := constraints/derates.sdc constraints/electrical.sdc constrai
 	constraints/top_ports.sdc
 
 .PHONY: handoff level-checks port-timing port-timing-flat port-timing-test budget-match budget-match-test integration-tables \
-	integration-tables-check
+	integration-tables-check integration-tables-test
 
 # Views of one level: its name, the file in the hand-off folder, where it comes from
 # (or "here" for those that the hand-off writes itself), and the rule that makes it
@@ -67,9 +67,15 @@ $(foreach m,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(1)/$(1).$(m).sdc): $(HANDOFF_OUT)/
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
 
-# The notes go out with their pin order and scan chains written from the layouts handed off
-$(HANDOFF_OUT)/doc/integration.rst: doc/integration.rst scripts/integration_tables.py \
-  $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def)
+# Pin order of every level's edges, the scan chains and the registers' clock arrival, written into
+# the integration notes from the routed DEFs, the placement's chain lists and the clock reports
+INTEGRATION_TABLE_ARGS = $(foreach l,$(HANDOFF_LEVELS),--def $(l)=$(BUILD)/$(l)/final.def@$(HANDOFF_LAYOUT_$(l)) \
+	--chains $(l)=$(BUILD)/$(l)/scan_chains.tsv --clocks $(l)=$(BUILD)/$(l)/final_clock.rpt@$(HANDOFF_LAYOUT_$(l)))
+INTEGRATION_TABLE_INPUTS := $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def $(BUILD)/$(l)/final_clock.rpt) \
+	scripts/integration_tables.py flow/cts.tcl
+
+# The notes go out with their pin order, scan chains and clock arrival written from the layouts handed off
+$(HANDOFF_OUT)/doc/integration.rst: doc/integration.rst $(INTEGRATION_TABLE_INPUTS)
 	@mkdir -p $(@D)
 	cp $< $@
 	cd $(ROOT) && $(PYTHON) scripts/integration_tables.py --notes $@ $(INTEGRATION_TABLE_ARGS)
@@ -166,13 +172,11 @@ budget-match: $(BUDGET_INPUTS) scripts/budget_match.py scripts/bus_table.py doc/
 budget-match-test:
 	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_budget_match.py
 
-# Pin order of every level's edges and the scan chains, written into the integration notes
-# from the routed DEFs and the placement's chain lists
-INTEGRATION_TABLE_ARGS = $(foreach l,$(HANDOFF_LEVELS),--def $(l)=$(BUILD)/$(l)/final.def@$(HANDOFF_LAYOUT_$(l)) \
-	--chains $(l)=$(BUILD)/$(l)/scan_chains.tsv)
-
-integration-tables: $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def) scripts/integration_tables.py
+integration-tables: $(INTEGRATION_TABLE_INPUTS)
 	cd $(ROOT) && $(PYTHON) scripts/integration_tables.py $(INTEGRATION_TABLE_ARGS)
 
-integration-tables-check: $(foreach l,$(HANDOFF_LEVELS),$(BUILD)/$(l)/final.def) scripts/integration_tables.py
+integration-tables-check: $(INTEGRATION_TABLE_INPUTS)
 	cd $(ROOT) && $(PYTHON) scripts/integration_tables.py --check $(INTEGRATION_TABLE_ARGS)
+
+integration-tables-test:
+	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_integration_tables.py

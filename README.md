@@ -147,7 +147,7 @@ Other targets:
 | `make handoff` | every level's GDS, LEF, SS, TT and FF views, netlists, SPEF and constraints in `build/handoff/`, with a manifest |
 | `make views`, `make views-diff` | the committed LEF and SS, TT and FF Liberty of every level under `views/`, copied from the build folder, or the files that differ from it |
 | `make level-checks` | each level's timing views against its routed layout, and the port budgets of the levels against each other |
-| `make integration-tables` | the pin order and scan chain tables of the integration notes, written from the routed layouts |
+| `make integration-tables` | the pin order, scan chain and clock arrival tables of the integration notes, written from the routed layouts and their clock reports |
 | `make bus-table-layout`, `make bus-table-repeaters` | the bus table against the routed top, and its repeater counts written from it |
 | `make layout-pictures`, `make routed-cells`, `make hold-report` | pictures of the routed levels, and their cells and hold buffers by origin |
 | `make flat-timing-check` | flat timing across the levels at SS and FF, every boundary judged by pair of levels |
