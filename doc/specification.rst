@@ -851,8 +851,9 @@ exception gives the distributor 0.39 ns from its status port to the bitmap regis
 the decode of valid and segment onto the register enables. Its input delay is then
 1.25 − 0.39 = 0.86 ns, of which 0.625 ns is outside the top, which leaves 0.235 ns for the
 top's buffered wire. The check also counts the difference of the two levels' register
-means, which puts the distributor's about 20 ps after the top's at SS, so a status bit has
-about 255 ps of the top's wire and a link about 245 ps.
+means, and the clock tree puts the distributor's after the top's by its aim at SS (given
+with the clock below), so a status bit has about 255 ps of the top's wire and a link about
+245 ps.
 
 On the layouts of release 1.1 one status bit missed its share: ``plane2_status[16]`` took
 269.8 ps at SS through five buffers along the keep-out's top edge. Its pin on the
@@ -876,19 +877,19 @@ that figure. The links of planes 0 to 3 moved 9.2 um south, and the worst link t
 The clock has 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV on cells and nets.
 Each partition builds its own clock tree. The top's trunk runs up the 12 um channel from
 the ``clk`` pin on the south edge and balances each partition's pin arrival plus its
-insertion delay, aiming at 30 ps between partitions at SS. Delay buffers go in ahead of
+insertion delay at SS, allowing 30 ps between partitions. Delay buffers go in ahead of
 each partition's clock pin until it is no longer early, and each of them then takes the
 buffer size that brings the partition nearest its aim, within 3 ps at the clock-tree
 stage. With whole ``BUFx4`` steps of about 30 ps a partition landed anywhere from 10 ps
 early to 20 ps late, and the top's setup moved with the distributor's place.
 
-The slices aim at the top registers' mean and the distributor at 30 ps after it. The
+The slices aim at the top registers' mean and the distributor at 20 ps after it. The
 distributor's status inputs hold the top's least setup, because they are timed from the
 top's mean register at the late derate to the distributor's pin at the early one, and the
 two clock paths share nothing to credit. Its plane outputs give up what the status inputs
-gain. The 30 ps is taken for the release 1.1 distributor, whose status inputs kept as
-little as +59 ps at 25 ps, and it is to be derived again when the distributor's plane
-ports change.
+gain, and the shares of the top's wire above assume this aim. It is to be derived
+again when the distributor's plane ports change. The means that the tree reaches are
+given in the integration notes (section Clocks).
 
 Sign-off reads clock slew at TT. A driver's edge there is about two thirds of its edge at
 SS, but the wire's share of the slew is the same at both corners, and the top's leaves run
@@ -945,7 +946,7 @@ from the mean clock arrival at the partition's own registers. We take it from th
 that launches the data: the launching level's clock-to-pin, counted from the mean of its
 own registers, plus the shortest path across the top, less the skew that the top's clock
 tree allows between two levels. The top's tree balances each partition's register mean
-against the top's own and aims at 30 ps between partitions at SS. We allow the same 30 ps
+against the top's own and allows 30 ps between partitions at SS. We allow the same 30 ps
 at FF, where hold binds, and round the result down to 5 ps. For example, a slice's cell
 data leaves its pins at least 47.6 ps after the slice's mean at FF and runs straight
 across the 12 um channel. It therefore reaches the distributor no earlier than 17.6 ps
