@@ -45,8 +45,9 @@ foreach {kind name pins} $spare_kinds {
 }
 set group_width [expr {max([lindex $half_widths 0], [lindex $half_widths 1]) - $gap}]
 
-# Places that take no group: macros and their halos, fixed cells (taps, port drivers),
-# placement blockages, and routing blockages on the lower metals (the keep-out)
+# Places that take no group: macros and their halos, fixed cells (taps, port drivers) with
+# the padding beside them, placement blockages, and routing blockages on the lower metals
+# (the keep-out)
 set blocked {}
 set taps {}
 
@@ -86,7 +87,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[$inst isFixed]} {
     set box [$inst getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend blocked [list [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]]
     if {[$master getType] eq "CORE_WELLTAP"} {
       dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
     }
