@@ -154,9 +154,10 @@ Frame and credit model
 ----------------------
 
 The model is frame_credit.m. It is a message model with no clock: every step is one
-event, and events interleave freely. The slices start frames, the distributor decides
-``frame_go`` from the cells already promised, a granted frame writes one cell into each
-plane FIFO in plane order, and an idle frame only releases its promise. Each link sender
+event, and events interleave freely. Frame starts come to the slices in turn, the
+distributor decides ``frame_go`` from the cells already promised and the slice owed a
+frame, a granted frame writes one cell into each plane FIFO in plane order, and an idle
+frame only releases its promise. Each link sender
 keeps the credit counter and sends cells and credit requests onto an in-order link to its
 plane. Each plane stores cells in a small buffer, drains them, and sends status words
 back in order, with returns and answers. A core reset can fall between any two events.
@@ -186,6 +187,9 @@ no credit lost or doubled                 invariant once the counter is loaded: 
                                           credits owed by the plane + credits in status words
                                           on their way = plane buffer size
 no excess return                          invariant that the saturation flag never sets
+refused slice served in turn              assertion at every ``frame_go``: a slice refused
+                                          since its own last ``frame_go`` sees at most
+                                          SLICES − 1 grants of other slices
 per-plane order                           assertion that each slice's cells reach a plane in
                                           frame-number order, restarting after a reset
 no deadlock                               liveness: from every state a state is reachable in
@@ -219,12 +223,18 @@ Decisions
    that breaks the answer-time bound.
 6. A cell cut short by a reset is discarded, is never counted by the plane's answer, and
    gets no return.
+7. The first slice refused for room is owed a frame, and no other slice gets ``frame_go``
+   until it has had one. With ``OWED_FRAME`` off, ``frame_go`` goes to any slice that finds
+   room, and the run with two slices fails: slice 0 is refused while slice 1 is granted
+   twice. That is the shape of the starvation in which a limiting plane's room always
+   falls to the same slices.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 There is no clock, so latencies, the crossbar slots, the 16-cycle frame and the
-1,024-cycle repeat are replaced by free interleaving, and the answer-time bound by the
+1,024-cycle repeat are replaced by free interleaving, with only the order of the slices'
+frame starts kept, and the answer-time bound by the
 rule that a request is sent only when no earlier request or answer is still on its way.
 A cell is one message rather than four beats. Pads and real cells are not told apart,
 since both take a credit. Backlog bits, plane enable and the registers are not modelled.
@@ -234,26 +244,30 @@ An earlier version of this model with two slices and two planes did not finish, 
 its run was stopped after 15 minutes at 145 million states. It is split into one slice on two planes, which covers ``frame_go``
 over several FIFOs, and two slices on one plane, which covers promises from two slices
 into one FIFO. Two slices' frames interleaving across two planes are therefore not
-covered together.
+covered together. A run with three slices on one plane, outside ``make model``, explored
+all of its 90.5 million states in 436 s with no assertion or invariant failing, so the
+wait of a refused slice stays within two grants of others there too. Its liveness check
+was stopped undecided after 900 s.
 
 
 Results
 -------
 
 The runs below are the ones ``make model`` makes, with the verifiers built by rumur
-2025.02.02 and GCC 12.4 on this project's build machine (15 cores, 4 threads per run).
-Times are the verifier's own checking time. The whole of ``make model``, with generation
-and compilation, took 3 min 36 s.
+2025.02.02 and GCC 12.4 on this project's build machine (15 cores, 4 threads per run),
+at commit f5e79ae with the layout flow running beside them. Times are the verifier's own
+checking time. The whole of ``make model``, with generation and compilation, took
+5 min 39 s.
 
 =====================================  ==========================  ===========  ==========  ======  =====================
 Run                                    Size                        States       Rules       Time    Result
 =====================================  ==========================  ===========  ==========  ======  =====================
-buffer_manager                         2 queues, 6 cells, 3-cell   4,659,283    7,638,017   48 s    pass
+buffer_manager                         2 queues, 6 cells, 3-cell   4,659,283    7,638,017   40 s    pass
                                        frames, 2-entry FIFO
-buffer_manager_three_queues            3 queues, 5 cells, 2-cell   571,591      1,050,199   8 s     pass
+buffer_manager_three_queues            3 queues, 5 cells, 2-cell   571,591      1,050,199   7 s     pass
                                        frames, 2-entry FIFO
-frame_credit                           1 slice, 2 planes           5,313,481    38,981,192  101 s   pass
-frame_credit_two_slices                2 slices, 1 plane           149,788      833,556     2 s     pass
+frame_credit                           1 slice, 2 planes           10,554,289   92,095,897  209 s   pass
+frame_credit_two_slices                2 slices, 1 plane           1,830,421    12,291,224  23 s    pass
 =====================================  ==========================  ===========  ==========  ======  =====================
 
 Runs with one fix switched off, or with the link write one slot late, each failing as
@@ -268,9 +282,11 @@ buffer_manager_no_head_forward         grant starts from a cell that is not the 
 buffer_manager_no_s2_s3                queue table holds no head for a nonempty queue            759
 buffer_manager_no_return_register      recycle FIFO written when full                            56,932
 buffer_manager_late_link_write         the chase never reads a word with a pending link write    96
-frame_credit_reset_value               plane buffer overflow                                     722
-frame_credit_immediate_request         credit doubled after the load                             1,194
-frame_credit_slow_answer               credit doubled after the load                             1,430
+frame_credit_reset_value               plane buffer overflow                                     1,127
+frame_credit_immediate_request         credit doubled after the load                             1,858
+frame_credit_slow_answer               credit doubled after the load                             2,287
+frame_credit_first_come                a refused slice waits while another slice is granted      717
+                                       twice
 =====================================  ========================================================  ========
 
 Two deliberate faults were also tried by hand on the buffer manager model and were caught:
