@@ -314,15 +314,16 @@ slice is owed a frame. A cell is promised from the ``frame_start`` of a frame se
 cycle in which it would have been written. Each plane FIFO holds 32 cells, so no cell
 that a slice sends is ever dropped.
 
-When a plane limits the frames, its room goes to the slices in turn. The first slice
-whose frame start finds too little room becomes owed a frame. Until that slice has been
-sent ``frame_go``, which it gets at its first frame start with room, every other slice's
-``frame_go`` stays low. So between a frame start of slice s with ``frame_go`` low and
-slice s's next frame with ``frame_go`` high, at most three frames of other slices are sent
-``frame_go``, and no other slice more than once. The distributor does not know which
-slices have cells, so an idle slice is owed a frame in the same way. For example, with
-plane 0 taking one cell at a time and only slices 0 and 2 busy, the two slices are
-granted in turn and take the same share of the frames.
+When a plane limits the frames, its room goes to the slices in turn. A slice whose frame
+start finds too little room, while no slice is owed a frame, becomes owed one. Until that
+slice has been sent ``frame_go``, which it gets at its first frame start with room, every
+other slice's ``frame_go`` stays low. So from the first frame start of slice s with
+``frame_go`` low after its last frame with ``frame_go`` high, up to its next frame with
+``frame_go`` high, at most three frames of other slices are sent ``frame_go``, and no
+other slice more than once. The distributor does not know which slices have cells, so an
+idle slice is owed a frame in the same way, and its frames count among those three. For
+example, with plane 0 taking one cell at a time and only slices 0 and 2 busy, the two
+slices are granted in turn and take the same share of the frames.
 
 Rotation
 ~~~~~~~~
