@@ -38,7 +38,7 @@ def markers(path):
     """Type and box (um) of every marker of a router's DRC report."""
     boxes = []
     kind = None
-    box = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)")
+    box = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
     with open(path) as text:
         for number, line in enumerate(text, 1):
             if line.startswith("violation type:"):

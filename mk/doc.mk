@@ -15,7 +15,7 @@ readme-picture: $(BUILD)/vervain_itm/final.def flow/picture.tcl
 	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 
 # Pictures of the routed partitions beside the top's, each partition over its die, 800 pixels
-# along the longer side. The router markers of the route stage's report are drawn over them
+# along the longer side. The router markers left in the finished layout are drawn over them
 # in red while any stay.
 LAYOUT_PICTURE_SIZE := 800
 
@@ -25,12 +25,12 @@ layout-pictures: readme-picture $(foreach p,$(PARTITIONS),layout-picture-$(p))
 
 define layout_picture_rules
 .PHONY: layout-picture-$(1)
-layout-picture-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/route_drc.rpt flow/picture.tcl flow/picture_markers.py
+layout-picture-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final_drc.rpt flow/picture.tcl flow/picture_markers.py
 	@mkdir -p $(PICTURE_DIR)
 	cd $(ROOT) && FLOW_DEF=$(BUILD)/$(1)/final.def FLOW_IMAGE=$(BUILD)/$(1)/layout.png \
 	  FLOW_IMAGE_SIZE=$(LAYOUT_PICTURE_SIZE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/layout_picture.log; exit 1; }
-	$(PYTHON_EXE) flow/picture_markers.py --def $(BUILD)/$(1)/final.def --drc $(BUILD)/$(1)/route_drc.rpt \
+	$(PYTHON_EXE) flow/picture_markers.py --def $(BUILD)/$(1)/final.def --drc $(BUILD)/$(1)/final_drc.rpt \
 	  --image $(BUILD)/$(1)/layout.png --out $(PICTURE_DIR)/$(1).png
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call layout_picture_rules,$(p))))
