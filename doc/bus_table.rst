@@ -140,7 +140,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 125
+     - 63
      - none
      - u_slice0 east: cell_valid, cell_first, cell_pad, cell_data; u_distributor west: slice0_valid, slice0_first, slice0_pad, slice0_data
    * - slice0 frame
@@ -160,7 +160,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 122
+     - 245
      - none
      - u_slice1 east: cell_valid, cell_first, cell_pad, cell_data; u_distributor west: slice1_valid, slice1_first, slice1_pad, slice1_data
    * - slice1 frame
@@ -170,7 +170,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 23
+     - 22
      - none
      - u_distributor west: slice1_frame_start, slice1_frame_go, slice1_backlog; u_slice1 east: frame_start, frame_go, backlog
    * - slice2 cells
@@ -180,7 +180,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 66
+     - 43
      - none
      - u_slice2 east: cell_valid, cell_first, cell_pad, cell_data; u_distributor west: slice2_valid, slice2_first, slice2_pad, slice2_data
    * - slice2 frame
@@ -190,7 +190,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 29
+     - 17
      - none
      - u_distributor west: slice2_frame_start, slice2_frame_go, slice2_backlog; u_slice2 east: frame_start, frame_go, backlog
    * - slice3 cells
@@ -210,7 +210,7 @@ Each slice's east pins face the distributor's west pins across the channel, at t
      - Across the channel between facing pins
      - partition pins M4, M6; wires M1-M7
      - 0
-     - 19
+     - 20
      - none
      - u_distributor west: slice3_frame_start, slice3_frame_go, slice3_backlog; u_slice3 east: frame_start, frame_go, backlog
 
@@ -241,7 +241,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 263
+     - 268
      - none
      - u_distributor east: plane0_valid, plane0_first, plane0_data; pins east: plane0_valid, plane0_first, plane0_data
    * - plane0 status
@@ -251,7 +251,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 69
+     - 64
      - none
      - pins east: plane0_status; u_distributor east: plane0_status
    * - plane1 link
@@ -261,7 +261,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 388
+     - 387
      - none
      - u_distributor east: plane1_valid, plane1_first, plane1_data; pins east: plane1_valid, plane1_first, plane1_data
    * - plane1 status
@@ -271,7 +271,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 65
+     - 76
      - none
      - pins east: plane1_status; u_distributor east: plane1_status
    * - plane2 link
@@ -281,7 +281,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 422
+     - 409
      - none
      - u_distributor east: plane2_valid, plane2_first, plane2_data; pins east: plane2_valid, plane2_first, plane2_data
    * - plane2 status
@@ -291,7 +291,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 72
+     - 64
      - none
      - pins east: plane2_status; u_distributor east: plane2_status
    * - plane3 link
@@ -301,7 +301,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 336
+     - 327
      - none
      - u_distributor east: plane3_valid, plane3_first, plane3_data; pins east: plane3_valid, plane3_first, plane3_data
    * - plane3 status
@@ -311,7 +311,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, above the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 88
+     - 86
      - none
      - pins east: plane3_status; u_distributor east: plane3_status
    * - plane4 link
@@ -321,7 +321,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 289
+     - 288
      - none
      - u_distributor east: plane4_valid, plane4_first, plane4_data; pins east: plane4_valid, plane4_first, plane4_data
    * - plane4 status
@@ -331,7 +331,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 85
+     - 72
      - none
      - pins east: plane4_status; u_distributor east: plane4_status
    * - plane5 link
@@ -371,7 +371,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out, beside its link
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 70
+     - 76
      - none
      - pins east: plane6_status; u_distributor east: plane6_status
    * - plane7 link
@@ -381,7 +381,7 @@ edge, in plane order. Planes 0 to 3 pass above the keep-out and planes 4 to 7 be
      - East region, below the keep-out
      - top pins M4, M6; partition pins M6; wires M1-M7
      - 0
-     - 266
+     - 264
      - none
      - u_distributor east: plane7_valid, plane7_first, plane7_data; pins east: plane7_valid, plane7_first, plane7_data
    * - plane7 status
@@ -422,7 +422,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 96
+     - 102
      - none
      - u_slice0 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice0 acknowledge
@@ -432,7 +432,7 @@ stations in the channel.
      - Up the channel from the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 acknowledge station
-     - 40
+     - 46
      - none
      - u_slice0 east: reg_ack, reg_rdata
    * - slice1 request
@@ -442,7 +442,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 53
+     - 55
      - none
      - u_slice1 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice1 acknowledge
@@ -462,7 +462,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 59
+     - 58
      - none
      - u_slice2 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice2 acknowledge
@@ -472,7 +472,7 @@ stations in the channel.
      - Up the channel from the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 acknowledge station
-     - 10
+     - 6
      - none
      - u_slice2 east: reg_ack, reg_rdata
    * - slice3 request
@@ -482,7 +482,7 @@ stations in the channel.
      - Down the channel to the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 113
+     - 117
      - none
      - u_slice3 east: reg_req, reg_write, reg_addr, reg_wdata
    * - slice3 acknowledge
@@ -492,7 +492,7 @@ stations in the channel.
      - Up the channel from the slice's east edge
      - partition pins M4, M6; wires M1-M7
      - 1 acknowledge station
-     - 101
+     - 102
      - none
      - u_slice3 east: reg_ack, reg_rdata
    * - distributor request
@@ -502,7 +502,7 @@ stations in the channel.
      - Down the channel to the distributor's west edge
      - partition pins M4, M6; wires M1-M7
      - 1 request station
-     - 57
+     - 55
      - none
      - u_distributor west: reg_req, reg_write, reg_addr, reg_wdata
    * - distributor acknowledge
@@ -631,7 +631,7 @@ Clocks, test control and scan
      - Clock trunk up the channel
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 51
+     - 64
      - none
      - pins south: clk; u_slice0 east: clk; u_slice1 east: clk; u_slice2 east: clk; u_slice3 east: clk; u_distributor west: clk
    * - axi_clk
@@ -641,7 +641,7 @@ Clocks, test control and scan
      - North strip
      - top pins M3; wires M1-M7
      - 0
-     - 33
+     - 28
      - none
      - pins north: axi_clk
    * - test control
@@ -651,7 +651,7 @@ Clocks, test control and scan
      - Up the channel
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 108
+     - 101
      - none
      - pins south: scan_en, test_mode; u_slice0 east: scan_en, test_mode; u_slice1 east: scan_en, test_mode; u_slice2 east: scan_en, test_mode; u_slice3 east: scan_en, test_mode; u_distributor west: scan_en, test_mode
    * - slice0 scan
@@ -661,7 +661,7 @@ Clocks, test control and scan
      - Up the channel to the slice's east edge
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 171
+     - 176
      - none
      - pins south: scan_in[9:0], scan_out[9:0]; u_slice0 east: scan_in, scan_out
    * - slice1 scan
@@ -671,7 +671,7 @@ Clocks, test control and scan
      - Up the channel to the slice's east edge
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 143
+     - 147
      - none
      - pins south: scan_in[19:10], scan_out[19:10]; u_slice1 east: scan_in, scan_out
    * - slice2 scan
@@ -681,7 +681,7 @@ Clocks, test control and scan
      - Up the channel to the slice's east edge
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 83
+     - 85
      - none
      - pins south: scan_in[29:20], scan_out[29:20]; u_slice2 east: scan_in, scan_out
    * - slice3 scan
@@ -701,7 +701,7 @@ Clocks, test control and scan
      - Up the channel to the distributor's west edge
      - top pins M3; partition pins M4, M6; wires M1-M7
      - 0
-     - 76
+     - 80
      - none
      - pins south: scan_in[46:40], scan_out[46:40]; u_distributor west: scan_in, scan_out
    * - top clk scan
@@ -711,7 +711,7 @@ Clocks, test control and scan
      - Up the channel to the north strip
      - top pins M3; wires M1-M7
      - 0
-     - 16
+     - 19
      - none
      - pins south: scan_in[47], scan_out[47]
    * - top axi_clk scan
@@ -721,7 +721,7 @@ Clocks, test control and scan
      - Up the channel to the north strip
      - top pins M3; wires M1-M7
      - 0
-     - 21
+     - 41
      - none
      - pins south: scan_in[48], scan_out[48]
 
@@ -749,7 +749,7 @@ AXI4-Lite
      - North strip
      - top pins M3; wires M1-M7
      - 0
-     - 418
+     - 416
      - none
      - pins north: s_axi_awvalid, s_axi_awready, s_axi_awaddr, s_axi_awprot, s_axi_wvalid, s_axi_wready, s_axi_wdata, s_axi_wstrb, s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_arprot, s_axi_rvalid, s_axi_rready, s_axi_rdata, s_axi_rresp
 
@@ -796,7 +796,7 @@ also checks the wire layers of every bus, that no bus wire runs over a partition
 the repeater counts. A part whose DEF does not exist is reported as not run. It then fails only when
 ``BUS_TABLE_REQUIRE=1`` is given.
 
-Both checks pass on the routed top of 64549a4 with its partitions (``make bus-table-layout
+Both checks pass on the routed top of c5bf29b with its partitions (``make bus-table-layout
 BUS_TABLE_REQUIRE=1``): every partition pin and top pin is on its edge and layer, every bus is connected
 end to end through repeaters only, its wires are on the table's layers, and the repeater column holds the
 counts that ``make bus-table-repeaters`` read from that routed DEF.
