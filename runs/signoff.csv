@@ -1,18 +1,18 @@
 name,figure,value
 itm_distributor,bench_slice_cells_per_kcycle,500
 itm_distributor,bench_spread_cells_per_kcycle,500
-itm_distributor,cell_area_um2,4556.03
+itm_distributor,cell_area_um2,4714.09
 itm_distributor,core_area_um2,30781.3
 itm_distributor,die_area_um2,31271.8
 itm_distributor,excepted_endpoints,0
 itm_distributor,exceptions,4
-itm_distributor,hold_slack_ns,0.009619
+itm_distributor,hold_slack_ns,0.006899
 itm_distributor,period_ns,1.25
-itm_distributor,power_mw,60.274
-itm_distributor,setup_slack_ns,0.029246
-itm_distributor,synth_cells,20184
-itm_distributor,timed_endpoints,30336
-itm_distributor,wire_length_um,783462
+itm_distributor,power_mw,61.6922
+itm_distributor,setup_slack_ns,0.022077
+itm_distributor,synth_cells,20173
+itm_distributor,timed_endpoints,30352
+itm_distributor,wire_length_um,908222
 itm_slice,bench_slice_cells_per_kcycle,500
 itm_slice,bench_spread_cells_per_kcycle,500
 itm_slice,cell_area_um2,6295.41
