@@ -1300,13 +1300,12 @@ Verification
 The interface document and the reference model state the behaviour that the RTL and the
 testbench are held to. The reference model (model/itm_model.py) is a cell-level Python
 model of one subsystem. It keeps the queues, applies the select rule, builds frames with
-pads, numbers them, rotates the slices over the planes, keeps each plane's FIFO and
-credit, and gives the plane-link cells in order with their headers. Its tests (``make
-model-test``) check per-queue order, pads and n, the select rule on small cases, the
-rotation of slot k to plane k, a credit stall, the credit reload across a core reset, and
-the full-queue bound below. Its credit model still follows the earlier credit rule, with
-the first request at once after a reset, so its credit tests do not cover the 1,024-cycle
-silent period.
+pads, numbers them, rotates the slices over the planes, keeps each plane's FIFO, credit
+and ``frame_go`` with the owed slice, and gives the plane-link cells in order with their
+headers. Its tests (``make model-test``) check per-queue order, pads and n, the select rule
+on small cases, the rotation of slot k to plane k, a credit stall, the requests of the
+1,024-cycle silent period, the credit reload across a core reset, the shares of busy
+slices behind a plane that limits the frames, and the full-queue bound below.
 
 Each partition and the top's register path have unit testbenches of their own:
 
@@ -1318,7 +1317,8 @@ Target                   Testbench                            Scope
 ``slice-unit``           tests/unit/itm_slice_tb.sv           the slice alone: traffic, rules (a) to (c),
                                                               descriptors, 512-cell fill, orphans, registers
 ``distributor-unit``     tests/unit/itm_distributor_tb.sv     rotation, FIFOs, latency, backlog, the credit
-                                                              rule with two resets, registers
+                                                              rule with two resets, registers, frames
+                                                              shared behind a limiting plane
 ``top-unit``             tests/unit/vervain_itm_regs_tb.sv    register path and resets, with stand-in
                                                               partitions and with the real distributor
 =======================  ===================================  ===============================================

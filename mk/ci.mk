@@ -25,10 +25,11 @@ ci-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/vervain_itm.toml --only $(CI_CHECKS) --out $(CI_OUT)/function
 
-# reference model and the project's own checks
+# reference model, the project's own checks and the distributor's unit testbench
 ci-model:
 	$(MAKE) --no-print-directory model-test floorplan-check-test bus-table-test bus-table-check \
-	  port-timing-test budget-match-test flat-timing-check-test integration-tables-test latency
+	  port-timing-test budget-match-test flat-timing-check-test integration-tables-test latency \
+	  distributor-unit
 
 ci-floorplan: $(BUILD)/itm_slice/place.odb
 	$(MAKE) --no-print-directory floorplan-check LEVEL=itm_slice

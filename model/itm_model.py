@@ -264,6 +264,7 @@ class Subsystem:
         self.credit_events = deque()
         self.backlog_events = deque()
         self.slice_backlog = 0
+        self.owed = None
 
     def backlog(self):
         merged = 0
@@ -271,8 +272,11 @@ class Subsystem:
             merged |= link.bitmap
         return merged
 
-    def frame_go(self):
+    def room(self):
         return all(len(link.fifo) + link.promised < FIFO_CELLS for link in self.links)
+
+    def frame_go(self, slice_number):
+        return self.room() and self.owed in (None, slice_number)
 
     def offer(self, slice_number, cell):
         return self.slices[slice_number].accept(cell)
@@ -325,9 +329,12 @@ class Subsystem:
         self.cycle += 1
 
     def start_frame(self, slice_number, cycle):
-        go = self.frame_go()
-        if not go:
+        # The first slice refused for room is owed a frame, and the others wait for it
+        if not self.frame_go(slice_number):
+            if self.owed is None and not self.room():
+                self.owed = slice_number
             return
+        self.owed = None
         for plane in range(PLANES):
             self.links[plane].promised += 1
             self.releases.append((cycle + FRAME_LATENCY + 2 * plane, plane))

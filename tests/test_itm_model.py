@@ -247,6 +247,46 @@ def test_frame_go_stops_slices_when_fifos_fill():
     assert held + sum(len(link.fifo) for link in subsystem.links) == 400
 
 
+def shares_behind_limiting_plane(busy, plane_credit, free_after, cycles=3000, settle=1500):
+    """Cells sent from each busy slice while plane 0 holds plane_credit cells and frees each
+    free_after cycles after its last link beat, the other planes never limiting."""
+    subsystem = m.Subsystem()
+    subsystem.run(m.REQUEST_INTERVAL + 1)
+    for plane in range(m.PLANES):
+        credit = plane_credit if plane == 0 else 64
+        subsystem.status(plane, m.Status(absolute_flag=True, absolute=credit).word())
+    returns = []
+    seen = 0
+    descriptor = 0
+    counts = dict.fromkeys(busy, 0)
+    for step in range(settle + cycles):
+        for slice_number in busy:
+            while subsystem.slices[slice_number].held < 64:
+                fill(subsystem.slices[slice_number], 17 + slice_number, 1, descriptor)
+                descriptor += 1
+        subsystem.step()
+        for cycle, plane, link_cell in subsystem.sent[seen:]:
+            returns.append((cycle + 3 + (free_after if plane == 0 else 4), plane))
+            if step >= settle:
+                counts[link_cell.source] += 1
+        seen = len(subsystem.sent)
+        due = [entry for entry in returns if entry[0] <= subsystem.cycle]
+        returns = [entry for entry in returns if entry[0] > subsystem.cycle]
+        for plane in sorted({plane for _, plane in due}):
+            freed = sum(1 for _, other in due if other == plane)
+            subsystem.status(plane, m.Status(returned=freed).word())
+    return counts
+
+
+@pytest.mark.parametrize("busy", [(0, 2), (0, 1, 2), (0, 1, 2, 3)])
+@pytest.mark.parametrize("plane_credit, free_after", [(1, 5), (1, 8), (1, 9), (1, 21), (2, 5), (2, 8), (2, 12)])
+def test_limiting_plane_shares_frames_among_busy_slices(busy, plane_credit, free_after):
+    counts = shares_behind_limiting_plane(busy, plane_credit, free_after)
+    most = max(counts.values())
+    assert most > 0
+    assert all(2 * count >= most for count in counts.values()), counts
+
+
 def test_credit_requests_while_waiting_and_stale_answer_ignored():
     subsystem = m.Subsystem()
     subsystem.run(500)

@@ -130,7 +130,7 @@ The test command, run by CI on every landing:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 the reference model's tests, the project's own check scripts and their tests, the latency
-simulation, the slice's flow through placement with the equivalence proof of its netlist,
+simulation, the distributor's unit testbench, the slice's flow through placement with the equivalence proof of its netlist,
 the floorplan and scan rules on the placed slice, and the sign-off command's early
 constraint check on every level.
 
@@ -140,6 +140,7 @@ Other targets:
 |---|---|
 | `make bench`, `make bench-four-state` | every testbench run in Verilator, or in the four-state simulator |
 | `make latency` | cell and backlog latency, probed inside the design |
+| `make distributor-unit` | the distributor's unit testbench, with planes that limit the frames, in Verilator and the four-state simulator |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make synth`, `make place`, `make route`, `make gds` | the layout of every level, stage by stage |
 | `make scan-shift scan-shift-top x-after-reset` | scan shift through every chain, and no unknown control output after reset |
