@@ -29,16 +29,16 @@ itm_slice,timed_endpoints,43166
 itm_slice,wire_length_um,618312
 vervain_itm,bench_slice_cells_per_kcycle,500
 vervain_itm,bench_spread_cells_per_kcycle,500
-vervain_itm,cell_area_um2,900.446
+vervain_itm,cell_area_um2,905.724
 vervain_itm,core_area_um2,229564
 vervain_itm,die_area_um2,229659
 vervain_itm,excepted_endpoints,8
 vervain_itm,exceptions,8
-vervain_itm,hold_slack_ns,0.00645
+vervain_itm,hold_slack_ns,0.005856
 vervain_itm,max_delays_ns,3.75
 vervain_itm,period_ns,1.25
-vervain_itm,power_mw,285.638
-vervain_itm,setup_slack_ns,0.065875
+vervain_itm,power_mw,287.163
+vervain_itm,setup_slack_ns,0.064287
 vervain_itm,synth_cells,1881
 vervain_itm,timed_endpoints,11076
-vervain_itm,wire_length_um,231840
+vervain_itm,wire_length_um,232331
