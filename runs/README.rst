@@ -70,6 +70,12 @@ edc202a          all             flat timing  +21.2   0     +5.1   --        -- 
 42a576c          itm_distributor sign-off     +29.2   0     +9.6   0         0     4,556       release_1.2.rst
 42a576c          vervain_itm     sign-off     +65.9   0     +6.5   0         --    900         release_1.2.rst
 42a576c          all             flat timing  +21.2   0     +6.6   --        --    --          release_1.2.rst
+c5bf29b          itm_distributor route        +19.4   0     +11.7  0         8,407 --          frame_schedule.rst
+c5bf29b          itm_distributor ECO          +9.5    0     +8.5   --        0     --          frame_schedule.rst
+c5bf29b          itm_slice       sign-off     +31.1   0     +6.5   0         0     6,295       frame_schedule.rst
+c5bf29b          itm_distributor sign-off     +22.1   0     +6.9   0         0     4,714       frame_schedule.rst
+c5bf29b          vervain_itm     sign-off     +64.3   0     +5.9   0         0     906         frame_schedule.rst
+c5bf29b          all             flat timing  +20.2   0     +7.9   --        --    --          frame_schedule.rst
 ================ =============== ============ ======= ===== ====== ========= ===== =========== ===========================
 
 Cells after routing
@@ -104,6 +110,8 @@ Commit   Level           Synth  Logic  Clock Hold   Repeaters Ports Remap Spares
 42a576c  itm_slice       29,652 29,386 1,874 1,903  4,268     36    410   400    1   38,278 4,872      482,699
 42a576c  itm_distributor 20,184 19,672 361   2,015  8,856     1,073 504   336    0   32,817 6,553      384,707
 42a576c  vervain_itm     1,881  1,878  84    185    5,592     1,265 0     96     0   9,100  11,729     1,777,194
+c5bf29b  itm_distributor 20,173 19,731 349   2,146  10,645    1,068 424   336    0   34,699 6,553      379,872
+c5bf29b  vervain_itm     1,881  1,878  92    165    5,615     1,275 0     96     0   9,121  11,729     1,777,022
 ======== =============== ====== ====== ===== ====== ========= ===== ===== ====== === ====== ========== =========
 
 The 8d32c98 rows are layouts built in one build folder from that commit's flow, not in a
@@ -113,7 +121,9 @@ makes: its slice is that of 8d32c98, its distributor has the tighter clock tree 
 and its top the port net names of a7b8f03, the repair of b42ba5c and the reset port's
 buffer of 64549a4 (runs/power_and_area.rst, second round). The 42a576c rows are the
 layouts of release 1.2's flow in one build folder, with spare cells at every level (make
-routed-cells): in the distributor the 896 plane link drivers count as port buffers.
+routed-cells): in the distributor the 896 plane link drivers count as port buffers. The
+c5bf29b rows are the layouts of the frame schedule change (runs/frame_schedule.rst), whose
+slice is that of 42a576c byte for byte.
 Their hold buffers split by the kind of pin that they pad (``make hold-report``, against
 the 1.0 layouts of 566c4ff and 706da54):
 
