@@ -109,13 +109,16 @@ Sign-off
 Runs of ``signoff run signoff/NAME.toml`` on the layouts of c5bf29b, in the build folder
 of the checkout that made them (not a fresh clone). The distributor ran first with
 ``--record`` and failed only ``rebuilt``, because its committed Liberty views were still
-those of 1.2; with the views of e7c33b9 committed its second run passed. The top's run
-with ``--record`` renewed its rows of runs/signoff.csv, so its record check was not judged
-there::
+those of 1.2; with the views of e7c33b9 committed its second run passed. The top's first
+run with ``--record`` renewed its rows of runs/signoff.csv and passed 30 checks with the
+record not judged, and its second run (at 2f54982, 40 min 40 s) judged the record too::
 
     SIGNOFF PASS itm_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
     SIGNOFF PASS itm_distributor: 30 passed; not applicable: frozen, antenna, levels, goals
-    SIGNOFF PASS vervain_itm: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS vervain_itm: 31 passed; not applicable: frozen, antenna, faults
+
+DRC ran on the windows that the command draws, and the others were not checked: 473 of
+the top's 2,365, 64 of the distributor's 320 and 69 of the slice's 342.
 
 A first top run was stopped by the machine running out of memory while three sign-off
 runs and a layout build shared it, and was run again alone.

@@ -24,8 +24,9 @@ a plane that limits the frames to the slices in turn (interface, Frame schedule;
 out again on it. The layouts of c5bf29b are those that main builds, and their slice is byte
 for byte that of 1.2. On them `signoff run signoff/NAME.toml` ended in SIGNOFF PASS at every
 level: `itm_slice` with 29 checks passed, `itm_distributor` with 30 and `vervain_itm` with
-30, levels and goals included. These runs were made in the build folder that made the
-layouts, not from a fresh clone, and no release has been made since 1.2.
+31, levels, goals and the record of runs/signoff.csv included. These runs were made in the
+build folder that made the layouts, not from a fresh clone, and no release has been made
+since 1.2.
 
 Release 1.2 is tag `v1.2`, recorded in [runs/release_1.2.rst](runs/release_1.2.rst), with
 its release runs at commit 2f92f2d. Release 1.1 is commit ecb4493 (tag `v1.1`,
