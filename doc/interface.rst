@@ -571,8 +571,10 @@ Offset  Name          Type  Reset         Contents
 0x000   ID            RO    0x5649_5431   design identifier
 0x004   SCRATCH       RW    0             [31:0] free for software
 0x008   CORE_RESETS   RO    0             number of core resets that began while the AXI
-                                          domain was out of reset (the power-up reset is
-                                          not counted)
+                                          domain was out of reset (the power-up reset is not
+                                          counted, nor is a core reset that follows the
+                                          previous one with ``rst_n`` high for fewer than 3
+                                          ``clk`` cycles)
 0x00C   AXI_ERRORS    RO    0             number of SLVERR and DECERR responses
 ======  ============  ====  ============  ==================================================
 
