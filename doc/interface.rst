@@ -660,7 +660,8 @@ Core reset alone:
   that had already reached a partition may or may not have taken effect before the
   reset. A response already on ``bvalid`` or ``rvalid`` stays as it was. Accesses to the
   top registers are answered at once and complete normally.
-* CORE_RESETS counts up by one, and the other top registers keep their values.
+* CORE_RESETS counts the reset as its register row states, and the other top registers keep
+  their values.
 * The AXI readies stay low until the core reset has been released at the end of the
   reset-station chain, so the first access after the reset reaches partitions that are
   already running.
